@@ -76,3 +76,9 @@ max = 1900
 [[goal]]
 figure = "bench_max_decode_cycles_1024"
 max = 3900
+
+# Outline fixed at RTL freeze: 210.06 x 105.03 um, twice as wide as tall, 46% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 22062.0
+max = 22063.2
