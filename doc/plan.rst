@@ -831,20 +831,21 @@ the utilization is low.
      -
      - 9,801 um2
 
-At 46% the core needs 9,801 / 0.46 = 21,307 um2. With a width of twice the
-height, 2H^2 = 21,307 gives H = 103.2 um and W = 206.4 um. The floorplan script
-makes the die exactly twice as wide as tall, with the core four rows
-(1.08 um) inside it and its height rounded up to whole rows. At L = 7 that gave
-a die of 210.06 x 105.03 um and a core of 207.90 x 102.87 um, at 45.8%
-starting utilization (run 13 in runs/). The outline is fixed at RTL freeze
-from the area measured then.
+At 46% the core needs 9,801 / 0.46 = 21,307 um2. The die is twice as wide as
+tall (W = 2H), and the core lies four rows (1.08 um) inside it on every side,
+so (2H - 2.16)(H - 2.16) = 21,307 gives H = 104.84 um and a core height of
+102.68 um, or 380.3 rows of 0.27 um. Rounded up to 381 rows (102.87 um), the
+die is 105.03 um high and 210.06 um wide, the core 207.90 x 102.87 um
+(21,387 um2), and the starting utilization 9,801 / 21,387 = 45.8% (run 13 in
+runs/).
 
-RTL freeze was declared at commit ``4307565``. The first placement after it
-(run 15 in runs/) measured 7,112 um2 of cells and 2,689 um2 of macros, which at
-46% keeps the outline above: a die of 210.06 x 105.03 um (22,063 um2) and a core
-of 207.90 x 102.87 um (21,387 um2). That outline is fixed from then on. An RTL
-change after the freeze names the report, review finding or failing test that
-calls for it in its commit.
+RTL freeze was declared at commit ``4307565``, and the outline above was
+fixed then: a die of 210.06 x 105.03 um (22,063 um2) and a core of
+207.90 x 102.87 um, set as numbers in the flow's settings. A later netlist
+changes only the utilization, which the floorplan stage prints and the
+floorplan check holds to 46% within 2 points, and the check fails when the die
+or the core differs from these numbers. An RTL change after the freeze names
+the report, review finding or failing test that calls for it in its commit.
 
 ::
 

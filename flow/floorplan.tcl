@@ -28,30 +28,20 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is exactly twice as wide as tall. The core is the die less a margin of four rows, and its
-# area puts cells and macros at the starting utilization.
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set m $core_margin
-set die_height [expr {((6 * $m) + sqrt(4 * $m * $m + 8 * $core_area)) / 4.0}]
-
-# Below about 3,600 um2 of cells the bank stacks and the bus corridor set the height instead, and the
-# utilization comes out under target. That only happens with unfinished RTL.
-set bank_height 33.6
-set stack_floor [expr {2 * $bank_height + 2 * $row_height + $corridor_height + 2 * $row_height}]
-if {$die_height - 2 * $m < $stack_floor} {
-    puts "Warning: core height set by the bank stacks ($stack_floor um), not by the cell area"
-    set die_height [expr {$stack_floor + 2 * $m}]
-}
-set core_rows [expr {int(ceil(($die_height - 2 * $m) / $row_height))}]
-set die_height [expr {$core_rows * $row_height + 2 * $m}]
-set die_width [expr {$die_aspect * $die_height}]
-set core_x0 $m
-set core_y0 $m
-set core_x1 [expr {$die_width - $m}]
-set core_y1 [expr {$die_height - $m}]
+# The outline was fixed at RTL freeze (plan, section Floorplan), so a later netlist changes the
+# utilization and not the die, the pins or the macro slots.
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$die_width - $core_margin}]
+set core_y1 [expr {$die_height - $core_margin}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
+set row_height 0.27
+set bank_height 33.6
+set stack_floor [expr {2 * $bank_height + 2 * $row_height + $corridor_height + 2 * $row_height}]
+if {$core_height < $stack_floor} {
+    error "floorplan: core height $core_height um is below the bank stacks' $stack_floor um"
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -23,10 +23,13 @@ foreach {corner pvt} {slow SS fast FF} {
     read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 }
 
-# floorplan targets
+# floorplan
+# Outline fixed at RTL freeze. The core lies four rows inside the die and holds 381 rows.
+set die_width 210.06
+set die_height 105.03
+set core_margin 1.08
 set core_utilization 0.46
 set die_aspect 2.0
-set core_margin 1.08
 set macro_halo 2.0
 set edge_clearance 14.0
 set corridor_height 16.0

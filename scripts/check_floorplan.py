@@ -12,6 +12,8 @@ import sys
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.02
 DIE_ASPECT = 2.0
+DIE = (210.06, 105.03)
+CORE_MARGIN = 1.08
 EDGE_CLEARANCE = 14.0
 FLUSH = 0.5
 SCAN_CHAINS = 16
@@ -153,8 +155,15 @@ def check_outline(report, design, record, flow):
     aspect = (x1 - x0) / (y1 - y0)
     report.item("die aspect", abs(aspect - DIE_ASPECT) < 0.005 * DIE_ASPECT,
                 f"{x1 - x0:.3f} x {y1 - y0:.3f} um, {aspect:.3f} against {DIE_ASPECT}")
+    report.item("die outline", abs(x0) < 1e-3 and abs(y0) < 1e-3 and abs(x1 - DIE[0]) < 1e-3
+                and abs(y1 - DIE[1]) < 1e-3,
+                f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) um against 0 to {DIE[0]} x {DIE[1]} um")
 
     core = core_box(design)
+    expected = (CORE_MARGIN, CORE_MARGIN, DIE[0] - CORE_MARGIN, DIE[1] - CORE_MARGIN)
+    report.item("core outline", all(abs(a - b) < 1e-3 for a, b in zip(core, expected)),
+                "({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um".format(*core)
+                + " against ({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um".format(*expected))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     start = (record["cell_area_um2"] + record["macro_area_um2"]) / core_area
     report.item("start utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
