@@ -11,7 +11,7 @@ FLOW_SRC := $(FLOW_OUT)/src
 FLOW_ABS = $(abspath $(FLOW_OUT))
 FLOW_SOURCES := rtl constraints flow tools design.json
 
-.PHONY: synth floorplan place cts route gds check-floorplan early picture final-picture flow-clean
+.PHONY: synth floorplan place cts route eco gds check-floorplan early picture final-picture flow-clean
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/4_scan_swap.odb
@@ -20,6 +20,7 @@ picture: $(FLOW_OUT)/6_detail_place.png
 final-picture: $(FLOW_OUT)/final.png
 cts: $(FLOW_OUT)/7_clock_tree.odb
 route: $(FLOW_OUT)/8_route.odb
+eco: $(FLOW_OUT)/9_eco.odb
 gds: $(FLOW_OUT)/final.gds
 
 # committed sources
@@ -105,7 +106,11 @@ $(FLOW_OUT)/8_route.odb: $(FLOW_OUT)/7_clock_tree.odb $(FLOW_SRC)/flow/route.tcl
 	$(call run_stage,route)
 	@cat $(FLOW_OUT)/8_route.wns.rpt $(FLOW_OUT)/8_route.tns.rpt
 
-$(FLOW_OUT)/final.def: $(FLOW_OUT)/8_route.odb ;
+$(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/8_route.odb $(FLOW_SRC)/flow/eco.tcl $(STAGE_COMMON)
+	$(call run_stage,eco)
+	@grep '^ECO' $(FLOW_OUT)/eco.log
+
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v: $(FLOW_OUT)/9_eco.odb ;
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(FLOW_SRC)/flow/gds.py
 	cd $(FLOW_SRC) && $(PYTHON) flow/gds.py $(FLOW_ABS)/final.def $(FLOW_ABS)/final.gds

@@ -28,9 +28,6 @@ check_placement -verbose
 
 save_stage 8_route
 write_verilog $flow_out/8_route.v
-write_db $flow_out/final.odb
-write_def $flow_out/final.def
-write_verilog $flow_out/final.v
 
 # reports on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
