@@ -33,6 +33,7 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 17   ``4307565``  sign-off, rtl only  n/a       n/a       n/a        n/a       n/a    n/a       `13_signoff_after_freeze.rst`_
 18   ``4307565``  SIGNOFF PASS        +51.4     0         +5.8       n/a       0      8,644     `13_signoff_after_freeze.rst`_
 19   ``4307565``  make signoff        +51.4     0         +5.8       n/a       0      8,644     `13_signoff_after_freeze.rst`_
+20   ``4307565``  post-route ECO      +51.4     0         +10.6      n/a       0      8,723     `14_post_route_eco.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
@@ -51,3 +52,4 @@ SRAMs) went through every stage once. That run only proved the plumbing and is n
 .. _11_list_size.rst: 11_list_size.rst
 .. _12_first_signoff.rst: 12_first_signoff.rst
 .. _13_signoff_after_freeze.rst: 13_signoff_after_freeze.rst
+.. _14_post_route_eco.rst: 14_post_route_eco.rst
