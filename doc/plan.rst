@@ -764,6 +764,104 @@ At 30 kHz a slot is 0.5 ms, or 425,000 core cycles. A full slot of 27
 first-stage candidates at 1,900 cycles takes about 51,000 of them, so blind
 search and the chained second stages fit with wide margin.
 
+Decode latency
+==============
+
+Nothing between the channel buffer and the report port waits on data, so the
+latency of a codeword is a fixed sum of steps. We count it as the testbench
+does, from the ``core_clk`` edge that accepts the last beat to the edge that
+transfers the first word of the report:
+
+   L = 2 R + N (n + 4) / 4 + K + 17 + 13 D
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Step
+     - Cycles
+     - Origin
+   * - last beat
+     - 2 R
+     - Rate recovery writes the beat in R read-modify-write passes of two
+       cycles. A pass takes the row of the first LLR still open and every open
+       LLR of that row whose lane no earlier LLR of the beat claims. The last
+       write sets ``cb_full``.
+   * - take
+     - 1
+     - The idle decoder sees ``cb_full`` and ``cc_ready`` on the next edge.
+   * - decoder start
+     - 2
+     - take and load cycles, which sample the code and start the walk
+   * - schedule
+     - N (n + 4) / 4
+     - one cycle a step chunk (previous section), 1,664 at N = 512 and 3,584
+       at N = 1,024
+   * - information leaves
+     - K
+     - one select cycle each
+   * - decoder finish
+     - 5
+     - done flag, last execute cycle, CRC choice, result registers, hand-over
+   * - report
+     - 9
+     - seven sequencer states from field extraction to the push into the
+       report queue, then the output register and the transfer
+   * - divider
+     - 13 D
+     - D is 1 for a first stage that passes CRC with format 2-A or 2-B and a
+       nonzero ``RATE[mcs]``, and 0 otherwise. The E2 division takes 12
+       quotient bits and a done flag.
+
+R depends only on the stage, E, N and the mode, because the positions of the
+last beat do. A first-stage beat usually needs two passes, and a second-stage
+beat up to eight. The list size, the payload and the noise do not enter. The
+model gives the same sum term by term (``model/latency.py``).
+
+The formula holds under three conditions:
+
+* Rate recovery has written every earlier beat of the codeword when the last
+  beat is accepted. This is always so when the last beat is accepted at least
+  64 cycles after the beat before it, for example because it waited for the
+  decoder, since the input buffer holds at most two beats of at most 16 cycles
+  each.
+* The frozen-bit mask of the buffer is complete on the edge after the last
+  write.
+* ``rpt_ready`` is high on every edge from the acceptance to the transfer.
+  Earlier reports then leave the queue within a few cycles, long before the
+  result.
+
+When a back-to-back stream outruns rate recovery, the beat before the last
+still waits in the input buffer and starts its first read on the accepting
+edge. Its cycles, less one, are added to the tail. They are 2 R' for a first
+stage and max(2 R', 9) for a second stage, whose positions come from the
+channel interleaver walk at one LLR a cycle (R' being that beat's passes). A
+beat partly written at the acceptance adds less. A mask that is not yet
+complete adds its wait. We saw one, of 12 cycles, on the first codeword after
+reset of ``extremes_shorten`` (9 beats at N = 128). With ``rpt_ready`` low, the
+report waits as long as the port does.
+
+The bench's worst figures both come from back-to-back second stages of format
+2-B (K = 72) in the random run:
+
+* N = 512, E2 = 512, repetition. The beat before the last takes 8 passes and
+  the last beat 5, so the tail is 15 + 10 = 25 and
+  L = 25 + 1,664 + 72 + 17 = 1,778.
+* N = 1,024, E2 = 1,600 (and E2 = 1,024 in the slots case). Both beats take 6
+  passes, so the tail is 11 + 12 = 23 and L = 23 + 3,584 + 72 + 17 = 3,696.
+
+A first stage of the workload run (A1 = 40, K = 64, E1 = 400, punctured to
+N = 512, with the divider) whose last beat waited for the decoder gives
+4 + 1,664 + 64 + 17 + 13 = 1,762. Over every code that the block accepts, the
+model's largest value is 1,791 at N = 512 (A1 = 64, E1 = 293, back to back)
+and 3,698 at N = 1,024 (format 2-B, E2 = 632, back to back), which leaves 109
+and 202 cycles to the limits.
+
+The testbench checks the latency of every report against this formula, exactly
+when the last beat came 64 or more cycles after the one before it, and
+otherwise between the figure above and the back-to-back figure plus any mask
+wait.
+
 Survivor selection loop
 =======================
 

@@ -7,6 +7,7 @@ import sys
 
 import numpy as np
 
+import latency
 import scd_model as model
 import tables
 
@@ -211,6 +212,20 @@ def test_schedule():
     assert model.decode_cycles(10, 88, 1).total <= model.LATENCY_LIMIT[1024]
 
 
+def test_latency():
+    # figures measured by the testbench on the committed cases
+    wide = model.second_stage_coding(1)
+    first = model.code_setup(0, 40, 400)
+    assert latency.beat_row_passes(first, 49) == 2
+    assert latency.decode_latency(first, divider=True).total == 1762
+    assert latency.decode_latency(first, divider=True, backlog=True).total == 1765
+    assert latency.decode_latency(model.code_setup(1, 35, 140), divider=False).total == 436
+    assert latency.decode_latency(model.code_setup(1, 48, 512), divider=False, backlog=True).total == 1778
+    assert latency.decode_latency(model.code_setup(1, 48, 1600, wide), divider=False, backlog=True).total == 3696
+    assert latency.uses_divider(0, True, 1, 120) and not latency.uses_divider(1, True, 1, 120)
+    assert not latency.uses_divider(0, True, 2, 120) and not latency.uses_divider(0, True, 0, 0)
+
+
 def configure(block, widths, e1, beta8, rates, sci2_max_re, enabled):
     block.write(model.REG_POOL_E1, e1)
     block.write(model.REG_POOL_WIDTHS, model.widths_register(widths))
@@ -291,6 +306,7 @@ TESTS = [
     test_channel_interleaver,
     test_code_construction,
     test_schedule,
+    test_latency,
     test_sequencer,
     test_pool_coding,
     test_round_trip,
