@@ -73,7 +73,7 @@
       "+test=workload +case=workload +llr=b2b +seed=1",
       "+test=random +case=random,slots +seed=2",
       "+test=extremes +case=extremes,extremes_puncture,extremes_shorten,extremes_payload +seed=3",
-      "+test=drops +case=drops,drops_disabled,drops_payload +seed=4",
+      "+test=drops +case=drops,drops_early,drops_disabled,drops_payload +seed=4",
       "+test=backpressure +case=random,drops +rpt=random +seed=5",
       "+test=backpressure +case=extremes,smoke +rpt=random +llr=b2b +seed=6",
       "+test=regs +case=random +seed=7",

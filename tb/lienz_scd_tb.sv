@@ -153,6 +153,7 @@ module lienz_scd_tb;
   logic [63:0] beat_mem [MAX_BEATS + 2];
   logic [63:0] report_mem [MAX_REPORT_WORDS + 2];
   logic [47:0] reg_mem [MAX_REG_WRITES + 2];
+  logic [15:0] wait_mem [MAX_CODEWORDS + 2];
   int beat_count = 0;
   int report_count = 0;
   int reg_write_count = 0;
@@ -192,7 +193,7 @@ module lienz_scd_tb;
 
     directory = {case_root, "/", case_name};
     if (!file_exists({directory, "/regs.hex"}) || !file_exists({directory, "/beats.hex"})
-        || !file_exists({directory, "/reports.hex"})) begin
+        || !file_exists({directory, "/reports.hex"}) || !file_exists({directory, "/waits.hex"})) begin
       fail($sformatf("case %s is missing or incomplete", directory));
       finish_run();
     end
@@ -204,7 +205,10 @@ module lienz_scd_tb;
       report_mem[i] = '1;
     for (int i = 0; i < MAX_REG_WRITES + 2; i++)
       reg_mem[i] = '1;
+    for (int i = 0; i < MAX_CODEWORDS + 2; i++)
+      wait_mem[i] = '1;
     $readmemh({directory, "/regs.hex"}, reg_mem);
+    $readmemh({directory, "/waits.hex"}, wait_mem);
     $readmemh({directory, "/beats.hex"}, beat_mem);
     $readmemh({directory, "/reports.hex"}, report_mem);
 
@@ -266,17 +270,18 @@ module lienz_scd_tb;
         expected_len_err++;
     end
 
-    // A second stage starts only after the report of its candidate's last first stage.
+    // A codeword starts only once as many reports as waits.hex gives have transferred.
+    if (wait_mem[0] != 16'(codeword_count) || wait_mem[codeword_count + 1] != '1) begin
+      fail($sformatf("case %s: waits.hex does not hold %0d codewords", case_name, codeword_count));
+      finish_run();
+    end
     for (int c = 0; c < codeword_count; c++) begin
-      hold_for_report[c] = -1;
-      if (beat_mem[1 + cw_begin[c]][54])
-        for (int p = c - 1; p >= 0; p--)
-          if (!beat_mem[1 + cw_begin[p]][54] && beat_mem[1 + cw_begin[p]][52:48] == beat_mem[1 + cw_begin[c]][52:48]) begin
-            for (int r = 0; r < report_count; r++)
-              if (report_codeword[r] == p)
-                hold_for_report[c] = r;
-            break;
-          end
+      if (int'(wait_mem[1 + c]) > report_count) begin
+        fail($sformatf("case %s: codeword %0d waits for %0d of %0d reports", case_name, c, wait_mem[1 + c],
+                       report_count));
+        finish_run();
+      end
+      hold_for_report[c] = int'(wait_mem[1 + c]) - 1;
     end
     $display("case %s: %0d register writes, %0d beats, %0d codewords, %0d reports",
              case_name, reg_write_count, beat_count, codeword_count, report_count);

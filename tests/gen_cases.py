@@ -83,6 +83,10 @@ class Codeword:
     size: int
     e: int
     k: int
+    # Sent at once after the first stage before it, whose result it must not see
+    early: bool = False
+    # Sent only once the report of this earlier codeword has transferred
+    after: int = None
 
 
 class Case:
@@ -123,9 +127,9 @@ class Case:
 
     # Codewords
 
-    def add(self, stage, cand, llrs, sigma, size, e, k, beat_count=None):
+    def add(self, stage, cand, llrs, sigma, size, e, k, beat_count=None, early=False):
         beats = model.beats_for(stage, cand, llrs, beat_count)
-        self.codewords.append(Codeword(stage, cand, beats, sigma, size, e, k))
+        self.codewords.append(Codeword(stage, cand, beats, sigma, size, e, k, early))
 
     def random_first_fields(self, **fixed):
         fields = {name: self.rng.randrange(1 << self.pool.widths[name]) for name in model.WIDTH_FIELDS}
@@ -151,13 +155,13 @@ class Case:
         self.add(model.FIRST_STAGE, cand, llrs, sigma, setup.size, e1, setup.k, beat_count)
         return self.e2_of(sci2_format, beta_idx, mcs)
 
-    def second_stage(self, cand, sci2_format, e2, sigma=0.0, beat_count=None):
+    def second_stage(self, cand, sci2_format, e2, sigma=0.0, beat_count=None, early=False):
         a2 = model.SCI2_PAYLOAD[sci2_format]
         payload = [self.rng.randint(0, 1) for _ in range(a2)]
         coding = self.pool.second_coding
         setup = model.code_setup(model.SECOND_STAGE, a2, e2, coding)
         llrs = channel_llrs(self.rng, model.encode(payload, model.SECOND_STAGE, e2, coding), sigma)
-        self.add(model.SECOND_STAGE, cand, llrs, sigma, setup.size, e2, setup.k, beat_count)
+        self.add(model.SECOND_STAGE, cand, llrs, sigma, setup.size, e2, setup.k, beat_count, early)
 
     def pair(self, cand, sci2_format, e2, beta_hint, sigma1, sigma2, high=None):
         """A first stage that asks for this E2 (or up to high), and its second stage to send later."""
@@ -179,21 +183,45 @@ class Case:
 
         beats = []
         words = []
+        waits = []
         info = [HEADER]
         cycles = 0
         decoded_since = {}
-        for codeword in self.codewords:
+        report_of = {}
+        last_first = {}
+        params_before = list(block.params)
+        for index, codeword in enumerate(self.codewords):
             beats += codeword.beats
-            if codeword.stage == model.SECOND_STAGE and codeword.cand in decoded_since:
-                assert decoded_since[codeword.cand] >= SECOND_STAGE_GAP, (self.name, codeword.cand)
-            report = block.codeword(codeword.stage, codeword.cand, codeword.beats)
+            if codeword.early:
+                # Its capture comes before the result of the first stage just ahead of it.
+                assert self.codewords[index - 1].stage == model.FIRST_STAGE, (self.name, index)
+                waits.append(0)
+                params_now = block.params
+                block.params = params_before
+                report = block.codeword(codeword.stage, codeword.cand, codeword.beats)
+                block.params = params_now
+            else:
+                if codeword.after is not None:
+                    waits.append(report_of[codeword.after] + 1)
+                elif codeword.stage == model.SECOND_STAGE and last_first.get(codeword.cand) in report_of:
+                    assert decoded_since[codeword.cand] >= SECOND_STAGE_GAP, (self.name, codeword.cand)
+                    waits.append(report_of[last_first[codeword.cand]] + 1)
+                else:
+                    waits.append(0)
+                params_before = list(block.params)
+                report = block.codeword(codeword.stage, codeword.cand, codeword.beats)
             if report is not None:
+                report_of[index] = len(words) // 2
                 for cand in decoded_since:
                     decoded_since[cand] += 1
-            if codeword.stage == model.FIRST_STAGE and report is not None:
-                decoded_since[codeword.cand] = 0
+            if codeword.stage == model.FIRST_STAGE:
+                last_first[codeword.cand] = index
+                if report is not None:
+                    decoded_since[codeword.cand] = 0
             line = (f"stage {codeword.stage + 1} cand {codeword.cand:2d} beats {len(codeword.beats):4d}"
                     f" sigma {codeword.sigma:.2f}")
+            if codeword.early:
+                line += " early"
             if report is None:
                 info.append(f"{line}  dropped")
                 continue
@@ -212,6 +240,7 @@ class Case:
             "regs.hex": hex_file([(address << 32) | data for address, data in writes], 12),
             "beats.hex": hex_file([beat.word() for beat in beats], 16),
             "reports.hex": hex_file(words, 16),
+            "waits.hex": hex_file(waits, 4),
             "info.txt": "\n".join(info) + "\n",
         }, cycles, block
 
@@ -437,6 +466,32 @@ def case_drops():
     return case
 
 
+def case_drops_early():
+    # Second stages sent right behind a first stage of their candidate, so that they are
+    # captured before its result: with no entry yet, with an entry from an earlier first
+    # stage, and with a valid entry that the first stage in decode will clear.
+    widths = dict(freq=4, time=1, period=0, dmrs=1, addmcs=0, psfch=1, reserved=0, conflict=0)
+    case = Case("drops_early", 12, Pool(widths, e1=60, sci2_max_re=1000))
+
+    second_0 = case.pair(0, 0, 60, 1, 0.2, 0.2)
+    second_0(early=True)
+
+    second_1a = case.pair(1, 0, 74, 0, 0.2, 0.2)
+    second_1b = case.pair(1, 1, 146, 2, 0.2, 0.2)
+    case.codewords[-1].after = len(case.codewords) - 2
+    second_1a(early=True)
+    second_1b()
+
+    second_2 = case.pair(2, 1, 200, 3, 0.2, 0.2)
+    case.first_stage(2, 0, 0, 3, corrupt=True)
+    case.codewords[-1].after = len(case.codewords) - 2
+    second_2(early=True)
+    second_2()
+
+    second_0()
+    return case
+
+
 def case_drops_disabled():
     pool = Pool(WIDTHS_A1_40, e1=360, sci2_max_re=1000, enable=False)
     case = Case("drops_disabled", 8, pool)
@@ -460,7 +515,7 @@ def case_drops_payload():
 
 
 CASES = [case_smoke, case_random, case_slots, case_workload, case_extremes, case_extremes_puncture,
-         case_extremes_shorten, case_extremes_payload, case_drops, case_drops_disabled, case_drops_payload]
+         case_extremes_shorten, case_extremes_payload, case_drops, case_drops_early, case_drops_disabled, case_drops_payload]
 
 
 def main(argv):
