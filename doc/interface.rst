@@ -365,7 +365,8 @@ AXI4-Lite registers
 The slave follows the AXI4-Lite protocol on ``reg_clk`` with a 12-bit byte
 address and 32-bit data. Address bits [1:0] are ignored. Every response is
 OKAY. Unmapped addresses read 0 and ignore writes, and writes to read-only
-registers are ignored. The byte strobes are honoured per byte on RW registers.
+registers are ignored. The byte strobes are honoured per byte on RW registers,
+except on the counters, which take only a write with all four strobes set.
 
 A write needs both AW and W. The slave takes each of them as it comes, in the
 same cycle or apart and in either order, and writes the register once it holds
@@ -401,22 +402,22 @@ later edge returns the new one.
      - busy
    * - 0x010
      - ``CNT_DECODED``
-     - RO
+     - RW, preset
      - 0
      - reports made
    * - 0x014
      - ``CNT_CRC_FAIL``
-     - RO
+     - RW, preset
      - 0
      - reports with ``crc_ok`` = 0
    * - 0x018
      - ``CNT_DROPPED``
-     - RO
+     - RW, preset
      - 0
      - codewords dropped
    * - 0x01C
      - ``CNT_LEN_ERR``
-     - RO
+     - RW, preset
      - 0
      - reports with ``len_err`` = 1
    * - 0x020
@@ -499,6 +500,18 @@ The counters are 32 bits and saturate at 0xFFFF_FFFF. A core reset or
 ``CTRL.clear`` sets them to 0. They are read as levels from the core, so a
 test reads them once the stream has ended and ``STATUS.busy`` reads 0. While
 traffic runs, a read may or may not include codewords in flight.
+
+A write to a counter with all four byte strobes set presets that counter to
+the written value, and a write with any strobe clear is ignored. The preset is
+how software and tests reach saturation without billions of events. It crosses
+to the core as the clear does and takes effect on the ``core_clk`` edge that
+follows the ``reg_clk`` edge on which the register file performs the write, so
+the timing rule of the register file holds. A read whose AR is taken on the
+same edge as the later of the write's AW and W returns the count before the
+preset, and a read taken on any later edge returns the preset value plus the
+events counted since. For example, a write of 0xFFFF_FFFD to
+``CNT_DROPPED`` followed by three drops reads 0xFFFF_FFFF, and so does a write
+of 0xFFFF_FFFF followed by one more drop.
 
 .. list-table:: Pool registers
    :header-rows: 1
@@ -616,6 +629,18 @@ Where requests meet
    * - Counter event on the core edge where a clear takes effect
      - The clear wins, so that event is not counted. Every later event is
        counted from 0.
+   * - Counter event on the core edge where a preset of that counter takes
+       effect
+     - The preset wins, so that event is not counted. Every later event is
+       counted from the preset value. A preset of one counter leaves the
+       others counting.
+   * - Clear and preset written one after the other
+     - AXI writes complete at least two ``reg_clk`` cycles apart, so the two
+       never take effect on one edge, and the later write wins.
+   * - Counter preset written while the core is in reset
+     - The preset is dropped, like a clear, and the counters read 0 after the
+       reset. A preset whose write is performed on the ``reg_clk`` edge at
+       which the core's synchronized reset ends is dropped as well.
    * - Report back-pressure while decodes continue
      - Decoded results wait in the queue and in the decoder, the next codeword
        fills the idle buffer, and its last beat waits. No report is lost or
@@ -654,8 +679,9 @@ Where requests meet
        response, and the master is expected to be reset with it. Registers
        return to reset values. Captured codewords finish with their
        configuration, and later ones are dropped because ``CTRL.enable`` is
-       0. No false counter clear is made. The LLR and
-       report streams go on.
+       0. No false counter clear or preset is made, and the counters keep
+       their values. A preset whose AXI write gets no response may be lost.
+       The LLR and report streams go on.
    * - Both resets
      - Everything except the through-bus returns to its reset state.
    * - Through-bus during any reset

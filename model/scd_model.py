@@ -650,6 +650,11 @@ SHADOW_MASKS.update({REG_RATE + 4 * m: 0x3FF for m in range(32)})
 SHADOW_MASKS.update({REG_CAND + 4 * c: 0x1F01 for c in range(CANDIDATES)})
 
 
+COUNTER_MAX = 0xFFFF_FFFF
+COUNTER_NAMES = {REG_CNT_DECODED: "decoded", REG_CNT_CRC_FAIL: "crc_fail",
+                 REG_CNT_DROPPED: "dropped", REG_CNT_LEN_ERR: "len_err"}
+
+
 def second_stage_coding(pool_coding):
     coding = STAGE_CODING[SECOND_STAGE]
     if pool_coding & 1:
@@ -742,19 +747,23 @@ class ScdModel:
                 self.active = dict(self.shadow)
             if data & 4:
                 self.counters = dict.fromkeys(self.counters, 0)
+        elif address in COUNTER_NAMES:
+            self.counters[COUNTER_NAMES[address]] = data & COUNTER_MAX
         elif address in SHADOW_MASKS:
             self.shadow[address] = data & SHADOW_MASKS[address]
 
     def read(self, address):
-        counters = {REG_CNT_DECODED: "decoded", REG_CNT_CRC_FAIL: "crc_fail",
-                    REG_CNT_DROPPED: "dropped", REG_CNT_LEN_ERR: "len_err"}
         if address == REG_ID:
             return ID_VALUE
         if address == REG_CTRL:
             return int(self.enable)
-        if address in counters:
-            return self.counters[counters[address]]
+        if address in COUNTER_NAMES:
+            return self.counters[COUNTER_NAMES[address]]
         return self.shadow.get(address, 0)
+
+    def count(self, name, event=True):
+        if event:
+            self.counters[name] = min(self.counters[name] + 1, COUNTER_MAX)
 
     def _cand_entry(self, cand):
         value = self.active[REG_CAND + 4 * cand]
@@ -797,7 +806,7 @@ class ScdModel:
     def codeword(self, stage, cand, beats):
         setup = self.codeword_setup(stage, cand)
         if setup is None:
-            self.counters["dropped"] += 1
+            self.count("dropped")
             return None
 
         expected = -(-setup.e // 8)
@@ -824,9 +833,9 @@ class ScdModel:
                     e2 = derived
                     self.params[cand] = (fields["sci2_format"], e2)
 
-        self.counters["decoded"] += 1
-        self.counters["crc_fail"] += int(not result.crc_ok)
-        self.counters["len_err"] += int(len_err)
+        self.count("decoded")
+        self.count("crc_fail", not result.crc_ok)
+        self.count("len_err", len_err)
         _, subchannel = self._cand_entry(cand)
         return Report(stage, cand, subchannel, result.crc_ok, len_err, result.metric, setup.a, setup.n,
                       fields, params_valid, e2, result.payload)

@@ -271,6 +271,12 @@ def test_sequencer():
     assert words[2] >> 62 == 1 and words[3] >> 16 == model.bits_value(payload2)
     assert block.counters == dict(decoded=2, crc_fail=0, dropped=2, len_err=0)
 
+    # a preset, then counting into saturation
+    block.write(model.REG_CNT_DROPPED, 0xFFFF_FFFE)
+    block.run(model.beats_for(1, 9, [0] * 64) * 2)
+    assert block.read(model.REG_CNT_DROPPED) == 0xFFFF_FFFF
+    assert block.read(model.REG_CNT_DECODED) == 2
+
 
 def test_pool_coding():
     rng = random.Random(6)

@@ -2,7 +2,8 @@
 // copies into the active set that the core uses. Every handshake output is a register, and
 // an accepted address and its data are held for one cycle before the file is read or
 // written, so a read and a write in the same cycle return the old value. The counter clear
-// leaves as a toggle that the core edge-detects.
+// and the counter preset leave as toggles that the core edge-detects, the preset with its
+// counter index and value held beside it.
 module scd_regs
   import scd_pkg::*;
 (
@@ -40,6 +41,9 @@ module scd_regs
   output logic [NUM_CAND-1:0]   cand_enable,
   output logic [NUM_CAND*5-1:0] cand_subch,
   output logic                  cnt_clear_toggle,
+  output logic                  cnt_preset_toggle,
+  output logic [1:0]            cnt_preset_index,
+  output logic [31:0]           cnt_preset_value,
   input  logic [31:0]           cnt_decoded,
   input  logic [31:0]           cnt_crc_fail,
   input  logic [31:0]           cnt_dropped,
@@ -57,6 +61,7 @@ module scd_regs
   localparam logic [9:0] ADDR_CNT_CRC_FAIL = 10'h005;
   localparam logic [9:0] ADDR_CNT_DROPPED  = 10'h006;
   localparam logic [9:0] ADDR_CNT_LEN_ERR  = 10'h007;
+  localparam logic [7:0] GROUP_COUNTERS    = 8'h01;
   localparam logic [9:0] ADDR_POOL_E1      = 10'h008;
   localparam logic [9:0] ADDR_POOL_WIDTHS  = 10'h009;
   localparam logic [9:0] ADDR_POOL_BETA    = 10'h00A;
@@ -133,6 +138,7 @@ module scd_regs
   logic [4:0] write_index;
   logic       commit;
   logic       clear;
+  logic       preset;
 
   assign write_index  = aw_word_q[4:0];
   assign write_ctrl   = write && (aw_word_q == ADDR_CTRL);
@@ -145,6 +151,7 @@ module scd_regs
   assign write_cand   = write && (aw_word_q[9:5] == PAGE_CAND);
   assign commit       = write_ctrl && w_strobe_q[0] && w_data_q[1];
   assign clear        = write_ctrl && w_strobe_q[0] && w_data_q[2];
+  assign preset       = write && (aw_word_q[9:2] == GROUP_COUNTERS) && (w_strobe_q == 4'b1111);
 
   // CTRL
   always_ff @(posedge clk) begin
@@ -162,6 +169,23 @@ module scd_regs
       cnt_clear_toggle <= 1'b0;
     end else if (clear && core_rst_n) begin
       cnt_clear_toggle <= !cnt_clear_toggle;
+    end
+  end
+
+  // counter preset, dropped during a core reset like the clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cnt_preset_toggle <= 1'b0;
+    end else if (preset && core_rst_n) begin
+      cnt_preset_toggle <= !cnt_preset_toggle;
+    end
+  end
+
+  // The core reads the index and value only on a toggle change, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (preset && core_rst_n) begin
+      cnt_preset_index <= aw_word_q[1:0];
+      cnt_preset_value <= w_data_q;
     end
   end
 

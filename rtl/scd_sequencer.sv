@@ -19,6 +19,9 @@ module scd_sequencer
   input  logic [NUM_CAND-1:0]   cand_enable,
   input  logic [NUM_CAND*5-1:0] cand_subch,
   input  logic                  cnt_clear_toggle,
+  input  logic                  cnt_preset_toggle,
+  input  logic [1:0]            cnt_preset_index,
+  input  logic [31:0]           cnt_preset_value,
   output logic [31:0]           cnt_decoded,
   output logic [31:0]           cnt_crc_fail,
   output logic [31:0]           cnt_dropped,
@@ -377,6 +380,16 @@ module scd_sequencer
   // reset of one domain alone never clears the counters by accident.
   assign clear_event = rst_n && reg_rst_n && (cnt_clear_toggle != toggle_seen_q);
 
+  // counter preset from the register domain, under the same rule
+  logic preset_seen_q;
+  logic preset_event;
+
+  always_ff @(posedge clk) begin
+    preset_seen_q <= cnt_preset_toggle;
+  end
+
+  assign preset_event = rst_n && reg_rst_n && (cnt_preset_toggle != preset_seen_q);
+
   // saturating counters
   logic [31:0] count_q     [4];
   logic [3:0]  count_event;
@@ -392,6 +405,8 @@ module scd_sequencer
     for (int i = 0; i < 4; i++) begin
       if (!rst_n || clear_event) begin
         count_q[i] <= '0;
+      end else if (preset_event && (cnt_preset_index == 2'(i))) begin
+        count_q[i] <= cnt_preset_value;
       end else if (count_event[i]) begin
         count_q[i] <= count_q[i] + 32'(count_q[i] != '1);
       end

@@ -58,6 +58,9 @@ module tb_scd_regs;
   logic [NUM_CAND-1:0]   cand_enable;
   logic [NUM_CAND*5-1:0] cand_subch;
   logic                  cnt_clear_toggle;
+  logic                  cnt_preset_toggle;
+  logic [1:0]            cnt_preset_index;
+  logic [31:0]           cnt_preset_value;
   logic [31:0]           cnt_decoded;
   logic [31:0]           cnt_crc_fail;
   logic [31:0]           cnt_dropped;
@@ -74,73 +77,79 @@ module tb_scd_regs;
   logic      rpt_last;
 
   scd_regs u_regs (
-    .clk              (reg_clk),
-    .rst_n            (reg_rst_n),
-    .core_rst_n       (core_rst_n),
-    .test_en          (1'b0),
-    .axi_awvalid      (awvalid),
-    .axi_awready      (awready),
-    .axi_awaddr       (awaddr),
-    .axi_wvalid       (wvalid),
-    .axi_wready       (wready),
-    .axi_wdata        (wdata),
-    .axi_wstrb        (wstrb),
-    .axi_bvalid       (bvalid),
-    .axi_bready       (bready),
-    .axi_bresp        (bresp),
-    .axi_arvalid      (arvalid),
-    .axi_arready      (arready),
-    .axi_araddr       (araddr),
-    .axi_rvalid       (rvalid),
-    .axi_rready       (rready),
-    .axi_rdata        (rdata),
-    .axi_rresp        (rresp),
-    .cfg              (cfg),
-    .cfg_enable       (cfg_enable),
-    .cand_enable      (cand_enable),
-    .cand_subch       (cand_subch),
-    .cnt_clear_toggle (cnt_clear_toggle),
-    .cnt_decoded      (cnt_decoded),
-    .cnt_crc_fail     (cnt_crc_fail),
-    .cnt_dropped      (cnt_dropped),
-    .cnt_len_err      (cnt_len_err),
-    .status_busy      (status_busy)
+    .clk               (reg_clk),
+    .rst_n             (reg_rst_n),
+    .core_rst_n        (core_rst_n),
+    .test_en           (1'b0),
+    .axi_awvalid       (awvalid),
+    .axi_awready       (awready),
+    .axi_awaddr        (awaddr),
+    .axi_wvalid        (wvalid),
+    .axi_wready        (wready),
+    .axi_wdata         (wdata),
+    .axi_wstrb         (wstrb),
+    .axi_bvalid        (bvalid),
+    .axi_bready        (bready),
+    .axi_bresp         (bresp),
+    .axi_arvalid       (arvalid),
+    .axi_arready       (arready),
+    .axi_araddr        (araddr),
+    .axi_rvalid        (rvalid),
+    .axi_rready        (rready),
+    .axi_rdata         (rdata),
+    .axi_rresp         (rresp),
+    .cfg               (cfg),
+    .cfg_enable        (cfg_enable),
+    .cand_enable       (cand_enable),
+    .cand_subch        (cand_subch),
+    .cnt_clear_toggle  (cnt_clear_toggle),
+    .cnt_preset_toggle (cnt_preset_toggle),
+    .cnt_preset_index  (cnt_preset_index),
+    .cnt_preset_value  (cnt_preset_value),
+    .cnt_decoded       (cnt_decoded),
+    .cnt_crc_fail      (cnt_crc_fail),
+    .cnt_dropped       (cnt_dropped),
+    .cnt_len_err       (cnt_len_err),
+    .status_busy       (status_busy)
   );
 
   scd_sequencer u_sequencer (
-    .clk              (core_clk),
-    .rst_n            (core_rst_n),
-    .reg_rst_n        (reg_rst_n),
-    .test_en          (1'b0),
-    .cfg              (cfg),
-    .cfg_enable       (cfg_enable),
-    .cand_enable      (cand_enable),
-    .cand_subch       (cand_subch),
-    .cnt_clear_toggle (cnt_clear_toggle),
-    .cnt_decoded      (cnt_decoded),
-    .cnt_crc_fail     (cnt_crc_fail),
-    .cnt_dropped      (cnt_dropped),
-    .cnt_len_err      (cnt_len_err),
-    .status_busy      (status_busy),
-    .cw_req           (cw_req),
-    .cw_stage         (1'b0),
-    .cw_cand          (5'd0),
-    .cw_buf           (1'b0),
-    .cw_ack           (cw_ack),
-    .cw_desc          (cw_desc),
-    .rr_done          (1'b0),
-    .rr_done_buf      (1'b0),
-    .rr_len_err       (1'b0),
-    .res_valid        (1'b0),
-    .res_ready        (res_ready),
-    .res_buf          (1'b0),
-    .res_crc_ok       (1'b0),
-    .res_metric       (12'd0),
-    .res_payload      (64'd0),
-    .rpt_valid        (rpt_valid),
-    .rpt_ready        (1'b1),
-    .rpt_data         (rpt_data),
-    .rpt_last         (rpt_last)
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .reg_rst_n         (reg_rst_n),
+    .test_en           (1'b0),
+    .cfg               (cfg),
+    .cfg_enable        (cfg_enable),
+    .cand_enable       (cand_enable),
+    .cand_subch        (cand_subch),
+    .cnt_clear_toggle  (cnt_clear_toggle),
+    .cnt_preset_toggle (cnt_preset_toggle),
+    .cnt_preset_index  (cnt_preset_index),
+    .cnt_preset_value  (cnt_preset_value),
+    .cnt_decoded       (cnt_decoded),
+    .cnt_crc_fail      (cnt_crc_fail),
+    .cnt_dropped       (cnt_dropped),
+    .cnt_len_err       (cnt_len_err),
+    .status_busy       (status_busy),
+    .cw_req            (cw_req),
+    .cw_stage          (1'b0),
+    .cw_cand           (5'd0),
+    .cw_buf            (1'b0),
+    .cw_ack            (cw_ack),
+    .cw_desc           (cw_desc),
+    .rr_done           (1'b0),
+    .rr_done_buf       (1'b0),
+    .rr_len_err        (1'b0),
+    .res_valid         (1'b0),
+    .res_ready         (res_ready),
+    .res_buf           (1'b0),
+    .res_crc_ok        (1'b0),
+    .res_metric        (12'd0),
+    .res_payload       (64'd0),
+    .rpt_valid         (rpt_valid),
+    .rpt_ready         (1'b1),
+    .rpt_data          (rpt_data),
+    .rpt_last          (rpt_last)
   );
 
   int errors = 0;
@@ -161,7 +170,8 @@ module tb_scd_regs;
   always @(posedge core_clk) begin
     if (core_rst_n === 1'b0) core_reset_seen <= 1'b1;
     if (reg_reset_seen && $isunknown({awready, wready, bvalid, bresp, arready, rvalid, rresp, cfg_enable,
-                                      cfg, cand_enable, cand_subch, cnt_clear_toggle})) begin
+                                      cfg, cand_enable, cand_subch, cnt_clear_toggle,
+                                      cnt_preset_toggle})) begin
       fail("unknown register-domain output");
     end
     if (core_reset_seen && reg_reset_seen && $isunknown({cw_ack, res_ready, rpt_valid, rpt_last, status_busy,
@@ -384,6 +394,30 @@ module tb_scd_regs;
   logic [31:0] value;
   logic [31:0] count_before;
 
+  // core edges of the last preset and the last counted drop, seen as the sequencer sees them
+  longint core_edges   = 0;
+  longint preset_edge  = -1;
+  longint drop_edge    = -1;
+  logic   preset_level = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (core_rst_n === 1'b1 && reg_rst_n === 1'b1 && cnt_preset_toggle !== preset_level) begin
+      preset_edge = core_edges;
+    end
+    preset_level = cnt_preset_toggle;
+    if (cw_ack === 1'b1 && cw_desc.drop === 1'b1) begin
+      drop_edge = core_edges;
+    end
+  end
+
+  task automatic preset(input int index, input logic [31:0] data);
+    axi_write(12'h010 + 12'(4 * index), data, 4'b1111);
+  endtask
+
+  int same_edge;
+  logic toggle_before;
+
   initial begin
     init_expected();
 
@@ -479,6 +513,10 @@ module tb_scd_regs;
 
     $display("test: counters and clear");
     // counters count drops and clear on request, on either phase of the core clock
+    // The random writes above may have preset the counters.
+    for (int i = 0; i < 4; i++) begin
+      preset(i, 32'd0);
+    end
     drop_many(5);
     check_read(12'h018, 32'd5, "CNT_DROPPED");
     check_read(12'h010, 32'd0, "CNT_DECODED");
@@ -597,6 +635,135 @@ module tb_scd_regs;
         repeat (4) @(posedge core_clk);
         if (cnt_dropped !== 32'd2 && cnt_dropped !== count_before + 32'd2) begin
           fail($sformatf("reset %0d at offset %0d: CNT_DROPPED %0d", which, offset, cnt_dropped));
+        end
+        check_read(12'h018, cnt_dropped, "counter read");
+      end
+    end
+
+    $display("test: counter preset");
+    // every counter takes a full-word write, and no other counter moves
+    clear_counters();
+    for (int i = 0; i < 4; i++) begin
+      preset(i, 32'hA5A5_0000 + 32'(i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      check_read(12'h010 + 12'(4 * i), 32'hA5A5_0000 + 32'(i), $sformatf("counter %0d preset", i));
+    end
+    axi_write(12'h018, 32'h0000_0000, 4'b0111);
+    check_read(12'h018, 32'hA5A5_0002, "write without every byte strobe");
+    check_all("configuration after presets");
+
+    // a read taken with the write returns the old count, a later one the new
+    @(posedge reg_clk);
+    #1;
+    fork
+      preset(1, 32'h0000_0077);
+      axi_read(12'h014, value);
+    join
+    if (value !== 32'hA5A5_0001) fail($sformatf("read with a preset gave 0x%08h", value));
+    check_read(12'h014, 32'h0000_0077, "read after a preset");
+
+    // saturation
+    preset(2, 32'hFFFF_FFFF);
+    drop_one();
+    check_read(12'h018, 32'hFFFF_FFFF, "one drop after a preset to 0xFFFF_FFFF");
+    preset(2, 32'hFFFF_FFFD);
+    drop_many(3);
+    check_read(12'h018, 32'hFFFF_FFFF, "three drops after a preset to 0xFFFF_FFFD");
+    drop_one();
+    check_read(12'h018, 32'hFFFF_FFFF, "drop at saturation");
+    check_read(12'h010, 32'hA5A5_0000, "CNT_DECODED beside a saturated counter");
+
+    // clear and preset written back to back: the later write wins
+    preset(2, 32'd55);
+    clear_counters();
+    check_read(12'h018, 32'd0, "clear after a preset");
+    clear_counters();
+    preset(2, 32'd66);
+    check_read(12'h018, 32'd66, "preset after a clear");
+
+    // A drop on the core edge where the preset takes effect is lost, an earlier one is
+    // overwritten and a later one is counted. The sweep must hit that edge at least once.
+    same_edge = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      preset(2, 32'd100);
+      fork
+        begin
+          repeat (2) @(posedge reg_clk);
+          preset(2, 32'd200);
+        end
+        begin
+          repeat (offset) @(posedge core_clk);
+          drop_one();
+        end
+      join
+      repeat (4) @(posedge core_clk);
+      if (drop_edge == preset_edge) same_edge++;
+      check_read(12'h018, (drop_edge > preset_edge) ? 32'd201 : 32'd200,
+                 $sformatf("drop %0d edges after the preset", drop_edge - preset_edge));
+    end
+    if (same_edge == 0) fail("no drop fell on the edge of a preset");
+
+    // A preset written during a core reset is dropped, and none appears after it.
+    for (int phase = 0; phase < 2; phase++) begin
+      preset(2, 32'd9);
+      fork
+        pulse_reset(1'b1, 1'b0, phase[0]);
+        begin
+          while (core_rst_n !== 1'b0) @(posedge core_clk);
+          toggle_before = cnt_preset_toggle;
+          preset(2, 32'd77);
+          if (cnt_preset_toggle !== toggle_before) fail("preset toggle moved during core reset");
+        end
+      join
+      while (core_rst_n !== 1'b1) @(posedge core_clk);
+      check_read(12'h018, 32'd0, $sformatf("preset during core reset, phase %0d", phase));
+      drop_many(2);
+      repeat (4) @(posedge core_clk);
+      check_read(12'h018, 32'd2, $sformatf("no preset after core reset, phase %0d", phase));
+    end
+
+    // A register reset alone keeps the counters, with the toggle at either level.
+    for (int phase = 0; phase < 2; phase++) begin
+      preset(2, 32'd31 + 32'(phase));
+      committed = expected;
+      pulse_reset(1'b0, 1'b1, phase[0]);
+      reset_expected();
+      committed = expected;
+      repeat (4) @(posedge reg_clk);
+      check_read(12'h018, 32'd31 + 32'(phase), $sformatf("register reset after a preset, phase %0d", phase));
+      if (cnt_preset_toggle !== 1'b0) fail("preset toggle not reset");
+    end
+
+    // resets in each core cycle around a preset: the counter ends preset, kept or cleared by
+    // the core reset, and never preset after the reset
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int which = 0; which < 2; which++) begin
+        preset(2, 32'd500);
+        preset(0, 32'd1);
+        fork
+          preset(2, 32'd600);
+          begin
+            repeat (offset) @(posedge core_clk);
+            #1;
+            if (which == 0) reg_rst_pin = 1'b0;
+            else core_rst_pin = 1'b0;
+            repeat (8) @(posedge core_clk);
+            #1;
+            reg_rst_pin  = 1'b1;
+            core_rst_pin = 1'b1;
+          end
+        join
+        while (reg_rst_n !== 1'b1 || core_rst_n !== 1'b1) @(posedge core_clk);
+        reset_expected();
+        committed = expected;
+        drop_many(2);
+        repeat (4) @(posedge core_clk);
+        if (which == 1 && (cnt_dropped !== 32'd2 || cnt_decoded !== 32'd0)) begin
+          fail($sformatf("core reset at offset %0d: CNT_DROPPED %0d", offset, cnt_dropped));
+        end
+        if (which == 0 && ((cnt_dropped !== 32'd502 && cnt_dropped !== 32'd602) || cnt_decoded !== 32'd1)) begin
+          fail($sformatf("register reset at offset %0d: CNT_DROPPED %0d", offset, cnt_dropped));
         end
         check_read(12'h018, cnt_dropped, "counter read");
       end
