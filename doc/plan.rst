@@ -184,8 +184,10 @@ register domain, and a one-cycle register strobe is seen on two core edges. The
 rule is therefore:
 
 * A register-domain event crosses as a toggle. The core keeps a copy of the
-  toggle and makes one event when the two differ. The only such event is the
-  counter clear (``CTRL`` bit 2).
+  toggle and makes one event when the two differ. There are two such events,
+  the counter clear (``CTRL`` bit 2) and the counter preset (a full-word write
+  to a ``CNT_*`` register). The preset's index and value are held as levels
+  beside its toggle, and they are stable from the register edge that flips it.
 * While either domain's synchronized reset is active, the core's copy follows
   the toggle and makes no event, so a reset of one domain alone never makes a
   false clear.
@@ -603,7 +605,9 @@ The decoder hands each result to the sequencer with ``res_valid`` and
 
 The register file gives the core the active configuration (``cfg``, type
 ``scd_cfg_t``), ``cfg_enable``, ``cand_enable[c]``, ``cand_subch[5c+4:5c]`` and
-the clear toggle ``cnt_clear_toggle``, all as ``reg_clk`` levels. The core gives
+the clear toggle ``cnt_clear_toggle``, and the preset toggle
+``cnt_preset_toggle`` with ``cnt_preset_index`` and ``cnt_preset_value``, all as
+``reg_clk`` levels. The core gives
 the register file the four counters and ``status_busy`` as ``core_clk`` levels.
 
 Memories
