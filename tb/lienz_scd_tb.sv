@@ -16,6 +16,8 @@ module lienz_scd_tb;
   localparam int LIMIT_512 = 1900;
   localparam int LIMIT_1024 = 3900;
   localparam int ERROR_LIMIT = 20;
+  localparam int CLEAR_SWEEP = 24;
+  localparam int CLEAR_DELAY = 12;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -636,6 +638,31 @@ module lienz_scd_tb;
     llr_last = beat[55];
   endtask
 
+  // One beat outside the case, offered until it is taken
+  task automatic send_beat(input logic [63:0] beat, output longint accept_cycle);
+    int stalled;
+    drive_beat(beat);
+    stalled = 0;
+    do begin
+      @(posedge core_clk);
+      stalled++;
+    end while (llr_ready !== 1'b1 && !source_stop && stalled < STALL_TIMEOUT);
+    accept_cycle = llr_ready === 1'b1 ? core_cycle : -1;
+    if (stalled == STALL_TIMEOUT)
+      fail($sformatf("llr_ready low for %0d cycles on a single beat", STALL_TIMEOUT));
+    settle();
+    llr_valid = 1'b0;
+    llr_last = 1'b0;
+  endtask
+
+  function automatic logic [63:0] dropped_beat();
+    logic [63:0] beat;
+    beat = '0;
+    beat[55] = 1'b1;
+    beat[52:48] = 5'd31;
+    return beat;
+  endfunction
+
   task automatic send_codewords(input int first, input int count);
     int stalled;
     source_running = 1'b1;
@@ -996,6 +1023,51 @@ module lienz_scd_tb;
     end
   endtask
 
+  // A clear and a counter event on one core edge. The drop of a one-beat codeword for candidate 31
+  // is stepped by one core cycle at a time across a CTRL.clear, with CNT_DROPPED at 2 or more
+  // before each clear. Each step must end at 0 (event before the clear or on its edge) or 1
+  // (event after it), the results must not fall as the event moves later, and both must occur.
+  task automatic clear_against_event();
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint accept_cycle;
+    bit done;
+    bit seen [2];
+
+    previous = 0;
+    seen = '{1'b0, 1'b0};
+    for (int step = 0; step < CLEAR_SWEEP; step++) begin
+      repeat (2) send_beat(dropped_beat(), accept_cycle);
+      repeat (40) @(posedge core_clk);
+      @(posedge reg_clk);
+      fork
+        begin
+          repeat (CLEAR_DELAY) @(posedge core_clk);
+          axi_write(ADDR_CTRL, shadow[ADDR_CTRL[11:2]] | CTRL_CLEAR, 4'hF, 1'b1, done);
+          if (done)
+            model_write(ADDR_CTRL, shadow[ADDR_CTRL[11:2]] | CTRL_CLEAR, 4'hF);
+        end
+        begin
+          repeat (step) @(posedge core_clk);
+          send_beat(dropped_beat(), accept_cycle);
+        end
+      join
+      repeat (40) @(posedge core_clk);
+      axi_read(ADDR_CNT_DROPPED, 1'b1, value, done);
+      if (value > 1)
+        fail($sformatf("clear with a drop %0d cycles after the clear's write: CNT_DROPPED %0d, expected 0 or 1",
+                       step - CLEAR_DELAY, value));
+      else if (value < previous)
+        fail($sformatf("clear with a drop %0d cycles after the clear's write: CNT_DROPPED %0d after %0d one step earlier",
+                       step - CLEAR_DELAY, value, previous));
+      else
+        seen[value] = 1'b1;
+      previous = value;
+    end
+    if (!seen[0] || !seen[1])
+      fail($sformatf("the drops never fell on both sides of the clear (0 seen %0d, 1 seen %0d)", seen[0], seen[1]));
+  endtask
+
   // Test: registers
   task automatic test_registers();
     logic [31:0] data;
@@ -1183,6 +1255,8 @@ module lienz_scd_tb;
       write_register(ADDR_CTRL, CTRL_CLEAR);
       check_counters(0, 0, 0, 0, $sformatf("clear after a core reset released with reg_clk %0d", phase));
     end
+
+    clear_against_event();
 
     // Back to the case configuration
     configure();
