@@ -15,6 +15,8 @@ module lienz_scd_tb;
   localparam int AXI_TIMEOUT = 1000;
   localparam int LIMIT_512 = 1900;
   localparam int LIMIT_1024 = 3900;
+  localparam int APART_CYCLES = 64;
+  localparam int MASK_WAIT_LIMIT = 60;
   localparam int ERROR_LIMIT = 20;
   localparam int CLEAR_SWEEP = 24;
   localparam int CLEAR_DELAY = 12;
@@ -156,6 +158,7 @@ module lienz_scd_tb;
   logic [63:0] report_mem [MAX_REPORT_WORDS + 2];
   logic [47:0] reg_mem [MAX_REG_WRITES + 2];
   logic [15:0] wait_mem [MAX_CODEWORDS + 2];
+  logic [31:0] latency_mem [MAX_REPORT_WORDS / 2 + 2];
   int beat_count = 0;
   int report_count = 0;
   int reg_write_count = 0;
@@ -195,7 +198,8 @@ module lienz_scd_tb;
 
     directory = {case_root, "/", case_name};
     if (!file_exists({directory, "/regs.hex"}) || !file_exists({directory, "/beats.hex"})
-        || !file_exists({directory, "/reports.hex"}) || !file_exists({directory, "/waits.hex"})) begin
+        || !file_exists({directory, "/reports.hex"}) || !file_exists({directory, "/waits.hex"})
+        || !file_exists({directory, "/latency.hex"})) begin
       fail($sformatf("case %s is missing or incomplete", directory));
       finish_run();
     end
@@ -209,8 +213,11 @@ module lienz_scd_tb;
       reg_mem[i] = '1;
     for (int i = 0; i < MAX_CODEWORDS + 2; i++)
       wait_mem[i] = '1;
+    for (int i = 0; i < MAX_REPORT_WORDS / 2 + 2; i++)
+      latency_mem[i] = '1;
     $readmemh({directory, "/regs.hex"}, reg_mem);
     $readmemh({directory, "/waits.hex"}, wait_mem);
+    $readmemh({directory, "/latency.hex"}, latency_mem);
     $readmemh({directory, "/beats.hex"}, beat_mem);
     $readmemh({directory, "/reports.hex"}, report_mem);
 
@@ -270,6 +277,11 @@ module lienz_scd_tb;
         expected_crc_fail++;
       if (header[50])
         expected_len_err++;
+    end
+
+    if (latency_mem[0] != 32'(report_count) || latency_mem[report_count + 1] != '1) begin
+      fail($sformatf("case %s: latency.hex does not hold %0d reports", case_name, report_count));
+      finish_run();
     end
 
     // A codeword starts only once as many reports as waits.hex gives have transferred.
@@ -628,6 +640,7 @@ module lienz_scd_tb;
   int source_started = 0;
   longint first_beat_cycle [MAX_CODEWORDS];
   longint last_beat_cycle [MAX_CODEWORDS];
+  longint last_beat_gap [MAX_CODEWORDS];
 
   task automatic drive_beat(input logic [63:0] beat);
     settle();
@@ -665,6 +678,8 @@ module lienz_scd_tb;
 
   task automatic send_codewords(input int first, input int count);
     int stalled;
+    longint previous_accept;
+    previous_accept = core_cycle;
     source_running = 1'b1;
     for (int cw = first; cw < first + count && !source_stop; cw++) begin
       while (hold_for_report[cw] >= 0 && hold_for_report[cw] < pass_limit && pass_reports <= hold_for_report[cw]
@@ -700,8 +715,11 @@ module lienz_scd_tb;
             first_beat_cycle[cw] = core_cycle;
             source_started = cw + 1;
           end
-          if (b == cw_end[cw])
+          if (b == cw_end[cw]) begin
             last_beat_cycle[cw] = core_cycle;
+            last_beat_gap[cw] = core_cycle - previous_accept;
+          end
+          previous_accept = core_cycle;
         end
       end
     end
@@ -720,6 +738,7 @@ module lienz_scd_tb;
   int worst_512 = -1;
   int worst_1024 = -1;
   int latency_count = 0;
+  int exact_count = 0;
 
   bit remap_on = 1'b0;
   bit remap_seen = 1'b0;
@@ -733,6 +752,7 @@ module lienz_scd_tb;
     for (int cw = 0; cw < codeword_count; cw++) begin
       first_beat_cycle[cw] = -1;
       last_beat_cycle[cw] = -1;
+      last_beat_gap[cw] = 0;
     end
     source_started = 0;
   endtask
@@ -743,6 +763,8 @@ module lienz_scd_tb;
     logic [63:0] remapped_header;
     longint last_cycle;
     int latency;
+    int apart;
+    int back_to_back;
     int index;
 
     index = pass_reports;
@@ -785,10 +807,27 @@ module lienz_scd_tb;
                      report_codeword[index]));
       return;
     end
-    if (ready_low_cycle >= last_cycle || header[50])
+    if (header[50])
       return;
     latency = int'(header_cycle - last_cycle);
+    apart = int'(latency_mem[1 + index][31:16]);
+    back_to_back = int'(latency_mem[1 + index][15:0]);
+    if (latency < apart)
+      fail($sformatf("case %s: report %0d: decode took %0d cycles, less than the %0d of the formula", case_name,
+                     index, latency, apart));
+    if (ready_low_cycle >= last_cycle)
+      return;
+
+    // With rpt_ready high throughout the formula is exact once the last beat came apart from the one before.
+    if (last_beat_gap[report_codeword[index]] >= APART_CYCLES && latency != apart)
+      fail($sformatf("case %s: report %0d: decode took %0d cycles, the formula gives %0d (last beat %0d cycles after the one before)",
+                     case_name, index, latency, apart, last_beat_gap[report_codeword[index]]));
+    if (latency > back_to_back + MASK_WAIT_LIMIT)
+      fail($sformatf("case %s: report %0d: decode took %0d cycles, more than %0d back to back and %0d of mask wait",
+                     case_name, index, latency, back_to_back, MASK_WAIT_LIMIT));
     latency_count++;
+    if (last_beat_gap[report_codeword[index]] >= APART_CYCLES)
+      exact_count++;
     if (header[30:27] <= 4'd9 && latency > LIMIT_512)
       fail($sformatf("case %s: report %0d (n %0d): decode took %0d cycles, limit %0d", case_name, index,
                      header[30:27], latency, LIMIT_512));
@@ -1366,7 +1405,8 @@ module lienz_scd_tb;
 
   // End of run
   task automatic finish_run();
-    $display("%s: %0d core cycles, %0d decode latencies measured", run_label, core_cycle, latency_count);
+    $display("%s: %0d core cycles, %0d decode latencies measured, %0d of them against the exact figure", run_label,
+             core_cycle, latency_count, exact_count);
     if (worst_512 >= 0)
       $display("FIGURE decode_cycles_512 %0d", worst_512);
     if (worst_1024 >= 0)
