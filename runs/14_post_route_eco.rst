@@ -64,3 +64,15 @@ mode ended 0.9 ps short of the margin, which is still a pass. The input-port fig
 the layout tool on its own extraction, since sign-off times the ports with the BUFx4 driver only.
 Antennas, DRC and LVS were not run on this database; the whole sign-off of the closing run covers
 them.
+
+Run 21 rebuilt the layout with the stage in ``make gds`` (2 minutes 18 seconds from synthesis to
+GDS, the same ECO figures to the tenth of a picosecond) and ran the whole sign-off on it::
+
+    PASS  slack        36 of 36 items passed, 264 s
+    PASS  drc          3 of 3 items passed, 770 s
+    figures: ... cell_area_um2=8722.6 ... power_mw=74.988 period_ns=1.176 setup_slack_ns=0.051364
+    hold_slack_ns=0.010576 ...
+    SIGNOFF PASS lienz_scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The bench of that run was the working copy of the moment, so its bench and mutant figures are not
+the release's.

@@ -34,6 +34,7 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 18   ``4307565``  SIGNOFF PASS        +51.4     0         +5.8       n/a       0      8,644     `13_signoff_after_freeze.rst`_
 19   ``4307565``  make signoff        +51.4     0         +5.8       n/a       0      8,644     `13_signoff_after_freeze.rst`_
 20   ``4307565``  post-route ECO      +51.4     0         +10.6      n/a       0      8,723     `14_post_route_eco.rst`_
+21   ``4307565``  SIGNOFF PASS        +51.4     0         +10.6      n/a       0      8,723     `14_post_route_eco.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
