@@ -219,7 +219,8 @@ signoff:
 
 # hand-off views of the routed block
 # One session writes the LEF, the netlist and the SDC, and each corner's SPEF and Liberty model
-# come from a session of its own.
+# come from a session of its own. A third session for each corner times the layout's ports with
+# the model's constraints and parasitics, and the view check holds the models to it.
 VIEWS_DB ?= $(FLOW_OUT)/8_route.odb
 VIEWS_OUT ?= $(FLOW_OUT)/views
 VIEWS_CORNERS := slow typical fast
@@ -229,16 +230,16 @@ VIEWS_INPUTS = $(VIEWS_DB) $(FLOW_SRC)/flow/views.tcl $(FLOW_SRC)/constraints/li
 define run_views
 	@mkdir -p $(VIEWS_WORK)
 	cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
-	    VIEWS_WORK=$(VIEWS_WORK) CORNER=$(1) $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$(2).log 2>&1 \
+	    VIEWS_WORK=$(VIEWS_WORK) CORNER=$(1) VIEWS_STEP=$(3) $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$(2).log 2>&1 \
 	    || { tail -30 $(VIEWS_WORK)/$(2).log; exit 1; }
 endef
 
 .PHONY: views
 
 views: $(VIEWS_OUT)/lienz_scd.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/lienz_scd_$(corner).lib) \
-    $(FLOW_OUT)/final.gds
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/ports_$(corner).txt) $(FLOW_OUT)/final.gds
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_OUT) --rtl $(FLOW_SRC)/rtl/lienz_scd.sv \
-	    --corners $(VIEWS_CORNERS) --gds $(FLOW_OUT)/final.gds
+	    --corners $(VIEWS_CORNERS) --gds $(FLOW_OUT)/final.gds --port-timing $(VIEWS_WORK)
 	@ls -l $(VIEWS_OUT) $(FLOW_OUT)/final.gds
 
 $(VIEWS_OUT)/lienz_scd.lef $(VIEWS_OUT)/lienz_scd.v $(VIEWS_OUT)/lienz_scd.sdc $(VIEWS_OUT)/lienz_scd_shift.sdc &: \
@@ -247,3 +248,6 @@ $(VIEWS_OUT)/lienz_scd.lef $(VIEWS_OUT)/lienz_scd.v $(VIEWS_OUT)/lienz_scd.sdc $
 
 $(VIEWS_OUT)/lienz_scd_%.lib $(VIEWS_OUT)/lienz_scd_%.spef: $(VIEWS_INPUTS)
 	$(call run_views,$*,$*)
+
+$(VIEWS_WORK)/ports_%.txt: $(VIEWS_OUT)/lienz_scd_%.lib $(VIEWS_INPUTS)
+	$(call run_views,$*,ports_$*,ports)

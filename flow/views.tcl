@@ -1,10 +1,12 @@
-# Hand-off views of the routed block: LEF, netlist and SDC, or one corner's SPEF and Liberty
+# Hand-off views of the routed block: LEF, netlist and SDC, one corner's SPEF and Liberty, or that
+# corner's port timing on the layout
 
 set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 set layout [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$flow_out/8_route.odb"}]
 set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "$flow_out/views"}]
 set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "$flow_out/views_work"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+set step [expr {[info exists ::env(VIEWS_STEP)] ? $::env(VIEWS_STEP) : "model"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/lienz_scd.sdc"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -48,6 +50,113 @@ if {$corner eq ""} {
     }
     write_sdc -mode func -digits 4 $views/$top.sdc
     write_sdc -mode shift -digits 4 $views/${top}_shift.sdc
+    exit
+}
+
+# port timing of the layout
+# This session reads back the constraints and parasitics that the model session used, and times
+# every data port of the four interfaces from the port itself, so the port budgets drop out just as
+# the model writer drops them. The model's setup and hold values keep the 5% derates and leave out
+# the clock uncertainty. Its clock-to-output arcs carry no derate at all, so the outputs are timed
+# with the derates unset.
+if {$step eq "ports"} {
+    set ::sdc_mode func
+    read_sdc $work/${top}_$corner.sdc
+    set_propagated_clock [all_clocks]
+    source $platform/setRC.tcl
+    read_spef $views/${top}_$corner.spef
+
+    # Times of one path of a full_clock report, in the report's own order: the clock edges, the
+    # input port's arrival, the data arrival, the capture clock at the register and the check.
+    proc path_times {report} {
+        set number {(-?[0-9]+\.[0-9]+)}
+        set paths {}
+        foreach block [lrange [split [string map {Startpoint: \x01} $report] \x01] 1 end] {
+            set path [dict create edges {} from_input 0]
+            set last ""
+            set state data
+            foreach line [split $block \n] {
+                if {[regexp "^\\s*$number\\s+$number\\s+clock (\\S+) \\(rise edge\\)" $line -> delay time clock]} {
+                    dict lappend path edges [list $clock $time]
+                } elseif {[regexp "^\\s*$number\\s+$number\\s+(?:\\S )?input external delay" $line]} {
+                    set state input
+                } elseif {$state eq "input" && [regexp "^\\s*$number\\s+$number\\s+\\S \\S+ \\(in\\)" $line -> delay time]} {
+                    dict set path from_input 1
+                    dict set path start $time
+                    set state data
+                } elseif {[regexp "^\\s*$number\\s+data arrival time" $line -> time] && ![dict exists $path arrival]} {
+                    dict set path arrival $time
+                } elseif {[regexp "^\\s*$number\\s+$number\\s+clock (uncertainty|reconvergence pessimism)" $line]} {
+                    if {![dict exists $path capture]} {
+                        dict set path capture $last
+                    }
+                } elseif {[regexp "^\\s*$number\\s+$number\\s+library (setup|hold) time" $line -> delay]} {
+                    dict set path margin $delay
+                }
+                regexp "^\\s*$number\\s+$number\\s" $line -> delay last
+            }
+            if {![dict exists $path arrival] || [llength [dict get $path edges]] != 2} {
+                error "views: report not understood:\n$block"
+            }
+            lappend paths $path
+        }
+        return $paths
+    }
+
+    set table [open $work/ports_$corner.txt w]
+    puts $table "# $top at $corner, ps: setup and hold from the port, early and late clock-to-output at its load"
+
+    # setup and hold at the inputs
+    foreach port [get_ports -filter "direction == input" {llr_* bus_in_* rpt_* axi_*}] {
+        set name [get_full_name $port]
+        foreach {delay check} {max setup min hold} {
+            foreach edge {rise fall} {
+                with_output_to_variable report {
+                    report_checks -${edge}_from $port -path_delay $delay -format full_clock -digits 4
+                }
+                foreach path [path_times $report] {
+                    if {![dict get $path from_input] || ![dict exists $path capture] || ![dict exists $path margin]} {
+                        error "views: $check path from $name has no input delay, capture clock or check"
+                    }
+                    lassign [lindex [dict get $path edges] 1] clock capture_edge
+                    set latency [expr {[dict get $path capture] - $capture_edge}]
+                    set data [expr {[dict get $path arrival] - [dict get $path start]}]
+                    if {$check eq "setup"} {
+                        set value [expr {$data - $latency - [dict get $path margin]}]
+                    } else {
+                        set value [expr {$latency - $data + [dict get $path margin]}]
+                    }
+                    puts $table [format "%s %s %s %s %.4f" $check $name $edge $clock $value]
+                }
+            }
+        }
+    }
+
+    # clock-to-output
+    unset_timing_derate
+    foreach port [get_ports -filter "direction == output" {llr_* bus_out_* rpt_* axi_*}] {
+        set name [get_full_name $port]
+        with_output_to_variable report {report_net -digits 4 $name}
+        if {![regexp {output port pin\s+([0-9.]+)} $report -> load]} {
+            error "views: no load found on $name"
+        }
+        foreach {delay side} {max late min early} {
+            foreach edge {rise fall} {
+                with_output_to_variable report {
+                    report_checks -${edge}_to $port -path_delay $delay -format full_clock -digits 4
+                }
+                foreach path [path_times $report] {
+                    if {[dict get $path from_input]} {
+                        error "views: $name is reached from an input, which the check does not compare"
+                    }
+                    lassign [lindex [dict get $path edges] 0] clock launch_edge
+                    set value [expr {[dict get $path arrival] - $launch_edge}]
+                    puts $table [format "%s %s %s %s %.4f %s" $side $name $edge $clock $value $load]
+                }
+            }
+        }
+    }
+    close $table
     exit
 }
 
