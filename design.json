@@ -79,7 +79,8 @@
       "+test=regs +case=random +seed=7",
       "+test=reset_core +case=random +seed=8",
       "+test=reset_reg +case=random +seed=9",
-      "+test=reset_both +case=smoke +seed=10"
+      "+test=reset_both +case=smoke +seed=10",
+      "+test=reset_steps +case=random +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

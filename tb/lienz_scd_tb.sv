@@ -511,6 +511,7 @@ module lienz_scd_tb;
   // Register model
   logic [31:0] shadow [1024];
   int clear_count = 0;
+  int preset_count = 0;
 
   function automatic logic [31:0] field_mask(logic [11:0] byte_addr);
     logic [11:0] addr;
@@ -534,6 +535,10 @@ module lienz_scd_tb;
     return '0;
   endfunction
 
+  function automatic bit is_counter(logic [11:0] byte_addr);
+    return byte_addr[11:4] == ADDR_CNT_DECODED[11:4];
+  endfunction
+
   function automatic bit is_live(logic [11:0] byte_addr);
     logic [11:0] addr;
     addr = {byte_addr[11:2], 2'b00};
@@ -553,6 +558,8 @@ module lienz_scd_tb;
       shadow[addr[11:2]] = (shadow[addr[11:2]] & ~byte_mask | data & byte_mask) & field_mask(addr);
     if (addr[11:2] == ADDR_CTRL[11:2] && strb[0] && data[2])
       clear_count++;
+    if (is_counter(addr) && strb == 4'hF)
+      preset_count++;
   endfunction
 
   function automatic void model_reset();
@@ -573,6 +580,14 @@ module lienz_scd_tb;
     axi_read(addr, 1'b0, data, done);
     if (done && data !== model_read(addr))
       fail($sformatf("%s read 0x%03h: got %h, expected %h", context_text, addr, data, model_read(addr)));
+  endtask
+
+  task automatic check_register_value(input logic [11:0] addr, input logic [31:0] expected, input string context_text);
+    logic [31:0] data;
+    bit done;
+    axi_read(addr, 1'b0, data, done);
+    if (done && data !== expected)
+      fail($sformatf("%s: read 0x%03h: got %h, expected %h", context_text, addr, data, expected));
   endtask
 
   task automatic check_address_space(input string context_text);
@@ -596,8 +611,8 @@ module lienz_scd_tb;
       axi_read(ADDR_CNT_DECODED + 12'(4*i), 1'b0, values[i], done);
   endtask
 
-  task automatic check_counters(input int decoded, input int crc_fail, input int dropped, input int len_err,
-                                input string context_text);
+  task automatic check_counters(input logic [31:0] decoded, input logic [31:0] crc_fail, input logic [31:0] dropped,
+                                input logic [31:0] len_err, input string context_text);
     logic [31:0] values [4];
     read_counters(values);
     if (values[0] !== 32'(decoded) || values[1] !== 32'(crc_fail) || values[2] !== 32'(dropped)
@@ -620,13 +635,23 @@ module lienz_scd_tb;
     check_counters(0, 0, 0, 0, "after clear");
   endtask
 
-  task automatic configure(input bit with_commit = 1'b1);
+  function automatic logic [31:0] reg_mem_value(input logic [11:0] addr);
+    for (int i = 0; i < reg_write_count; i++)
+      if (reg_mem[1 + i][43:32] == addr)
+        return reg_mem[1 + i][31:0];
+    return '0;
+  endfunction
+
+  task automatic configure(input bit with_commit = 1'b1, input bit eager = 1'b0);
     logic [31:0] data;
+    bit done;
     for (int i = 0; i < reg_write_count; i++) begin
       data = reg_mem[1 + i][31:0];
       if (!with_commit && reg_mem[1 + i][43:32] == ADDR_CTRL)
         data = data & ~CTRL_COMMIT;
-      write_register(reg_mem[1 + i][43:32], data);
+      axi_write(reg_mem[1 + i][43:32], data, 4'hF, eager, done);
+      if (done)
+        model_write(reg_mem[1 + i][43:32], data, 4'hF);
     end
   endtask
 
@@ -1062,19 +1087,30 @@ module lienz_scd_tb;
     end
   endtask
 
-  // A clear and a counter event on one core edge. The drop of a one-beat codeword for candidate 31
-  // is stepped by one core cycle at a time across a CTRL.clear, with CNT_DROPPED at 2 or more
-  // before each clear. Each step must end at 0 (event before the clear or on its edge) or 1
-  // (event after it), the results must not fall as the event moves later, and both must occur.
-  task automatic clear_against_event();
+  // A clear or a preset and a counter event on one core edge. The drop of a one-beat codeword for
+  // candidate 31 is stepped by one core cycle at a time across a CTRL.clear or a preset of
+  // CNT_DROPPED to a base, with the counter at least 2 away from the base before each write. Each
+  // step must end at the base (event before the write takes effect or on its edge) or one above
+  // (after it), the results must not fall as the event moves later, and both must occur.
+  task automatic write_against_event(input bit preset);
     logic [31:0] value;
     logic [31:0] previous;
+    logic [31:0] base;
+    logic [11:0] addr;
+    logic [31:0] data;
     longint accept_cycle;
     bit done;
     bit seen [2];
+    string what;
 
-    previous = 0;
+    base = preset ? 32'h0000_1000 : 32'h0;
+    addr = preset ? ADDR_CNT_DROPPED : ADDR_CTRL;
+    data = preset ? base : shadow[ADDR_CTRL[11:2]] | CTRL_CLEAR;
+    what = preset ? "preset" : "clear";
+    previous = base;
     seen = '{1'b0, 1'b0};
+    if (preset)
+      write_register(ADDR_CNT_DROPPED, base + 32'h100);
     for (int step = 0; step < CLEAR_SWEEP; step++) begin
       repeat (2) send_beat(dropped_beat(), accept_cycle);
       repeat (40) @(posedge core_clk);
@@ -1082,9 +1118,9 @@ module lienz_scd_tb;
       fork
         begin
           repeat (CLEAR_DELAY) @(posedge core_clk);
-          axi_write(ADDR_CTRL, shadow[ADDR_CTRL[11:2]] | CTRL_CLEAR, 4'hF, 1'b1, done);
+          axi_write(addr, data, 4'hF, 1'b1, done);
           if (done)
-            model_write(ADDR_CTRL, shadow[ADDR_CTRL[11:2]] | CTRL_CLEAR, 4'hF);
+            model_write(addr, data, 4'hF);
         end
         begin
           repeat (step) @(posedge core_clk);
@@ -1093,18 +1129,119 @@ module lienz_scd_tb;
       join
       repeat (40) @(posedge core_clk);
       axi_read(ADDR_CNT_DROPPED, 1'b1, value, done);
-      if (value > 1)
-        fail($sformatf("clear with a drop %0d cycles after the clear's write: CNT_DROPPED %0d, expected 0 or 1",
-                       step - CLEAR_DELAY, value));
+      if (value != base && value != base + 1)
+        fail($sformatf("%s with a drop %0d cycles after its write: CNT_DROPPED %0d, expected %0d or %0d", what,
+                       step - CLEAR_DELAY, value, base, base + 1));
       else if (value < previous)
-        fail($sformatf("clear with a drop %0d cycles after the clear's write: CNT_DROPPED %0d after %0d one step earlier",
-                       step - CLEAR_DELAY, value, previous));
+        fail($sformatf("%s with a drop %0d cycles after its write: CNT_DROPPED %0d after %0d one step earlier",
+                       what, step - CLEAR_DELAY, value, previous));
       else
-        seen[value] = 1'b1;
+        seen[value - base] = 1'b1;
       previous = value;
     end
     if (!seen[0] || !seen[1])
-      fail($sformatf("the drops never fell on both sides of the clear (0 seen %0d, 1 seen %0d)", seen[0], seen[1]));
+      fail($sformatf("the drops never fell on both sides of the %s (base seen %0d, one above seen %0d)", what,
+                     seen[0], seen[1]));
+  endtask
+
+  // Counter presets: strobes, read order, saturation, other counters, order against a clear
+  task automatic counter_presets();
+    logic [31:0] values [4];
+    logic [31:0] presets [4];
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [11:0] addr;
+    longint accept_cycle;
+    bit write_done;
+    bit read_done;
+    int dropped;
+
+    // A write with a strobe clear is ignored.
+    clear_counters();
+    for (int i = 0; i < 4; i++) begin
+      addr = ADDR_CNT_DECODED + 12'(4 * i);
+      write_register(addr, random_word(), 4'(1 + random_below(RNG_MAIN, 14)));
+      write_register(addr, 32'h0101_0101 * (i + 1));
+      write_register(addr, random_word(), 4'(1 + random_below(RNG_MAIN, 14)));
+    end
+    check_counters(32'h0101_0101, 32'h0202_0202, 32'h0303_0303, 32'h0404_0404, "presets among partial writes");
+
+    // A read taken with the write returns the count before, and one taken later the preset value.
+    for (int i = 0; i < 8; i++) begin
+      addr = ADDR_CNT_DECODED + 12'(4 * (i % 4));
+      axi_read(addr, 1'b1, old_value, read_done);
+      value = random_word();
+      fork
+        axi_write(addr, value, 4'hF, 1'b1, write_done);
+        begin
+          repeat (i / 4) @(posedge reg_clk);
+          axi_read(addr, 1'b1, presets[0], read_done);
+        end
+      join
+      if (read_accept_cycle <= write_accept_cycle && presets[0] !== old_value)
+        fail($sformatf("counter 0x%03h read with its preset: %h, expected the count before, %h", addr, presets[0],
+                       old_value));
+      if (read_accept_cycle > write_accept_cycle && presets[0] !== value)
+        fail($sformatf("counter 0x%03h read after its preset: %h, expected %h", addr, presets[0], value));
+      model_write(addr, value, 4'hF);
+    end
+
+    // Saturation of the dropped count, as the interface specification's examples give it
+    write_register(ADDR_CNT_DROPPED, 32'hFFFF_FFFD);
+    repeat (3) send_beat(dropped_beat(), accept_cycle);
+    repeat (40) @(posedge core_clk);
+    check_register_value(ADDR_CNT_DROPPED, 32'hFFFF_FFFF, "preset 0xFFFF_FFFD and three drops");
+    write_register(ADDR_CNT_DROPPED, 32'hFFFF_FFFF);
+    send_beat(dropped_beat(), accept_cycle);
+    repeat (40) @(posedge core_clk);
+    check_register_value(ADDR_CNT_DROPPED, 32'hFFFF_FFFF, "preset 0xFFFF_FFFF and one drop");
+
+    // A full pass from presets near the top. The decoded count goes past it, the failed count
+    // reaches it exactly, and the length error count, which the case never moves, keeps its preset.
+    dropped = codeword_count - report_count;
+    presets[0] = 32'hFFFF_FFFF - 32'(report_count) + 2;
+    presets[1] = 32'hFFFF_FFFF - 32'(expected_crc_fail);
+    presets[2] = 32'hFFFF_FFF0;
+    presets[3] = 32'h1234_5678;
+    for (int i = 0; i < 4; i++)
+      write_register(ADDR_CNT_DECODED + 12'(4 * i), presets[i]);
+    begin_pass(report_count);
+    send_codewords(0, codeword_count);
+    drain(report_count, "pass from presets near saturation");
+    check_counters(32'hFFFF_FFFF, 32'hFFFF_FFFF, presets[2] + 32'(dropped), presets[3] + 32'(expected_len_err),
+                   "pass from presets near saturation");
+
+    // A preset of one counter leaves the others counting.
+    clear_counters();
+    write_register(ADDR_CNT_LEN_ERR, 32'h0000_0777);
+    begin_pass(report_count);
+    send_codewords(0, codeword_count);
+    drain(report_count, "pass after a preset of CNT_LEN_ERR");
+    check_counters(report_count, expected_crc_fail, dropped, 32'h0000_0777 + 32'(expected_len_err),
+                   "pass after a preset of CNT_LEN_ERR");
+
+    // A clear and a preset one after the other: the later write wins.
+    write_register(ADDR_CNT_DECODED, 32'h0000_0055);
+    write_register(ADDR_CTRL, shadow[ADDR_CTRL[11:2]] | CTRL_CLEAR);
+    check_register_value(ADDR_CNT_DECODED, 32'h0, "preset, then clear");
+    write_register(ADDR_CTRL, shadow[ADDR_CTRL[11:2]] | CTRL_CLEAR);
+    write_register(ADDR_CNT_DECODED, 32'h0000_0066);
+    check_register_value(ADDR_CNT_DECODED, 32'h0000_0066, "clear, then preset");
+
+    // A preset written while the core is in reset is dropped.
+    clear_counters();
+    settle();
+    core_rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    write_register(ADDR_CNT_DROPPED, 32'h0000_4444);
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    settle();
+    core_rst_n = 1'b1;
+    repeat (8) @(posedge core_clk);
+    check_counters(0, 0, 0, 0, "preset written during a core reset");
+
+    write_against_event(1'b1);
+    write_against_event(1'b0);
   endtask
 
   // Test: registers
@@ -1127,14 +1264,19 @@ module lienz_scd_tb;
     check_counters(0, 0, 0, 0, "after reset");
     check_idle("after reset");
 
-    // Read-back, and writes that must be ignored
+    // Read-back, and writes that must be ignored. The counters take the value written.
     for (int a = 0; a < 4096; a += 4) begin
       addr = 12'(a);
+      data = random_word();
+      if (is_counter(addr))
+        counts[addr[3:2]] = data;
       if (addr != ADDR_CTRL)
-        write_register(addr, random_word());
+        write_register(addr, data);
     end
     check_address_space("after writing every address");
-    check_counters(0, 0, 0, 0, "after writing every address");
+    check_counters(int'(counts[0]), int'(counts[1]), int'(counts[2]), int'(counts[3]),
+                   "after writing every address");
+    clear_counters();
     write_register(ADDR_CTRL, 32'hFFFF_FFF9);
     check_register(ADDR_CTRL, "CTRL with every bit but the pulses");
     write_register(ADDR_CTRL, 32'h0000_0000);
@@ -1252,21 +1394,26 @@ module lienz_scd_tb;
     drain(0, "candidates disabled and committed");
     check_counters(0, 0, codeword_count, 0, "candidates disabled and committed");
 
-    // A register reset after an odd number of clears must not clear the counters.
-    if (clear_count % 2 == 0) begin
+    // A register reset after an odd number of clears and presets must neither clear nor preset the
+    // counters. The drop after the last preset moves CNT_DROPPED away from the preset value.
+    if (clear_count % 2 == 0)
       write_register(ADDR_CTRL, shadow[ADDR_CTRL[11:2]] | CTRL_CLEAR);
-      begin_pass(0);
-      send_codewords(0, 1);
-      drain(0, "one dropped codeword");
-    end
+    do
+      write_register(ADDR_CNT_DROPPED, 32'h0000_0300);
+    while (preset_count % 2 == 0);
+    begin_pass(0);
+    send_codewords(0, 1);
+    drain(0, "one dropped codeword");
     read_counters(counts);
+    if (counts[2] !== 32'h0000_0301)
+      fail($sformatf("CNT_DROPPED %h after a preset of 0x300 and one drop", counts[2]));
     pulse_resets(1'b0, 1'b1, -1, fall_cycle);
     release_resets();
     background_stop = 1'b0;
     model_reset();
     repeat (8) @(posedge core_clk);
     check_counters(int'(counts[0]), int'(counts[1]), int'(counts[2]), int'(counts[3]),
-                   "register reset after an odd number of clears");
+                   "register reset after an odd number of clears and presets");
     check_all_registers("after a register reset");
 
     // The same for a core reset, with the release at either clock phase
@@ -1295,10 +1442,9 @@ module lienz_scd_tb;
       check_counters(0, 0, 0, 0, $sformatf("clear after a core reset released with reg_clk %0d", phase));
     end
 
-    clear_against_event();
-
     // Back to the case configuration
     configure();
+    counter_presets();
     full_pass("after the register tests");
   endtask
 
@@ -1403,6 +1549,246 @@ module lienz_scd_tb;
     full_pass("after the resets");
   endtask
 
+  // Test: resets stepped through the transfers between the clocks
+  //
+  // Each trial makes one transfer (a commit, a counter clear, a counter event read from the
+  // register domain, or the capture of the configuration by a codeword's first beat) and asserts
+  // a reset at a fixed offset from it, or releases a reset and starts the transfer a fixed number
+  // of core cycles later. The offsets step by one core cycle over the cycles of the crossing.
+  localparam int TRANSFER_COMMIT = 0;
+  localparam int TRANSFER_CLEAR = 1;
+  localparam int TRANSFER_STATUS = 2;
+  localparam int TRANSFER_CAPTURE = 3;
+  localparam int STEP_LEAD = 4;
+  localparam int ASSERT_FIRST = -3;
+  localparam int ASSERT_LAST = 8;
+  localparam int RELEASE_LAST = 5;
+  localparam logic [31:0] STEP_PRESET = 32'h0000_0100;
+
+  string transfer_names [4] = '{"commit", "clear", "status", "capture"};
+  bit step_rise = 1'b0;
+  bit poll_stop = 1'b0;
+  bit poll_running = 1'b0;
+  int poll_reads = 0;
+
+  // Reads of CNT_DROPPED and STATUS back to back. A count may only rise, or fall to 0 once a core
+  // reset is involved, and STATUS may only show busy.
+  task automatic poll_status(input bit core, input logic [31:0] low, input logic [31:0] high, input string where);
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] status;
+    bit done;
+    bit zeroed;
+
+    previous = low;
+    zeroed = 1'b0;
+    poll_reads = 0;
+    poll_running = 1'b1;
+    while (!poll_stop) begin
+      axi_read(ADDR_CNT_DROPPED, 1'b1, value, done);
+      if (done) begin
+        poll_reads++;
+        if (!(value >= low && value <= high) && !(core && value <= 1))
+          fail($sformatf("%s: CNT_DROPPED read %0d, expected %0d to %0d", where, value, low, high));
+        else if (value < previous && !(core && !zeroed && value <= 1))
+          fail($sformatf("%s: CNT_DROPPED read %0d after %0d", where, value, previous));
+        if (core && value < low)
+          zeroed = 1'b1;
+        previous = value;
+      end
+      axi_read(ADDR_STATUS, 1'b1, status, done);
+      if (done && status[31:1] != '0)
+        fail($sformatf("%s: STATUS read %h", where, status));
+      if (!done)
+        @(posedge reg_clk);
+    end
+    poll_running = 1'b0;
+  endtask
+
+  task automatic step_transfer(input int transfer, output bit write_done);
+    longint accept_cycle;
+    logic [31:0] data;
+    write_done = 1'b0;
+    case (transfer)
+      TRANSFER_COMMIT: begin
+        data = shadow[ADDR_CTRL[11:2]] | CTRL_COMMIT;
+        axi_write(ADDR_CTRL, data, 4'hF, 1'b1, write_done);
+        if (write_done) begin
+          model_write(ADDR_CTRL, data, 4'hF);
+          remap_commit_cycle = write_response_cycle;
+        end
+      end
+      TRANSFER_CLEAR: begin
+        data = shadow[ADDR_CTRL[11:2]] | CTRL_CLEAR;
+        axi_write(ADDR_CTRL, data, 4'hF, 1'b1, write_done);
+        if (write_done)
+          model_write(ADDR_CTRL, data, 4'hF);
+      end
+      TRANSFER_STATUS:
+        send_beat(dropped_beat(), accept_cycle);
+      default:
+        send_codewords(0, 1);
+    endcase
+  endtask
+
+  task automatic step_trial(input int transfer, input bit core, input bit regs, input bit release_step,
+                            input int offset, input int phase);
+    string where;
+    longint fall_cycle;
+    logic [31:0] values [4];
+    logic [31:0] initial_counts [4];
+    bit write_done;
+    bit regs_zero;
+    bit crc_fail;
+    int reports;
+    int capture_limit;
+    logic [31:0] expected [4];
+
+    where = $sformatf("%s, %s%s%s, %s step %0d%s", transfer_names[transfer], core ? "core" : "",
+                      core && regs ? " and " : "", regs ? "register" : "", release_step ? "release" : "assertion",
+                      offset, release_step ? $sformatf(" phase %0d", phase) : "");
+
+    // Known counters, and the change that a commit should carry
+    for (int i = 0; i < 4; i++) begin
+      initial_counts[i] = STEP_PRESET * (i + 1);
+      write_register(ADDR_CNT_DECODED + 12'(4 * i), initial_counts[i]);
+    end
+    remap_on = 1'b0;
+    if (transfer == TRANSFER_COMMIT) begin
+      for (int c = 0; c < 27; c++)
+        remap_subchannel[c] = shadow[(ADDR_CAND[11:2]) + c][12:8] ^ (c == 0 ? 5'h15 : 5'h00);
+      write_register(ADDR_CAND, {shadow[ADDR_CAND[11:2]][31:13], remap_subchannel[0], shadow[ADDR_CAND[11:2]][7:0]});
+      remap_commit_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      remap_seen = 1'b0;
+      remap_on = 1'b1;
+    end
+    // The capture's own codeword is reported after a core reset's release, may be after a register
+    // reset's assertion, and is cut by a core reset's assertion or dropped after a register reset.
+    capture_limit = transfer == TRANSFER_CAPTURE && (release_step ? !regs : !core) ? 1 : 0;
+    begin_pass(capture_limit);
+    poll_stop = 1'b0;
+    step_rise = 1'b0;
+    if (transfer == TRANSFER_STATUS)
+      fork
+        poll_status(core, STEP_PRESET * 3, STEP_PRESET * 3 + 1, where);
+      join_none
+    @(posedge reg_clk);
+    fork
+      begin
+        if (release_step)
+          #(period_ns * (real'(phase) + 0.25));
+        else
+          #(period_ns * (real'(STEP_LEAD + offset) + 0.25));
+        fall_cycle = core_cycle;
+        assert_resets(core, regs);
+        #(period_ns * RESET_CYCLES);
+        release_resets();
+        if (regs)
+          model_reset();
+        step_rise = 1'b1;
+      end
+      begin
+        if (release_step) begin
+          while (!step_rise)
+            #(period_ns / 16.0);
+          repeat (offset) @(posedge core_clk);
+        end else
+          repeat (STEP_LEAD) @(posedge core_clk);
+        step_transfer(transfer, write_done);
+      end
+    join
+    repeat (SETTLE_CYCLES) @(posedge core_clk);
+    poll_stop = 1'b1;
+    while (poll_running)
+      @(posedge reg_clk);
+    regs_zero = regs;
+    if ((transfer == TRANSFER_COMMIT || transfer == TRANSFER_CLEAR) && !regs && !write_done)
+      fail($sformatf("%s: the write got no response through a core reset", where));
+
+    // What follows the trial: a codeword that must be reported with the configuration in force, or
+    // dropped when a register reset has zeroed it.
+    reports = 0;
+    if (transfer == TRANSFER_CAPTURE) begin
+      drain(0, where);
+      reports = pass_reports;
+      if (release_step && !regs && reports == 0)
+        fail($sformatf("%s: the codeword after a core reset was not reported", where));
+      if (!release_step && regs && !core && first_beat_cycle[0] >= 0 && first_beat_cycle[0] < fall_cycle
+          && reports == 0)
+        fail($sformatf("%s: a codeword taken before the register reset was not reported", where));
+    end
+    if (transfer != TRANSFER_STATUS && transfer != TRANSFER_CAPTURE && regs && release_step && !write_done)
+      fail($sformatf("%s: the write after the register reset got no response", where));
+    if (transfer != TRANSFER_STATUS) begin
+      begin_pass(regs_zero ? 0 : 1);
+      send_codewords(0, 1);
+      drain(regs_zero ? 0 : 1, where);
+    end
+    if (transfer == TRANSFER_COMMIT && !regs && !remap_seen)
+      fail($sformatf("%s: the codeword after the commit did not carry its subchannel", where));
+    remap_on = 1'b0;
+
+    // Counters. A core reset clears them and a register reset alone keeps them. A clear whose write
+    // was taken around a register reset may or may not act, but one answered before the pin fell
+    // must have acted and one never offered must not.
+    crc_fail = !report_mem[1][51];
+    for (int i = 0; i < 4; i++)
+      expected[i] = core || transfer == TRANSFER_CLEAR ? 32'h0 : initial_counts[i];
+    if (transfer == TRANSFER_STATUS && (release_step || !core))
+      expected[2] += 1;
+    if (transfer == TRANSFER_CAPTURE && (release_step || !core)) begin
+      expected[0] += 32'(reports);
+      expected[1] += 32'(reports * crc_fail);
+      expected[2] += 32'(1 - reports);
+    end
+    if (transfer != TRANSFER_STATUS && regs)
+      expected[2] += 1;
+    if (transfer != TRANSFER_STATUS && !regs) begin
+      expected[0] += 1;
+      expected[1] += 32'(crc_fail);
+    end
+    read_counters(values);
+    if (transfer == TRANSFER_CLEAR && regs && !core && !release_step && values[0] != 0) begin
+      // the clear did not act
+      if (write_done && write_response_cycle < fall_cycle)
+        fail($sformatf("%s: a clear answered before the reset did not act", where));
+      expected = initial_counts;
+      expected[2] += 1;
+    end
+    if (transfer == TRANSFER_CLEAR && regs && !core && !release_step && offset < 0 && values[0] == 0)
+      fail($sformatf("%s: the counters were cleared by a write never offered", where));
+    for (int i = 0; i < 4; i++)
+      if (values[i] !== expected[i])
+        fail($sformatf("%s: counter %0d reads %0d, expected %0d", where, i, values[i], expected[i]));
+    if (transfer == TRANSFER_STATUS && poll_reads == 0)
+      fail($sformatf("%s: no read completed", where));
+    if (regs)
+      check_register(ADDR_CTRL, where);
+    check_idle(where);
+
+    // Back to the case configuration
+    if (regs)
+      configure(1'b1, 1'b1);
+    else if (transfer == TRANSFER_COMMIT) begin
+      write_register(ADDR_CAND, reg_mem_value(ADDR_CAND));
+      write_register(ADDR_CTRL, shadow[ADDR_CTRL[11:2]] | CTRL_COMMIT);
+    end
+  endtask
+
+  task automatic test_reset_steps();
+    configure(1'b1, 1'b1);
+    for (int transfer = 0; transfer < 4; transfer++)
+      for (int kind = 1; kind < 4; kind++) begin
+        for (int offset = ASSERT_FIRST; offset <= ASSERT_LAST; offset++)
+          step_trial(transfer, kind[0], kind[1], 1'b0, offset, 0);
+        for (int phase = 0; phase < 2; phase++)
+          for (int offset = 0; offset <= RELEASE_LAST; offset++)
+            step_trial(transfer, kind[0], kind[1], 1'b1, offset, phase);
+      end
+    clear_counters();
+    full_pass("after the reset steps");
+  endtask
+
   // End of run
   task automatic finish_run();
     $display("%s: %0d core cycles, %0d decode latencies measured, %0d of them against the exact figure", run_label,
@@ -1469,6 +1855,8 @@ module lienz_scd_tb;
       test_resets(1'b0, 1'b1);
     else if (test_name == "reset_both")
       test_resets(1'b1, 1'b1);
+    else if (test_name == "reset_steps")
+      test_reset_steps();
     else if (test_name inside {"workload", "random", "extremes", "drops", "backpressure"})
       test_stream();
     else
