@@ -279,7 +279,8 @@ module lienz_scd_tb;
         expected_len_err++;
     end
 
-    if (latency_mem[0] != 32'(report_count) || latency_mem[report_count + 1] != '1) begin
+    if (latency_mem[0] != 32'(report_count) || latency_mem[report_count + 1] != '1
+        || report_count > 0 && latency_mem[report_count] == '1) begin
       fail($sformatf("case %s: latency.hex does not hold %0d reports", case_name, report_count));
       finish_run();
     end
