@@ -9,4 +9,4 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(DEF)
 
 # Supply straps hide the cells at this size, so the picture leaves them out.
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
