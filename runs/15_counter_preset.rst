@@ -48,3 +48,19 @@ six, and the placed netlist's own equivalence proof (``make equiv``) ended EQUIV
 The setup gain is a different placement of the same critical cone, not a property of the change.
 The register-by-register comparison needed no new ``[[retimed]]`` entry. Bench, mutants, DRC,
 LVS and IR drop were left to the closing run.
+
+Run 23 was the whole sign-off run with ``--record`` on the same layout, with the bench of
+``8ef6491`` (eleven runs, exact latency, counter presets and reset steps). It took 17 minutes and
+renewed ``runs/signoff.csv``, because setup moved by more than the record check's 2% of the
+period::
+
+    PASS  bench        15 of 15 items passed, 93 s
+    PASS  mutants      2 of 2 items passed, 718 s
+    PASS  ir           2 of 2 items passed, 786 s
+    PASS  faults       1 of 1 items passed, 143 s
+    figures: ... synth_cells=48113 ... cell_area_um2=8875.8 wire_length_um=4.5582e+05
+    power_mw=75.281 period_ns=1.176 setup_slack_ns=0.077281 hold_slack_ns=0.009671 ...
+    SIGNOFF PASS lienz_scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Mutants were 26 of 30 over all modules and 19 of 20 in control, coverage 98.8% of lines and 98.2%
+of branches, IR drop 1.79% (VDD) and 1.71% (VSS), and power 75.3 mW at TT on the workload.

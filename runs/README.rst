@@ -36,6 +36,7 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 20   ``4307565``  post-route ECO      +51.4     0         +10.6      n/a       0      8,723     `14_post_route_eco.rst`_
 21   ``4307565``  SIGNOFF PASS        +51.4     0         +10.6      n/a       0      8,723     `14_post_route_eco.rst`_
 22   ``10a3d41``  sign-off timing     +77.3     0         +9.7       n/a       0      8,876     `15_counter_preset.rst`_
+23   ``9075333``  SIGNOFF PASS        +77.3     0         +9.7       n/a       0      8,876     `15_counter_preset.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
