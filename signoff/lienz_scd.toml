@@ -94,3 +94,48 @@ reason = "the registers are 32-bit words, so the byte offset inside a word is no
 [[retimed]]
 registers = ["u_sequencer.param_valid", "u_sequencer.param_format", "u_sequencer.param_e2", "u_sequencer.u_descriptor.entry_valid_q", "u_sequencer.u_descriptor.entry_format_q", "u_sequencer.u_descriptor.entry_e2_q"]
 reason = "synthesis simplifies the next state of the per-candidate table and its lookup where no output depends on it, which a register-by-register comparison cannot follow; the sequential proof of the placed netlist against the RTL passes"
+
+# kept faults of the own checks
+# Each damages a copy of the routed build or the sources and runs the check from make. The layout
+# databases are held with -o, so make reads them but never rebuilds them in the copy.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_chain_cut.py"
+command = "make scan-sim TOOL_THREADS=4"
+says = "scan-sim: FAIL"
+needs = ["build/flow/final.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/regs_write_held.patch"
+command = "make reset-sim"
+says = "reset-sim reset_reg: FAIL"
+release = true
+
+[[fault]]
+name = "bank_across_pe"
+build = "python3 tests/faults/bank_across_pe.py"
+command = "make check-floorplan -o build/flow/6_detail_place.odb"
+says = "FAIL  bank groups"
+needs = ["build/flow/6_detail_place.def"]
+release = true
+
+[[fault]]
+name = "slvt_share"
+build = "make --no-print-directory --eval 'slvt-fault: ; @$(RUN_LAYOUT) tests/faults/slvt_share.tcl' slvt-fault TOOL_THREADS=4"
+command = "make targets TOOL_THREADS=4"
+says = "SLVT share"
+needs = ["build/flow/1_floorplan.odb", "build/flow/final.odb"]
+release = true
+
+[[fault]]
+name = "liberty_arc"
+build = "make views TOOL_THREADS=4 -o build/flow/8_route.odb -o build/flow/final.gds && python3 tests/faults/liberty_arc.py"
+command = "make views TOOL_THREADS=4 -o build/flow/8_route.odb -o build/flow/final.gds"
+says = "fast port timing differs by more than"
+needs = ["build/flow/8_route.odb", "build/flow/final.gds", "build/flow/views/*"]
+release = true
+
+[[fault]]
+patch = "tests/faults/smoke_report_bit.patch"
+fails = "bench"

@@ -1,0 +1,24 @@
+# Deliberate test bug for make targets: two in five standard cells of the final layout take their
+# SLVT twins, which puts the SLVT share over its bound.
+
+read_db build/flow/final.odb
+set db [ord::get_db]
+set cells 0
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    incr cells
+    set name [$master getName]
+    if {$cells % 5 > 1 || ![string match *_L $name]} {
+        continue
+    }
+    set twin [$db findMaster [string range $name 0 end-2]_SL]
+    if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+        incr swapped
+    }
+}
+puts "slvt_share: $swapped of $cells cells swapped to SLVT"
+write_db build/flow/final.odb
