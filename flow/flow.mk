@@ -199,7 +199,7 @@ targets:
 # never starts it.
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_CHECKS := scan-sim reset-sim check-floorplan targets
+SIGNOFF_CHECKS := scan-sim reset-sim check-floorplan targets views
 
 .PHONY: signoff
 
@@ -221,7 +221,7 @@ signoff:
 # One session writes the LEF, the netlist and the SDC, and each corner's SPEF and Liberty model
 # come from a session of its own. A third session for each corner times the layout's ports with
 # the model's constraints and parasitics, and the view check holds the models to it.
-VIEWS_DB ?= $(FLOW_OUT)/8_route.odb
+VIEWS_DB ?= $(FLOW_OUT)/9_eco.odb
 VIEWS_OUT ?= $(FLOW_OUT)/views
 VIEWS_CORNERS := slow typical fast
 VIEWS_WORK = $(FLOW_ABS)/views_work

@@ -2,7 +2,7 @@
 # corner's port timing on the layout
 
 set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
-set layout [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$flow_out/8_route.odb"}]
+set layout [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$flow_out/9_eco.odb"}]
 set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "$flow_out/views"}]
 set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "$flow_out/views_work"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]

@@ -130,10 +130,10 @@ release = true
 
 [[fault]]
 name = "liberty_arc"
-build = "make views TOOL_THREADS=4 -o build/flow/8_route.odb -o build/flow/final.gds && python3 tests/faults/liberty_arc.py"
-command = "make views TOOL_THREADS=4 -o build/flow/8_route.odb -o build/flow/final.gds"
+build = "make views TOOL_THREADS=4 -o build/flow/9_eco.odb -o build/flow/final.gds && python3 tests/faults/liberty_arc.py"
+command = "make views TOOL_THREADS=4 -o build/flow/9_eco.odb -o build/flow/final.gds"
 says = "fast port timing differs by more than"
-needs = ["build/flow/8_route.odb", "build/flow/final.gds", "build/flow/views/*"]
+needs = ["build/flow/9_eco.odb", "build/flow/final.gds", "build/flow/views/*"]
 release = true
 
 [[fault]]
