@@ -4,6 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/core}
+mkdir -p "$build"
 cd "$root"
 
 verilator --lint-only -Wall -f tests/unit/core/core.f sim/fakeregfile_128x64.sv --top-module scd_list_decoder

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 which_bench="${1:-all}"
 seed="${2:-1}"
-out=build/front
+out=${BUILD_DIR:-build/front}
 mkdir -p "$out"
 
 python3 tests/unit/front/gen_vectors.py --out "$out" --seed "$seed"
