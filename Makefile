@@ -9,6 +9,8 @@ all: test
 
 -include tools/tools.mk
 -include tools/sim.mk
+-include tools/unit.mk
+-include tools/proofs.mk
 -include flow/flow.mk
 
 # reference model and its own tests
@@ -31,7 +33,7 @@ roms-check:
 	$(PYTHON) scripts/gen_roms.py --check
 
 # what CI runs on every landing
-ci: model-test cases-check roms-check ci-signoff place check-floorplan equiv ci-early reset-sim
+ci: model-test cases-check roms-check unit ci-signoff place check-floorplan equiv ci-early reset-sim
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
