@@ -17,6 +17,7 @@ SCOPES = {
     "top": {"module": "lienz_scd", "prefix": "", "params": []},
     "sequencer": {"module": "scd_sequencer", "prefix": "u_sequencer.", "params": []},
     "list_decoder": {"module": "scd_list_decoder", "prefix": "u_list_decoder.", "params": ["LIST_SIZE=7"]},
+    "code_construction": {"module": "scd_code_construction", "prefix": "u_code_construction.", "params": []},
 }
 MODEL = "scd_proof_regfile"
 
@@ -35,7 +36,8 @@ MUTANTS = {
     "prefrozen_index": {
         "where": "rtl/scd_code_construction.sv:180, lane 7 index bit 3 stuck at 0 in the compare with scan_size",
         "cell": ("compare", "rtl/scd_code_construction.sv:180.", "u_code_construction.g_allowed[7].u_prefrozen.index"),
-        "mode": "const0", "port": "A", "bit": 3,
+        "mode": "const0", "port": "A", "bit": 3, "scope": "code_construction",
+        "invariant": {"scope": "top", "signal": "u_code_construction.scan_size", "bits": (3, 0), "value": 0},
     },
     "bank_wen": {
         "where": "rtl/scd_sram_tp.sv:13, bank 1 write enable stuck at 1 at the macro pin",
@@ -48,6 +50,20 @@ MUTANTS = {
         "where": "rtl/scd_crc.sv:77, u_list_decoder.u_crc.column[19] stuck at 0 at the register output",
         "cell": ("driver", "u_list_decoder.u_crc.column"),
         "mode": "const0", "port": "Q", "bit": 19, "scope": "list_decoder",
+        "expect": "disproved",
+    },
+    "prefrozen_index_bit6": {
+        "where": "rtl/scd_code_construction.sv:180, lane 7 index bit 6 stuck at 0 in the compare with scan_size",
+        "cell": ("compare", "rtl/scd_code_construction.sv:180.", "u_code_construction.g_allowed[7].u_prefrozen.index"),
+        "mode": "const0", "port": "A", "bit": 6, "scope": "code_construction",
+        "invariant": {"scope": "top", "signal": "u_code_construction.scan_size", "bits": (6, 0), "value": 0},
+        "expect": "disproved",
+    },
+    "prefrozen_index_bit6_step": {
+        "where": "rtl/scd_code_construction.sv:180, lane 7 index bit 6 stuck at 0 in the compare with scan_size",
+        "cell": ("compare", "rtl/scd_code_construction.sv:180.", "u_code_construction.g_allowed[7].u_prefrozen.index"),
+        "mode": "const0", "port": "A", "bit": 6, "scope": "code_construction",
+        "invariant": {"scope": "top", "signal": "u_code_construction.scan_size", "bits": (5, 0), "value": 0},
         "expect": "disproved",
     },
     "report_fifo_count": {
@@ -188,7 +204,256 @@ ABC_VERDICTS = [
     (re.compile(r"Networks are equivalent"), "proved"),
     (re.compile(r"was asserted in frame (\d+)"), "disproved"),
     (re.compile(r"Networks are NOT EQUIVALENT"), "disproved"),
+    (re.compile(r"^UNSATISFIABLE", re.M), "proved"),
+    (re.compile(r"^SATISFIABLE", re.M), "disproved"),
 ]
+
+
+def abc_verdict(log, status):
+    for pattern, word in ABC_VERDICTS:
+        match = pattern.search(log)
+        if match:
+            return (word if status == 0 else "undecided"), (match.group(1) if match.groups() else None)
+    return "undecided", None
+
+
+def add_output(rtlil, module, name, cell_text):
+    # add one output driven by cell_text inside module, after its last port
+    port_ids = [int(m) for m in re.findall(r"^  wire (?:width \d+ )?(?:input|output) (\d+) ", rtlil, re.M)]
+    head = f"module \\{module}\n"
+    if head not in rtlil:
+        sys.exit(f"proof error: no module {module}")
+    start = rtlil.index(head)
+    end = rtlil.index("\nend\n", start)
+    added = f"\n  wire output {max(port_ids) + 1} \\{name}\n{cell_text}"
+    return rtlil[:end] + added + rtlil[end:]
+
+
+def compare_cell(name, signal, bits, value, output):
+    msb, lsb = bits
+    width = msb - lsb + 1
+    return (f"  cell $ne ${name}\n    parameter \\A_SIGNED 0\n    parameter \\B_SIGNED 0\n"
+            f"    parameter \\A_WIDTH {width}\n    parameter \\B_WIDTH {width}\n    parameter \\Y_WIDTH 1\n"
+            f"    connect \\A \\{signal} [{msb}:{lsb}]\n    connect \\B {width}'{value:0{width}b}\n"
+            f"    connect \\Y \\{output}\n  end\n")
+
+
+def prove_invariant(work, invariant, budget):
+    # One copy of the design in the invariant's scope, every input free, every register starting
+    # at zero. The only output is asserted when the invariant fails, and PDR proves it never is.
+    scope = SCOPES[invariant["scope"]]
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "read.ys").write_text(read_script(work, scope))
+    yosys(work / "read.ys", work / "read.log", ROOT)
+    signal = invariant["signal"][len(scope["prefix"]):]
+    if f"\\{signal}\n" not in (work / "read.il").read_text():
+        sys.exit(f"proof error: no wire {signal}")
+    prepare = [
+        f"read_rtlil {work}/read.il",
+        "flatten",
+        f"expose -evert t:{MACROS[0]} t:{MACROS[1]}",
+        "memory_map",
+        "opt_clean",
+        "setundef -undriven -zero",
+        "setundef -zero",
+        f"hierarchy -top {scope['module']}",
+        f"write_rtlil {work}/cut.il",
+    ]
+    (work / "prepare.ys").write_text("\n".join(prepare) + "\n")
+    yosys(work / "prepare.ys", work / "prepare.log", ROOT)
+
+    text, _ = retime_register_clock((work / "cut.il").read_text())
+    cell = compare_cell("invariant_check", signal, invariant["bits"], invariant["value"], "invariant_bad")
+    (work / "design.il").write_text(add_output(text, scope["module"], "invariant_bad", cell))
+    model = [
+        f"read_rtlil {work}/design.il",
+        f"hierarchy -top {scope['module']}",
+        "delete -output o:* w:invariant_bad %d",
+        "select -assert-none t:$dlatch t:$adff t:$aldff t:$dffsr t:$sr",
+        "techmap",
+        "opt_clean",
+        "setundef -zero",
+        "dffunmap",
+        "aigmap",
+        "setundef -init -zero",
+        "select -assert-count 1 o:*",
+        "stat",
+        f"write_aiger -zinit -map {work}/design.map {work}/design.aig",
+    ]
+    (work / "model.ys").write_text("\n".join(model) + "\n")
+    yosys(work / "model.ys", work / "model.log", ROOT)
+
+    abc = f"read_aiger {work}/design.aig; strash; print_stats; &get -n; &scl; &put; print_stats; pdr -T {budget}; write_cex -n {work}/cex.txt"
+    (work / "abc.cmd").write_text(abc + "\n")
+    try:
+        status = run(["yosys-abc", "-c", abc], work / "abc.log", ROOT, timeout=budget + 120)
+    except subprocess.TimeoutExpired:
+        status = "timeout"
+    return abc_verdict((work / "abc.log").read_text(), status)
+
+
+def cut_registers(rtlil, module, signal):
+    # Every $dff becomes a free present-state input and a next-state output, named after the
+    # cell, so both copies get the same ports. Returns the text and the input that holds signal.
+    out = []
+    wires = []
+    connects = []
+    block = None
+    holder = None
+    inside = False
+    port_ids = [int(m) for m in re.findall(r"^  wire (?:width \d+ )?(?:input|output) (\d+) ", rtlil, re.M)]
+    next_id = max(port_ids) + 1
+    for line in rtlil.splitlines():
+        if line.startswith("module "):
+            inside = line == f"module \\{module}"
+        if inside and block is None and line.strip().startswith("cell $dff "):
+            block = [line]
+            continue
+        if block is not None:
+            block.append(line)
+            if line.strip() != "end":
+                continue
+            text = "\n".join(block)
+            block = None
+            name = text.split()[2].lstrip("\\$")
+            width = int(re.search(r"parameter \\WIDTH (\d+)", text).group(1))
+            data = re.search(r"connect \\D (.+)", text).group(1)
+            state = re.search(r"connect \\Q (.+)", text).group(1)
+            wires.append(f"  wire width {width} input {next_id} \\present.{name}")
+            wires.append(f"  wire width {width} output {next_id + 1} \\next.{name}")
+            next_id += 2
+            connects.append(f"  connect {state} \\present.{name}")
+            connects.append(f"  connect \\next.{name} {data}")
+            if state == f"\\{signal}":
+                holder = f"present.{name}"
+            continue
+        if inside and line == "end":
+            out += connects
+            inside = False
+        out.append(line)
+        if inside and line.startswith("module "):
+            out.append("PORTS")
+    out[out.index("PORTS"):out.index("PORTS") + 1] = wires
+    if re.search(r"^\s*cell \$(dff|dffe|sdff|adff|ff)\b", "\n".join(out), re.M) or holder is None:
+        sys.exit(f"proof error: registers left uncut, or no register drives {signal}")
+    return "\n".join(out) + "\n", holder
+
+
+def prove_step(work, mutant, invariant, budget):
+    # Original and mutant unit with every register cut into a free present state and a compared
+    # next state, so this is one combinational check. The miter output counts only where the
+    # present state meets the invariant.
+    scope = SCOPES[mutant["scope"]]
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "read.ys").write_text(read_script(work, scope))
+    yosys(work / "read.ys", work / "read.log", ROOT)
+    cell = locate((work / "read.il").read_text(), mutant["cell"], scope["prefix"])
+    signal = invariant["signal"][len(scope["prefix"]):]
+    prepare = [
+        "flatten",
+        f"expose -evert t:{MACROS[0]} t:{MACROS[1]}",
+        "memory_map",
+        "dffunmap",
+        "opt_clean",
+        "setundef -undriven -zero",
+        "setundef -zero",
+        f"hierarchy -top {scope['module']}",
+        "select -assert-none t:$dlatch t:$adff t:$aldff t:$dffsr t:$sr t:$dffe t:$sdff t:$mem t:$mem_v2",
+    ]
+    # the cut registers are named after their cells, so both copies are mapped before the mutation
+    script = [f"read_rtlil {work}/read.il"] + prepare + ["design -save base"]
+    script += [f"mutate -mode {mutant['mode']} -module {scope['module']} -cell {cell} -port \\{mutant['port']} -portbit {mutant['bit']}"]
+    script += ["opt_clean", "setundef -undriven -zero", f"rename {scope['module']} gate", f"write_rtlil {work}/gate_cut.il"]
+    script += ["design -load base", f"rename {scope['module']} gold", f"write_rtlil {work}/gold_cut.il"]
+    (work / "mutate.ys").write_text("\n".join(script) + "\n")
+    yosys(work / "mutate.ys", work / "mutate.log", ROOT)
+
+    holders = set()
+    for side in ["gold", "gate"]:
+        text, holder = cut_registers((work / f"{side}_cut.il").read_text(), side, signal)
+        (work / f"{side}.il").write_text(text)
+        holders.add(holder)
+    if len(holders) != 1:
+        sys.exit(f"proof error: {signal} is held by different registers in the two copies")
+    holder = holders.pop()
+    miter = [
+        f"read_rtlil {work}/gold.il",
+        f"read_rtlil {work}/gate.il",
+        "miter -equiv -flatten gold gate miter",
+        "hierarchy -top miter",
+        f"write_rtlil {work}/miter.il",
+    ]
+    (work / "miter.ys").write_text("\n".join(miter) + "\n")
+    yosys(work / "miter.ys", work / "miter.log", ROOT)
+
+    # miter inputs take the prefix in_
+    text = (work / "miter.il").read_text()
+    signal = "in_" + holder
+    cells = "  wire \\invariant_broken\n  wire \\invariant_met\n"
+    cells += compare_cell("invariant_broken", signal, invariant["bits"], invariant["value"], "invariant_broken")
+    cells += ("  cell $logic_not $invariant_met\n    parameter \\A_SIGNED 0\n"
+              "    parameter \\A_WIDTH 1\n    parameter \\Y_WIDTH 1\n    connect \\A \\invariant_broken\n"
+              "    connect \\Y \\invariant_met\n  end\n"
+              "  cell $logic_and $counted\n    parameter \\A_SIGNED 0\n    parameter \\B_SIGNED 0\n"
+              "    parameter \\A_WIDTH 1\n    parameter \\B_WIDTH 1\n    parameter \\Y_WIDTH 1\n"
+              "    connect \\A \\trigger\n    connect \\B \\invariant_met\n    connect \\Y \\difference\n  end\n")
+    (work / "assumed.il").write_text(add_output(text, "miter", "difference", cells))
+    model = [
+        f"read_rtlil {work}/assumed.il",
+        "hierarchy -top miter",
+        f"select -assert-count 1 miter/i:{signal.replace('[', '?').replace(']', '?')}",
+        "delete -output o:* w:difference %d",
+        "techmap",
+        "opt_clean",
+        "setundef -zero",
+        "aigmap",
+        "select -assert-count 1 o:*",
+        "select -assert-none t:$ff t:$dff t:$_DFF_P_",
+        "stat",
+        f"write_aiger -map {work}/miter.map {work}/miter.aig",
+    ]
+    (work / "assumed.ys").write_text("\n".join(model) + "\n")
+    yosys(work / "assumed.ys", work / "assumed.log", ROOT)
+
+    abc = f"read_aiger {work}/miter.aig; strash; print_stats; iprove; write_cex -n {work}/cex.txt"
+    (work / "abc.cmd").write_text(abc + "\n")
+    try:
+        status = run(["yosys-abc", "-c", abc], work / "abc.log", ROOT, timeout=budget + 120)
+    except subprocess.TimeoutExpired:
+        status = "timeout"
+    return abc_verdict((work / "abc.log").read_text(), status)
+
+
+def main_split(args, mutant, work):
+    started = time.time()
+    invariant = mutant["invariant"]
+    steps = {}
+    verdict, frame = prove_invariant(work / "invariant", invariant, args.budget)
+    steps["invariant"] = {"verdict": verdict, "frame": frame, "wall_s": round(time.time() - started, 1)}
+    print(f"{args.name}: invariant {verdict} in {time.time() - started:.0f} s")
+    middle = time.time()
+    verdict, _ = prove_step(work / "step", mutant, invariant, args.budget)
+    steps["step"] = {"verdict": verdict, "wall_s": round(time.time() - middle, 1)}
+    print(f"{args.name}: step under the invariant {verdict} in {time.time() - middle:.0f} s")
+    elapsed = time.time() - started
+
+    verdicts = [step["verdict"] for step in steps.values()]
+    if all(word == "proved" for word in verdicts):
+        verdict = "proved"
+    elif "disproved" in verdicts:
+        verdict = "refuted"
+    else:
+        verdict = "undecided"
+    result = {"name": args.name, "scope": SCOPES[mutant["scope"]]["module"], "mutant": mutant["where"],
+              "invariant": invariant, "steps": steps, "verdict": verdict, "wall_s": round(elapsed, 1)}
+    (work / "result.json").write_text(json.dumps(result, indent=2) + "\n")
+    print(f"{args.name}: {verdict} in {elapsed:.0f} s ({mutant['where']})")
+    expected = mutant.get("expect", "proved")
+    if verdict == "proved":
+        return 0 if expected == "proved" else 1
+    if verdict == "refuted":
+        return 1
+    return 2
 
 
 def main():
@@ -202,6 +467,8 @@ def main():
     mutant = MUTANTS[args.name]
     work = Path(args.out).resolve() / args.name
     work.mkdir(parents=True, exist_ok=True)
+    if "invariant" in mutant:
+        return main_split(args, mutant, work)
     scope = SCOPES[mutant.get("scope", "top")]
     models = [name[len(scope["prefix"]):] for name in mutant.get("models", [])]
     started = time.time()
