@@ -5,8 +5,9 @@ Lienz-SCD design review
 The plan was reviewed before design work against the block's requirements.
 Every finding was shown with a concrete failing case, and the plan was changed
 as stated. Rows 1 to 9 come from the first review. Rows 10 to 15 were found
-later by a second reading of the plan. The last column names the testbench run
-or flow run that covers each row.
+later by a second reading of the plan, and rows 16 to 24 by reading the
+signed-off layout and testbench again before hand-off. The last column names
+the testbench run or flow run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,82 @@ or flow run that covers each row.
      - The core's copy follows the toggle while either reset is active, and
        both resets last at least 8 core cycles.
      - reset_core, reset_reg, reset_both
+   * - 16
+     - The locked limits had no outline. A netlist change after RTL freeze
+       could move the die without any check failing.
+     - moderate
+     - The outline joined the locked goals as a die area of 22,062.0 to
+       22,063.2 um2.
+     - goals check of every sign-off run
+   * - 17
+     - The floorplan derived the die from the synthesized area on every run.
+       One more percent of cell area from an RTL fix gives a taller die and new
+       pin and macro positions.
+     - moderate
+     - Die and core are fixed numbers in the flow settings, derived once in
+       the plan, section Floorplan, and the floorplan stage prints the start
+       utilization it gets. The floorplan check fails on any other outline
+       and was seen failing on a DEF with a 212.22 x 106.11 um die.
+     - ``make check-floorplan``, runs 22 and 25
+   * - 18
+     - The flow ended at detailed routing, so the last misses had no scripted
+       repair on extracted wires, and hold at FF stood at +5.8 ps.
+     - moderate
+     - A post-route ECO stage (``flow/eco.tcl``) repairs slew, capacitance,
+       fanout, setup and hold on extracted wires in both modes at both
+       corners and reroutes only the touched nets. ``make signoff`` and
+       ``make views`` go through it.
+     - runs 20, 21 and 25
+   * - 19
+     - Hold at the input ports rested on the BUFx4 driver. With no driving
+       cell, hold at FF on ``bus_in_data[71]`` read -2.7 ps, so a stronger or
+       closer neighbour misses hold at chip level.
+     - serious
+     - The ECO stage also times func with no driving cell on any input and
+       repairs hold there with the same 10 ps margin. The integration notes
+       give the hold each input interface asks.
+     - runs 20 and 25, ``make views``
+   * - 20
+     - Mutants passed at exactly the bar (26 of 30), and survivor 104 delayed
+       a second-stage report by 13 cycles unseen, because only the limits
+       bounded latency.
+     - moderate
+     - The plan gives the decode latency exactly, and the bench checks every
+       report against it. New cases and tests caught survivors 99 and 104.
+       The four survivors of the all-modules draw are claimed to change no
+       output. One sequential proof closed (lane 7's index bit 3), and three
+       ended undecided, so they stay open in the pending list.
+     - every bench run, ``make proofs`` (1 of 4 proved)
+   * - 21
+     - Three meetings were untested: a second stage sent before its first
+       stage's report, counter saturation, and a counter event on the edge of
+       a clear. Saturation cannot be reached by a short test.
+     - moderate
+     - Each has its outcome in the interface specification. A counter preset
+       (a full-word write to a ``CNT_*`` register, RTL ``10a3d41``) reaches
+       saturation without shortening the counters, and the bench has a
+       directed test of each meeting.
+     - drops, regs
+   * - 22
+     - Resets were asserted at one random point of the traffic, so a reset in
+       a given cycle of a crossing between the clocks was never seen.
+     - moderate
+     - A run steps the assertion, and separately the release, of each reset
+       alone and both together through every core cycle of a commit, a clear,
+       a counter read and a configuration capture, and checks the outcome the
+       specification gives.
+     - reset_steps
+   * - 23
+     - The README showed the layout of run 11, and the records did not keep
+       the final congestion and worst paths.
+     - minor
+     - The README shows the layout that the closing ``make signoff`` built,
+       and its record keeps the congestion report and the worst paths.
+     - 25
+   * - 24
+     - The unit benches under ``tests/unit`` were run by nothing, so a unit
+       change could break them unseen.
+     - minor
+     - ``make unit`` runs the core, front and control unit benches and fails
+       if any fails or lacks its pass line, and ``make ci`` runs it.
+     - ``make unit``, ``make ci``

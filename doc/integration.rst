@@ -5,10 +5,46 @@ Lienz-SCD integration notes
 Lienz-SCD is a flat ASAP7 hard macro, ``lienz_scd``, with one instance in the
 modem. It sits between the equalizer on its west side and the shared-channel
 LDPC decoder on its east side, and it carries the equalizer's 192-bit soft-bit
-bus to the LDPC decoder through two of its own pipeline stages. The outline
-was fixed at RTL freeze (commit ``4307565``): a die of 210.06 x 105.03 um with
-a core of 207.90 x 102.87 um (run 15 in runs/). Whatever the chip needs to place, clock, power and test the macro is
-collected here.
+bus to the LDPC decoder through two of its own pipeline stages. The die is
+210.06 x 105.03 um and the core 207.90 x 102.87 um, fixed at RTL freeze. Every
+figure below comes from the release run named in brackets (runs/ has its
+record) and rests on the typical-only SRAM views where a path or a load
+touches an SRAM.
+
+Pins
+====
+
+The pin map is that of the abstract LEF. Pins stand on the die edge, and the
+north edge has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Interfaces
+     - Pins
+   * - west
+     - M4, M6
+     - LLR stream (57), bus entry (193)
+     - 250
+   * - east
+     - M4, M6
+     - bus exit (193)
+     - 193
+   * - south
+     - M5, M7
+     - clocks and resets (4), SCI reports (67), AXI4-Lite (106), scan (33)
+     - 210
+   * - die
+     - M9
+     - ``VDD`` and ``VSS`` straps
+     - 2
+
+The LEF blocks M1 to M7 over the whole die, so chip signals must route around
+the block or above it on M8 and M9 only where the chip's own power grid leaves
+room. M8 and M9 inside the block carry its power straps, which are also its
+supply pins.
 
 Clocks
 ======
@@ -32,37 +68,61 @@ Clocks
 ``reg_clk`` must be derived from the same source as ``core_clk``, with its
 rising edges on ``core_clk`` rising edges. The block times every path between
 the two clocks as synchronous, with one core period, and has no synchronizer on
-data between them. The skew between the ``core_clk`` and ``reg_clk`` ports must
-stay within 25 ps at every corner. The block's own timing takes this 25 ps on
-top of the normal uncertainty, so the chip has to deliver it, not more.
+data between them. The skew between the ``core_clk`` and ``reg_clk`` ports
+must stay within 25 ps at every corner. The block's own timing adds this 25 ps
+to the uncertainty between the clocks, so the chip has to deliver it and no
+more.
 
 Resets
 ======
 
-``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted
-asynchronously, in any order and alone. Each must stay low for at least 8
-``core_clk`` cycles with both clocks running, and may be released at any
-time, since the block synchronizes both. The AXI4-Lite master should be reset
-together with ``reg_rst_n``, because a transfer taken just before the reset
-may get no response. A reset of one domain alone leaves the other working (see
-the plan, section Resets). The through-bus is not reset.
+Both resets are active low, may be asserted asynchronously in any order, and
+are synchronized inside the block. Each must stay low for at least 8
+``core_clk`` cycles with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone, at the ports
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - ``llr_ready`` and ``rpt_valid`` are low from the third ``core_clk``
+       edge after the pin falls until two edges after it rises. A codeword
+       or report in transfer is dropped, and the next LLR beat is a first beat.
+       The AXI4-Lite port and the through-bus keep working.
+   * - ``reg_rst_n``
+     - 8 ``core_clk`` cycles
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
+       ``axi_rvalid`` are low over the same window of ``reg_clk`` edges, and an
+       AXI transfer taken just before it may get no response, so the AXI
+       master must be reset with it. The registers return to their reset
+       values, so later codewords are dropped until software configures and
+       enables the block again. The LLR and report streams keep working.
+
+The through-bus has no reset and follows its input through either reset.
 
 Through-bus
 ===========
 
 ``bus_out_valid`` and ``bus_out_data`` follow ``bus_in_valid`` and
-``bus_in_data`` by exactly two ``core_clk`` cycles, through any reset of this
-block. The stages have no reset, so ``bus_out_valid`` is defined two cycles
-after the source drives a defined ``bus_in_valid``. The bus enters at the west
-edge and leaves at the east edge, and runs along the north edge inside the
-block.
+``bus_in_data`` by exactly two ``core_clk`` cycles. ``bus_out_valid`` is
+defined two cycles after the source drives a defined ``bus_in_valid``.
 
-Port budgets and pins
+Port budgets and hold
 =====================
 
-The budgets below are what the chip may spend outside the block, in the
-functional mode. Every port is characterized with a ``BUFx4_ASAP7_75t_L``
-driver and a 5 fF load.
+The budgets are what the chip may spend outside the block in the functional
+mode, counted from the mean clock arrival at the block's registers. The block
+meets them with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load on every port.
+The hold column is the hold time that the fast-corner Liberty model asks at
+the worst pin of each input interface, counted from the clock edge at the
+block's clock pin (run 25). The model is built with no driving cell on
+any port, so it also holds for a neighbour stronger than BUFx4, and a chip
+clock tree balanced to the block's insertion delay covers it. Inside the block,
+hold at every input register passes at FF with the BUFx4 driver and with an
+ideal input edge alike, because the post-route ECO stage repairs both.
 
 .. list-table::
    :header-rows: 1
@@ -71,79 +131,79 @@ driver and a 5 fF load.
      - Clock
      - Input budget
      - Output budget
-     - Edge
-     - Pins
+     - Hold at the inputs, FF
    * - LLR stream
      - ``core_clk``
      - 530 ps
      - 530 ps
-     - west
-     - 57
+     - 78.5 ps (``llr_cand[0]``)
    * - Bus entry
      - ``core_clk``
      - 640 ps
      -
-     - west
-     - 193
+     - 76.5 ps (``bus_in_data[63]``)
    * - Bus exit
      - ``core_clk``
      -
      - 470 ps
-     - east
-     - 193
+     -
    * - SCI reports
      - ``core_clk``
      - 590 ps
      - 590 ps
-     - south
-     - 67
+     - 74.4 ps (``rpt_ready``)
    * - AXI4-Lite
      - ``reg_clk``
      - 1,180 ps
      - 1,180 ps
-     - south
-     - 106
-   * - Clocks and resets
-     -
-     -
-     -
-     - south
-     - 4
-   * - Scan
+     - 56.2 ps (``axi_wdata[1]``, to ``reg_clk``)
+   * - Scan, shift mode
      - both
-     - 2.0 ns in shift mode
-     - 2.0 ns in shift mode
-     - south
-     - 33
-
-Pins on the west and east edges are on M4 and M6, and pins on the south edge
-on M5 and M7. The north edge has no signal pins. Signals inside the block use
-M1 to M7, and M8 and M9 carry its power straps.
+     - 40% of the period
+     - 40% of the period
+     - no model of the shift mode
 
 Power
 =====
 
-The supply pins are the block's M9 straps (VDD and VSS), and the chip connects
-its grid to them from above. The static IR drop inside the block, from the M9
-pins to the cells and SRAMs, stays within 3% of the supply on each rail, with
-every SRAM counted at 3 mW (27 mW for the nine). That budget is the block's
-alone. The chip's own drop down to the M9 pins comes on top and must be
-budgeted in the chip.
+The supply pins are the block's M9 straps, 1.6 um wide, ``VDD`` and ``VSS``
+alternating at a pitch of 21.6 um over the whole die. The chip connects its
+grid to every strap from above. The static IR drop inside the block, from the
+M9 straps to the cells and SRAMs, is 1.79% on ``VDD`` and 1.71% on ``VSS`` with every strap held
+at the ideal supply and every SRAM counted at 3 mW (run 25). The budget is 3%
+per rail. That figure is the block's alone, and the chip's own drop down to
+the M9 straps comes on top, so a bump map that feeds the straps unevenly must
+be analysed at chip level. Power on the workload run of the testbench is 75.3 mW at the typical corner
+(run 25).
+
+Software
+========
+
+The first stage always uses the 512-bit mother code of TS 38.212 clause 7.3.3.
+The second stage uses it too after reset. To decode the second stage with a
+1,024-bit mother code, software writes 1 to ``POOL_CODING`` (offset 0x030,
+bit 0, ``sci2_nmax10``) and then ``CTRL.commit``, as for every pool register.
+Codewords whose first beat is accepted after the commit's B response use the
+new setting. The worst decode latency then rises from 1,900 to 3,900
+``core_clk`` cycles (limits of the interface specification), and the sender
+must rate-match the second stage for N up to 1,024.
 
 Scan
 ====
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-enabled by ``scan_en``. Shift runs at 200 MHz on both clock ports. A chain
-never mixes the two clocks, so each chain belongs to one clock, and the split
-follows the flop counts at stitching. Every flop is a scan flop, and the clock
-gates open when ``scan_en`` is 1. ``scan_en`` must be 0 in the functional
-mode, and capture uses the functional clocks.
+enabled by ``scan_en``. Chains 0 to 13 hold the ``core_clk`` flops and chains
+14 and 15 the ``reg_clk`` flops, and shift runs at 200 MHz on both clock ports.
+Every flop is a scan flop, and the clock gates open when ``scan_en`` is 1.
+``scan_en`` must be 0 in the functional mode, and capture uses the functional
+clocks.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+``make views`` builds every view from the database after the post-route ECO
+stage into ``build/flow/views``, beside the GDS in ``build/flow``. A checkout
+of the release commit rebuilds the same views with ``make views`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -151,18 +211,34 @@ The Makefile builds these views from the routed database.
    * - View
      - Content
    * - GDS
-     - full layout with the SRAM macros merged
+     - full layout, with the SRAMs as empty cells of their LEF size
    * - LEF
-     - abstract with the signal pins and the M9 supply pins
+     - abstract with the signal pins, the M9 supply pins and obstructions on
+       M1 to M7
    * - Liberty
-     - timing model at the slow (SS, 0.63 V, 100 C), typical and fast corners
+     - timing model at the slow (SS), typical (TT) and fast (FF) corners
    * - netlist
      - routed Verilog netlist with scan stitched
    * - SPEF
-     - parasitics of the routed block
+     - parasitics of the routed block, one file per corner from the kit's one
+       set of RC rules
    * - SDC
      - the block's constraints for the functional and shift modes
 
-The kit's SRAM models have a typical view only. Every timing figure that runs
+The Liberty models are written one corner to a session, from the functional
+constraints without their ``set_driving_cell`` lines, and the model writer
+leaves out the port delays and loads. Setup and hold arcs include the block's
+5% derates and leave out clock uncertainty, which the chip adds.
+Clock-to-output arcs carry no derate, so the chip derates them as any cell
+arc. Tables start at zero slew on clock and data pins, and the load axis
+counts the pin's own capacitance. Time the models with propagated clocks,
+because with an ideal clock the model's internal clock-tree delay is dropped
+and every clock-to-output arc reads about 200 ps short at the slow corner. ``make views``
+holds every LLR, bus, report and AXI4-Lite arc of each model to the routed
+layout's own timing of that port, within 2 ps. Only the functional mode has a
+model, and the scan, reset and clock ports are not compared.
+
+The kit's SRAM views are typical only, so every timing figure that runs
 through an SRAM, in the Liberty models too, is an estimate with a 10% derate on
-the SRAMs.
+the SRAMs, and their power is an estimate of 3 mW each. The GDS holds no SRAM
+layout, so DRC and LVS see the SRAMs only as their LEF pins and blockages.
