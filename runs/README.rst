@@ -37,6 +37,10 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 21   ``4307565``  SIGNOFF PASS        +51.4     0         +10.6      n/a       0      8,723     `14_post_route_eco.rst`_
 22   ``10a3d41``  sign-off timing     +77.3     0         +9.7       n/a       0      8,876     `15_counter_preset.rst`_
 23   ``9075333``  SIGNOFF PASS        +77.3     0         +9.7       n/a       0      8,876     `15_counter_preset.rst`_
+24   ``5ed50a9``  new-user trial      +77.3     0         +9.7       n/a       0      8,876     `16_release.rst`_
+25   ``fc84db1``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `16_release.rst`_
+26   ``fc84db1``  release run         +77.3     0         +9.7       n/a       0      8,876     `16_release.rst`_
+27   ``4919a74``  release run         +77.3     0         +9.7       n/a       0      8,876     `16_release.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
@@ -57,3 +61,4 @@ SRAMs) went through every stage once. That run only proved the plumbing and is n
 .. _13_signoff_after_freeze.rst: 13_signoff_after_freeze.rst
 .. _14_post_route_eco.rst: 14_post_route_eco.rst
 .. _15_counter_preset.rst: 15_counter_preset.rst
+.. _16_release.rst: 16_release.rst
