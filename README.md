@@ -21,8 +21,9 @@ Release 1.0 is signed off. `make signoff` from a clean build folder at commit `f
 passed and four not applicable, and every own script passed. The release run of the sign-off
 command on the same build (run 26) ended in SIGNOFF PASS with the six kept faults of the own
 checks caught, and so did its repeat with the open row below listed (run 27). The excerpts are in
-[runs/16_release.rst](runs/16_release.rst). [signoff/pending](signoff/pending) holds one row of
-the project's own, the mutant proofs, which the sign-off command does not judge.
+[runs/16_release.rst](runs/16_release.rst). [signoff/pending](signoff/pending) holds two rows of
+the project's own, for surviving mutants without a proof, which the sign-off command does not
+judge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -71,7 +72,7 @@ The figures leave out what the kit and the views do not hold:
 - 1,139 of 28,672 points of the register-by-register comparison rest on 20,000 random cycles. The
   placed netlist's own sequential proof (`make equiv`) is complete.
 
-Open items. The first is the row in the pending list, and the others are weaknesses found and
+Open items. The first stands in the pending list, and the others are weaknesses found and
 written down. None is a miss of the sign-off command.
 
 - Mutants. Four of the all-modules draw and one of the control draw survive.
@@ -79,7 +80,7 @@ written down. None is a miss of the sign-off command.
   ([tests/proofs](tests/proofs/README.rst), `make proofs`) one is proved (lane 7's index bit 3 in
   code construction) and three end undecided after 900 s, so `make proofs` fails and the row
   `proofs` stands in [signoff/pending](signoff/pending). The control survivor (`scd_code_construction.sv` line 583) is argued in
-  [tb/README.rst](tb/README.rst) and not proved.
+  [tb/README.rst](tb/README.rst), not proved, and has a pending row of its own.
 - The bench cannot tell from outside whether a clear or preset wins on a shared edge or the event
   is counted first, only that no write is lost. `CNT_LEN_ERR` is not driven to saturation.
 - The view check compares the first point of each Liberty table at 5 fF, and only the functional
