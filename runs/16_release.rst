@@ -10,8 +10,8 @@ since views did not yet follow the ECO stage at that commit). No step needed kno
 README did not give. The README now also says that ``signoff`` must be on the ``PATH`` and what
 memory and disk a whole run takes.
 
-Run 25 was ``make signoff`` at ``fc84db1`` in ``/work/release``, a clone beside the locked
-limits so that the lock is compared. It emptied ``build/flow``, built synthesis to GDS through
+Run 25 was ``make signoff`` at ``fc84db1`` in a new clone placed beside the specification's
+locked limits, so that the lock is compared. It emptied ``build/flow``, built synthesis to GDS through
 the post-route ECO stage, ran the whole sign-off and then every own script, the view check
 included, in 21 minutes::
 
