@@ -161,7 +161,7 @@ ideal input edge alike, because the post-route ECO stage repairs both.
      - both
      - 40% of the period
      - 40% of the period
-     - no model of the shift mode
+     - see Scan
 
 Power
 =====
@@ -198,6 +198,105 @@ Every flop is a scan flop, and the clock gates open when ``scan_en`` is 1.
 ``scan_en`` must be 0 in the functional mode, and capture uses the functional
 clocks.
 
+Chip timing takes the block's Liberty model by chip mode. Capture runs the
+functional paths with ``scan_en`` at 0, as the functional mode does, so the
+functional models cover it. The edges of ``scan_en`` between the last shift
+and the capture pulse, and back, are timed by the ``scan_en`` arcs of the
+shift models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip mode
+     - ``scan_en``
+     - Clocks
+     - Model
+   * - mission
+     - 0
+     - functional
+     - ``lienz_scd_slow.lib``, ``_typical``, ``_fast``
+   * - scan shift
+     - 1
+     - 200 MHz on both clock ports
+     - ``lienz_scd_shift_slow.lib``, ``_typical``, ``_fast``
+   * - capture
+     - 0
+     - functional
+     - ``lienz_scd_slow.lib``, ``_typical``, ``_fast``
+   * - switch between shift and capture
+     - switching
+     - as in shift or capture
+     - ``scan_en`` arcs of ``lienz_scd_shift_*.lib``
+
+In shift the chip must hold every scan input for the time below after the
+clock edge at the block's clock pin. The figures are the hold arcs of the
+fast-corner shift model at zero transition on clock and data, worst of the
+rising and falling edge, from ``make views`` on the layout of run 25. The
+falling edge sets every one of them. ``scan_en`` was never timed inside the
+block, so its hold rests on the chip's own ``scan_en`` distribution, and its
+setup in the same model is 292 ps to ``core_clk`` and 237 ps to ``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Hold, FF
+   * - ``scan_in[0]``
+     - ``core_clk``
+     - 77.1 ps
+   * - ``scan_in[1]``
+     - ``core_clk``
+     - 71.6 ps
+   * - ``scan_in[2]``
+     - ``core_clk``
+     - 76.7 ps
+   * - ``scan_in[3]``
+     - ``core_clk``
+     - 83.4 ps
+   * - ``scan_in[4]``
+     - ``core_clk``
+     - 69.2 ps
+   * - ``scan_in[5]``
+     - ``core_clk``
+     - 82.2 ps
+   * - ``scan_in[6]``
+     - ``core_clk``
+     - 70.5 ps
+   * - ``scan_in[7]``
+     - ``core_clk``
+     - 78.6 ps
+   * - ``scan_in[8]``
+     - ``core_clk``
+     - 74.1 ps
+   * - ``scan_in[9]``
+     - ``core_clk``
+     - 80.2 ps
+   * - ``scan_in[10]``
+     - ``core_clk``
+     - 74.6 ps
+   * - ``scan_in[11]``
+     - ``core_clk``
+     - 74.7 ps
+   * - ``scan_in[12]``
+     - ``core_clk``
+     - 74.7 ps
+   * - ``scan_in[13]``
+     - ``core_clk``
+     - 75.8 ps
+   * - ``scan_in[14]``
+     - ``reg_clk``
+     - 52.0 ps
+   * - ``scan_in[15]``
+     - ``reg_clk``
+     - 42.2 ps
+   * - ``scan_en``
+     - ``core_clk``
+     - 51.2 ps
+   * - ``scan_en``
+     - ``reg_clk``
+     - 91.6 ps
+
 Hand-off views
 ==============
 
@@ -216,7 +315,8 @@ of the release commit rebuilds the same views with ``make views`` alone.
      - abstract with the signal pins, the M9 supply pins and obstructions on
        M1 to M7
    * - Liberty
-     - timing model at the slow (SS), typical (TT) and fast (FF) corners
+     - timing models of the functional and the shift mode at the slow (SS),
+       typical (TT) and fast (FF) corners
    * - netlist
      - routed Verilog netlist with scan stitched
    * - SPEF
@@ -225,18 +325,96 @@ of the release commit rebuilds the same views with ``make views`` alone.
    * - SDC
      - the block's constraints for the functional and shift modes
 
-The Liberty models are written one corner to a session, from the functional
-constraints without their ``set_driving_cell`` lines, and the model writer
-leaves out the port delays and loads. Setup and hold arcs include the block's
-5% derates and leave out clock uncertainty, which the chip adds.
-Clock-to-output arcs carry no derate, so the chip derates them as any cell
-arc. Tables start at zero slew on clock and data pins, and the load axis
-counts the pin's own capacitance. Time the models with propagated clocks,
-because with an ideal clock the model's internal clock-tree delay is dropped
-and every clock-to-output arc reads about 200 ps short at the slow corner. ``make views``
-holds every LLR, bus, report and AXI4-Lite arc of each model to the routed
-layout's own timing of that port, within 2 ps. Only the functional mode has a
-model, and the scan, reset and clock ports are not compared.
+Each Liberty model is written in a session of its own, one mode at one
+corner, from that mode's constraints without their ``set_driving_cell``
+lines, and the model writer leaves out the port delays and loads. The shift
+constraints hold ``scan_en`` at 1 by case analysis, which would leave it with
+no arc, so the shift models are written with that case lifted. On the fast
+corner this moved 12 other tables of the shift model by 0.17 ps at most, each
+to the pessimistic side, because the clock gates' enable checks come back.
+Setup and hold arcs include the block's 5% derates and leave out clock
+uncertainty, which the chip adds. Clock-to-output arcs carry no derate, so the
+chip derates them as any cell arc. Tables start at zero slew on clock and data
+pins, and the load axis counts the pin's own capacitance. Time the models with
+propagated clocks, because with an ideal clock the model's internal clock-tree
+delay is dropped and every clock-to-output arc reads about 200 ps short at the
+slow corner.
+
+``make views`` holds every model to the routed layout's own timing of its
+ports. From each model it takes five points of every compared table: the
+first, middle and last index of the clock transition together with those of
+the input transition or the output load, and the two crossed corners (first
+clock transition with last input transition or load, and the reverse). A
+session for each model then times the layout at those points, with
+``set_input_transition`` on the clock and data ports and ``set_load`` on the
+outputs. Where a table lacks the middle index of another table of the same
+port, the check reads it by linear interpolation, as the chip's timer does.
+Every setup, hold and clock-to-output arc of the LLR, bus, report, AXI4-Lite
+and scan ports is compared, and the tolerance is a tenth of the clock
+uncertainty that the chip adds on each side: 3.5 ps for setup and late
+clock-to-output, 0.8 ps for hold and early clock-to-output. The reset and clock
+ports, the clock-tree and pulse-width arcs and the output transition tables are
+not compared. The run on the layout of run 25 gave these worst differences,
+layout minus model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Arcs
+     - Points
+     - Setup
+     - Hold
+     - Late
+     - Early
+   * - functional, SS
+     - 2,560
+     - 12,800
+     - +2.15 ps
+     - -0.01 ps
+     - -0.82 ps
+     - +0.32 ps
+   * - functional, TT
+     - 2,560
+     - 12,800
+     - +2.17 ps
+     - +0.01 ps
+     - -0.55 ps
+     - +0.31 ps
+   * - functional, FF
+     - 2,560
+     - 12,800
+     - +2.18 ps
+     - -0.01 ps
+     - -0.45 ps
+     - +0.19 ps
+   * - shift, SS
+     - 2,568
+     - 12,840
+     - +2.15 ps
+     - -0.01 ps
+     - -0.82 ps
+     - +0.32 ps
+   * - shift, TT
+     - 2,568
+     - 12,840
+     - +2.17 ps
+     - -0.01 ps
+     - -0.55 ps
+     - +0.31 ps
+   * - shift, FF
+     - 2,568
+     - 12,840
+     - +2.18 ps
+     - -0.01 ps
+     - -0.45 ps
+     - +0.19 ps
+
+The worst setup difference is at ``bus_in_data[117]``, whose wire inside the
+block carries 9.3 fF. At such long input wires the model writer's setup falls
+short of the layout's once the input transition is above zero. At FF that is
+more than 1 ps at nine bus entry pins and 2.2 ps at most, so chip timing reads
+their setup that much optimistic.
 
 The kit's SRAM views are typical only, so every timing figure that runs
 through an SRAM, in the Liberty models too, is an estimate with a 10% derate on

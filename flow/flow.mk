@@ -218,27 +218,35 @@ signoff:
 	exit $$status
 
 # hand-off views of the routed block
-# One session writes the LEF, the netlist and the SDC, and each corner's SPEF and Liberty model
-# come from a session of its own. A third session for each corner times the layout's ports with
-# the model's constraints and parasitics, and the view check holds the models to it.
+# One session writes the LEF, the netlist and the SDC, and each corner's SPEF and Liberty model of
+# each mode come from a session of their own. The check reads the points of every table that it
+# compares from each model, and a port session for each model times the layout's ports at those
+# points with the model's constraints and parasitics. VIEWS_SRC=. takes the scripts and
+# constraints from the working files instead of the flow's copy of the commit.
 VIEWS_DB ?= $(FLOW_OUT)/9_eco.odb
 VIEWS_OUT ?= $(FLOW_OUT)/views
+VIEWS_WORK ?= $(FLOW_ABS)/views_work
+VIEWS_SRC ?= $(FLOW_SRC)
 VIEWS_CORNERS := slow typical fast
-VIEWS_WORK = $(FLOW_ABS)/views_work
-VIEWS_INPUTS = $(VIEWS_DB) $(FLOW_SRC)/flow/views.tcl $(FLOW_SRC)/constraints/lienz_scd.sdc
+VIEWS_MODELS := $(VIEWS_CORNERS) $(addprefix shift_,$(VIEWS_CORNERS))
+VIEWS_INPUTS = $(VIEWS_DB) $(VIEWS_SRC)/flow/views.tcl $(VIEWS_SRC)/constraints/lienz_scd.sdc
 
+# $(call run_views,CORNER,LOG,STEP,MODE)
 define run_views
 	@mkdir -p $(VIEWS_WORK)
-	cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
-	    VIEWS_WORK=$(VIEWS_WORK) CORNER=$(1) VIEWS_STEP=$(3) $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$(2).log 2>&1 \
-	    || { tail -30 $(VIEWS_WORK)/$(2).log; exit 1; }
+	cd $(VIEWS_SRC) && FLOW_OUT=$(FLOW_ABS) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
+	    VIEWS_WORK=$(abspath $(VIEWS_WORK)) CORNER=$(1) VIEWS_STEP=$(3) VIEWS_MODE=$(4) \
+	    $(RUN_LAYOUT) flow/views.tcl > $(abspath $(VIEWS_WORK))/$(2).log 2>&1 \
+	    || { tail -30 $(abspath $(VIEWS_WORK))/$(2).log; exit 1; }
 endef
 
 .PHONY: views
 
-views: $(VIEWS_OUT)/lienz_scd.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/lienz_scd_$(corner).lib) \
-    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/ports_$(corner).txt) $(FLOW_OUT)/final.gds
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_OUT) --rtl $(FLOW_SRC)/rtl/lienz_scd.sv \
+views: $(VIEWS_OUT)/lienz_scd.lef $(foreach model,$(VIEWS_MODELS),$(VIEWS_OUT)/lienz_scd_$(model).lib) \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/lienz_scd_$(corner).spef) \
+    $(foreach model,$(VIEWS_MODELS),$(VIEWS_WORK)/points_$(model).tcl $(VIEWS_WORK)/ports_$(model).txt) \
+    $(FLOW_OUT)/final.gds
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_OUT) --rtl $(VIEWS_SRC)/rtl/lienz_scd.sv \
 	    --corners $(VIEWS_CORNERS) --gds $(FLOW_OUT)/final.gds --port-timing $(VIEWS_WORK)
 	@ls -l $(VIEWS_OUT) $(FLOW_OUT)/final.gds
 
@@ -247,7 +255,15 @@ $(VIEWS_OUT)/lienz_scd.lef $(VIEWS_OUT)/lienz_scd.v $(VIEWS_OUT)/lienz_scd.sdc $
 	$(call run_views,,block)
 
 $(VIEWS_OUT)/lienz_scd_%.lib $(VIEWS_OUT)/lienz_scd_%.spef: $(VIEWS_INPUTS)
-	$(call run_views,$*,$*)
+	$(call run_views,$*,$*,model,func)
 
-$(VIEWS_WORK)/ports_%.txt: $(VIEWS_OUT)/lienz_scd_%.lib $(VIEWS_INPUTS)
-	$(call run_views,$*,ports_$*,ports)
+# The shorter stem makes make take this rule for the shift models.
+$(VIEWS_OUT)/lienz_scd_shift_%.lib: $(VIEWS_OUT)/lienz_scd_%.spef $(VIEWS_INPUTS)
+	$(call run_views,$*,shift_$*,model,shift)
+
+$(VIEWS_WORK)/points_%.tcl: $(VIEWS_OUT)/lienz_scd_%.lib scripts/check_views.py
+	@mkdir -p $(VIEWS_WORK)
+	$(PYTHON) scripts/check_views.py --plan $< --out $@
+
+$(VIEWS_WORK)/ports_%.txt: $(VIEWS_WORK)/points_%.tcl $(VIEWS_OUT)/lienz_scd_%.lib $(VIEWS_INPUTS)
+	$(call run_views,$(patsubst shift_%,%,$*),ports_$*,ports,$(if $(filter shift_%,$*),shift,func))

@@ -1,12 +1,12 @@
-# Hand-off views of the routed block: LEF, netlist and SDC, one corner's SPEF and Liberty, or that
-# corner's port timing on the layout
+# Hand-off views of the routed block: LEF, netlist and SDC, or one mode's Liberty model at one corner
+# (with that corner's SPEF), or that model's port timing on the layout
 
 set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 set layout [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$flow_out/9_eco.odb"}]
 set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "$flow_out/views"}]
 set work [expr {[info exists ::env(VIEWS_WORK)] ? $::env(VIEWS_WORK) : "$flow_out/views_work"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
-set step [expr {[info exists ::env(VIEWS_STEP)] ? $::env(VIEWS_STEP) : "model"}]
+set step [expr {[info exists ::env(VIEWS_STEP)] && $::env(VIEWS_STEP) ne "" ? $::env(VIEWS_STEP) : "model"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/lienz_scd.sdc"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -53,62 +53,141 @@ if {$corner eq ""} {
     exit
 }
 
+# constraints of the model's mode
+# The model counts the clock port's driving cell into every arc, so the driving cells are
+# dropped here and left to the parent's own constraints.
+set mode [expr {[info exists ::env(VIEWS_MODE)] && $::env(VIEWS_MODE) ne "" ? $::env(VIEWS_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    error "views: unknown mode $mode"
+}
+set tag [expr {$mode eq "func" ? $corner : "shift_$corner"}]
+set model ${top}_$tag
+set model_sdc $work/$model.sdc
+if {$step eq "model"} {
+    set source [open $sdc_file]
+    set lines [split [read $source] \n]
+    close $source
+    set sink [open $model_sdc w]
+    puts $sink [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+    close $sink
+}
+set ::sdc_mode $mode
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# Shift holds scan_en at 1 by case analysis, which leaves the pin with no arc at all. The case is
+# lifted here, so that the shift model carries the setup and hold of scan_en at every scan flop
+# and clock gate, which the chip needs for the switch between shift and capture. On the release
+# layout's fast corner this moved 12 other tables by 0.17 ps at most, all to the pessimistic side,
+# because the clock gates' enable checks come back.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# parasitics
+# The kit has one RC model, so the three corners' SPEF hold the same wires. The functional model's
+# session extracts them, and the shift model and both port sessions read that file.
+set spef $views/${top}_$corner.spef
+if {$step eq "model" && $mode eq "func"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
+read_spef $spef
+
+# timing model
+if {$step eq "model"} {
+    write_timing_model -corner $library_corner -library_name $model $views/$model.lib
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    exit
+}
+if {$step ne "ports"} {
+    error "views: unknown step $step"
+}
+
 # port timing of the layout
-# This session reads back the constraints and parasitics that the model session used, and times
-# every data port of the four interfaces from the port itself, so the port budgets drop out just as
+# This session times every data port from the port itself, so the port budgets drop out just as
 # the model writer drops them. The model's setup and hold values keep the 5% derates and leave out
 # the clock uncertainty. Its clock-to-output arcs carry no derate at all, so the outputs are timed
-# with the derates unset.
-if {$step eq "ports"} {
-    set ::sdc_mode func
-    read_sdc $work/${top}_$corner.sdc
-    set_propagated_clock [all_clocks]
-    source $platform/setRC.tcl
-    read_spef $views/${top}_$corner.spef
+# after the inputs, with the derates unset.
+# The points file comes from the model's own tables. Each point gives the clock ports and the
+# compared inputs a transition and the compared outputs a load outside the pin.
+source $work/points_$tag.tcl
 
-    # Times of one path of a full_clock report, in the report's own order: the clock edges, the
-    # input port's arrival, the data arrival, the capture clock at the register and the check.
-    proc path_times {report} {
-        set number {(-?[0-9]+\.[0-9]+)}
-        set paths {}
-        foreach block [lrange [split [string map {Startpoint: \x01} $report] \x01] 1 end] {
-            set path [dict create edges {} from_input 0]
-            set last ""
-            set state data
-            foreach line [split $block \n] {
-                if {[regexp "^\\s*$number\\s+$number\\s+clock (\\S+) \\(rise edge\\)" $line -> delay time clock]} {
-                    dict lappend path edges [list $clock $time]
-                } elseif {[regexp "^\\s*$number\\s+$number\\s+(?:\\S )?input external delay" $line]} {
-                    set state input
-                } elseif {$state eq "input" && [regexp "^\\s*$number\\s+$number\\s+\\S \\S+ \\(in\\)" $line -> delay time]} {
-                    dict set path from_input 1
-                    dict set path start $time
-                    set state data
-                } elseif {[regexp "^\\s*$number\\s+data arrival time" $line -> time] && ![dict exists $path arrival]} {
-                    dict set path arrival $time
-                } elseif {[regexp "^\\s*$number\\s+$number\\s+clock (uncertainty|reconvergence pessimism)" $line]} {
-                    if {![dict exists $path capture]} {
-                        dict set path capture $last
-                    }
-                } elseif {[regexp "^\\s*$number\\s+$number\\s+library (setup|hold) time" $line -> delay]} {
-                    dict set path margin $delay
+# scan_en has no input delay in shift, so it gets one here to start paths at the port.
+if {$mode eq "shift"} {
+    set_input_delay 0 -clock core_clk [get_ports scan_en]
+}
+
+# Times of one path of a full_clock report, in the report's own order: the clock edges, the
+# input port's arrival, the data arrival, the capture clock at the register and the check.
+proc path_times {report} {
+    set number {(-?[0-9]+\.[0-9]+)}
+    set paths {}
+    foreach block [lrange [split [string map {Startpoint: \x01} $report] \x01] 1 end] {
+        set path [dict create edges {} from_input 0]
+        set last ""
+        set state data
+        foreach line [split $block \n] {
+            if {[regexp "^\\s*$number\\s+$number\\s+clock (\\S+) \\(rise edge\\)" $line -> delay time clock]} {
+                dict lappend path edges [list $clock $time]
+            } elseif {[regexp "^\\s*$number\\s+$number\\s+(?:\\S )?input external delay" $line]} {
+                set state input
+            } elseif {$state eq "input" && [regexp "^\\s*$number\\s+$number\\s+\\S \\S+ \\(in\\)" $line -> delay time]} {
+                dict set path from_input 1
+                dict set path start $time
+                set state data
+            } elseif {[regexp "^\\s*$number\\s+data arrival time" $line -> time] && ![dict exists $path arrival]} {
+                dict set path arrival $time
+            } elseif {[regexp "^\\s*$number\\s+$number\\s+(?:inter-)?clock (uncertainty|reconvergence pessimism)" $line]} {
+                if {![dict exists $path capture]} {
+                    dict set path capture $last
                 }
-                regexp "^\\s*$number\\s+$number\\s" $line -> delay last
+            } elseif {[regexp "^\\s*$number\\s+$number\\s+library (setup|hold) time" $line -> delay]} {
+                dict set path margin $delay
             }
-            if {![dict exists $path arrival] || [llength [dict get $path edges]] != 2} {
-                error "views: report not understood:\n$block"
-            }
-            lappend paths $path
+            regexp "^\\s*$number\\s+$number\\s" $line -> delay last
         }
-        return $paths
+        if {![dict exists $path arrival] || [llength [dict get $path edges]] != 2} {
+            error "views: report not understood:\n$block"
+        }
+        lappend paths $path
     }
+    return $paths
+}
 
-    set table [open $work/ports_$corner.txt w]
-    puts $table "# $top at $corner, ps: setup and hold from the port, early and late clock-to-output at its load"
+# A value for each named port, set with one command for every distinct value.
+proc set_by_port {command values} {
+    set groups [dict create]
+    dict for {name value} $values {
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} {
+            error "views: the points name $name, which is not one port"
+        }
+        dict lappend groups $value $port
+    }
+    dict for {value ports} $groups {
+        $command $value $ports
+    }
+}
 
-    # setup and hold at the inputs
-    foreach port [get_ports -filter "direction == input" {llr_* bus_in_* rpt_* axi_*}] {
+set started [clock milliseconds]
+set table [open $work/ports_$tag.txt w]
+puts $table "# $top $mode at $corner, ps and fF: check, port, edge, clock, value, clock transition, then the"
+puts $table "# input transition for setup and hold or the load outside the pin for clock-to-output"
+set inputs [get_ports -filter "direction == input" {llr_* bus_in_* rpt_* axi_* scan_in* scan_en}]
+set outputs [get_ports -filter "direction == output" {llr_* bus_out_* rpt_* axi_* scan_out*}]
+
+# setup and hold at the inputs
+foreach point $points {
+    lassign $point label transitions loads
+    set_by_port set_input_transition $transitions
+    foreach port $inputs {
+        # A port without a table in the model keeps its ideal edge and is timed all the same, so
+        # that the check sees an arc that the model lacks.
         set name [get_full_name $port]
+        set transition [expr {[dict exists $transitions $name] ? [dict get $transitions $name] : 0}]
         foreach {delay check} {max setup min hold} {
             foreach edge {rise fall} {
                 with_output_to_variable report {
@@ -126,19 +205,29 @@ if {$step eq "ports"} {
                     } else {
                         set value [expr {$latency - $data + [dict get $path margin]}]
                     }
-                    puts $table [format "%s %s %s %s %.4f" $check $name $edge $clock $value]
+                    puts $table [format "%s %s %s %s %.4f %s %s" $check $name $edge $clock $value \
+                        [dict get $transitions $clock] $transition]
                 }
             }
         }
     }
+}
 
-    # clock-to-output
-    unset_timing_derate
-    foreach port [get_ports -filter "direction == output" {llr_* bus_out_* rpt_* axi_*}] {
+# clock-to-output
+unset_timing_derate
+foreach point $points {
+    lassign $point label transitions loads
+    set_by_port set_input_transition $transitions
+    set_by_port set_load $loads
+    foreach port $outputs {
+        # The report leaves out the pin load of a port that has none.
         set name [get_full_name $port]
         with_output_to_variable report {report_net -digits 4 $name}
-        if {![regexp {output port pin\s+([0-9.]+)} $report -> load]} {
+        if {![regexp {output port(?: pin\s+([0-9.]+))? \(} $report -> load]} {
             error "views: no load found on $name"
+        }
+        if {$load eq ""} {
+            set load 0
         }
         foreach {delay side} {max late min early} {
             foreach edge {rise fall} {
@@ -151,38 +240,13 @@ if {$step eq "ports"} {
                     }
                     lassign [lindex [dict get $path edges] 0] clock launch_edge
                     set value [expr {[dict get $path arrival] - $launch_edge}]
-                    puts $table [format "%s %s %s %s %.4f %s" $side $name $edge $clock $value $load]
+                    puts $table [format "%s %s %s %s %.4f %s %s" $side $name $edge $clock $value \
+                        [dict get $transitions $clock] $load]
                 }
             }
         }
     }
-    close $table
-    exit
 }
-
-# constraints for the timing model
-# The model counts the clock port's driving cell into every arc, so the driving cells are
-# dropped here and left to the parent's own constraints.
-set source [open $sdc_file]
-set lines [split [read $source] \n]
-close $source
-set model_sdc $work/${top}_$corner.sdc
-set sink [open $model_sdc w]
-puts $sink [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
-close $sink
-set ::sdc_mode func
-read_sdc $model_sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-
-# parasitics
-# The kit has one RC model, so the three corners' SPEF hold the same wires.
-set spef $views/${top}_$corner.spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-
-# timing model
-write_timing_model -corner $library_corner -library_name ${top}_$corner $views/${top}_$corner.lib
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+close $table
+puts [format "views: %s port timing at %d points in %.1f s" $model [llength $points] \
+    [expr {([clock milliseconds] - $started) / 1000.0}]]

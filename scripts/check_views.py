@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Checks the hand-off views of lienz_scd against the RTL's ports, the GDS and the routed layout's port timing."""
+"""Checks the hand-off views of lienz_scd against the RTL's ports, the GDS and the routed layout's port timing,
+or writes the points at which a model's port timing is taken from the layout."""
 
 import argparse
 import os
@@ -122,114 +123,195 @@ def numbers(text):
     return [float(value) for value in text.split(",")]
 
 
-def clock_to_output(pins, port, clock):
-    """Late clock-to-output of port in ps, at the first point of its tables."""
-    if port not in pins:
-        return None
-    values = []
-    for timing in pins[port].find("timing"):
-        if timing.attrs.get("related_pin") != clock or "sdf_cond" in timing.attrs:
-            continue
-        for table in timing.find("cell_rise") + timing.find("cell_fall"):
-            values.append(numbers(table.attrs["values"][0][0])[0])
-    return max(values) if values else None
-
-
 # Port timing of the layout against the models
-# 2 ps is a quarter of the 8 ps hold uncertainty and a small share of any port's budget. The
-# models round to 0.01 ps and a parent reads their load axis by linear interpolation, which stays
-# well inside it. A share of the value would allow 9 ps on a 450 ps clock-to-output, more than the
-# hold uncertainty, so the bound is absolute.
-TOLERANCE_PS = 2.0
-INTERFACES = ("llr_", "bus_in_", "bus_out_", "rpt_", "axi_")
+# Each check may differ by a tenth of the clock uncertainty that the chip adds on its side: 3.5 ps
+# for setup and late clock-to-output, 0.8 ps for hold and early clock-to-output. A share of the
+# value would allow 9 ps on a 450 ps clock-to-output, more than the hold uncertainty, so the bounds
+# are absolute. The setup bound has to cover the model writer's setup at inputs with a long wire
+# inside the block (bus_in_data[117] has 9.3 fF), which comes out up to 2.2 ps short of the layout's
+# once the input transition is above zero. The models round to 0.01 ps, and where a table lacks
+# the middle point of another table of the same port it is read by linear interpolation, as a
+# parent reads it.
+TOLERANCE_PS = {"setup": 3.5, "hold": 0.8, "late": 3.5, "early": 0.8}
+MODELS = {"func": "", "shift": "shift_"}
+PREFIXES = ("llr_", "bus_in_", "bus_out_", "rpt_", "axi_", "scan_in", "scan_out", "scan_en")
+EXPECTED = {"func": PREFIXES[:-1], "shift": PREFIXES}
+ORDER_PORT = {"func": "rpt_valid", "shift": "scan_out[0]"}
 CHECKS = ("setup", "hold", "late", "early")
+
+# Points of the comparison, as levels (first, middle, last) of the clock transition and of the
+# input transition or the output load. The two crossed points tell a table from its transpose.
+POINTS = (("first", 0, 0), ("middle", 1, 1), ("last", 2, 2), ("first_clock", 0, 2), ("last_clock", 2, 0))
+ROLES = {"related_pin_transition": "clock", "input_net_transition": "clock",
+         "constrained_pin_transition": "data", "total_output_net_capacitance": "load"}
+SAME = 1e-3
 
 
 def axis_weights(index, at):
-    """Points of one table axis and their weights for a linear reading at a value."""
+    """Points of one table axis and their weights for a linear reading at a value inside it."""
+    if at < index[0] - SAME or at > index[-1] + SAME:
+        raise ValueError("%g lies outside the axis %g to %g" % (at, index[0], index[-1]))
     if len(index) == 1:
         return [(0, 1.0)]
     below = 0
     while below < len(index) - 2 and at > index[below + 1]:
         below += 1
-    share = (at - index[below]) / (index[below + 1] - index[below])
+    share = min(1.0, max(0.0, (at - index[below]) / (index[below + 1] - index[below])))
     return [(below, 1.0 - share), (below + 1, share)]
 
 
-def table_value(templates, table, load):
-    """A table at zero transition on each transition axis and at load on a capacitance axis."""
-    template = templates.get(table.args[0] if table.args else None)
-    if template is None:
-        raise ValueError("table %s has no template" % table.kind)
-    axes = []
-    for number in (1, 2):
-        variable = template.attrs.get("variable_%d" % number)
-        if variable is None:
-            break
-        index = numbers(template.attrs["index_%d" % number][0][0])
-        if variable.endswith("_transition"):
-            if index[0] != 0:
-                raise ValueError("template %s starts %s at %g, not 0" % (template.args[0], variable, index[0]))
-            axes.append([(0, 1.0)])
-        elif variable == "total_output_net_capacitance" and load is not None:
-            axes.append(axis_weights(index, load))
-        else:
-            raise ValueError("template %s has an axis %s that the check does not read" % (template.args[0], variable))
-    rows = [numbers(row) for row in table.attrs["values"][0]]
-    if len(axes) == 1:
-        return sum(weight * rows[0][point] for point, weight in axes[0])
-    return sum(first_weight * second_weight * rows[first][second]
-               for first, first_weight in axes[0] for second, second_weight in axes[1])
+class Table:
+    """One lookup table of the model, with its axes named by what they stand for at the port."""
+
+    def __init__(self, templates, group, own):
+        template = templates.get(group.args[0] if group.args else None)
+        if template is None:
+            raise ValueError("table %s has no template" % group.kind)
+        self.axes = []
+        for number in (1, 2):
+            variable = template.attrs.get("variable_%d" % number)
+            if variable is None:
+                break
+            if variable not in ROLES:
+                raise ValueError("template %s has an axis %s that the check does not read" % (template.args[0], variable))
+            self.axes.append((ROLES[variable], numbers(template.attrs["index_%d" % number][0][0])))
+        if "values" not in group.attrs:
+            raise ValueError("table %s of template %s has no values" % (group.kind, template.args[0]))
+        self.rows = [numbers(row) for row in group.attrs["values"][0]]
+        shape = [len(index) for _, index in self.axes]
+        if shape[0] != (len(self.rows) if len(shape) == 2 else len(self.rows[0])) or \
+                any(len(row) != shape[-1] for row in self.rows):
+            raise ValueError("table %s of template %s does not match its axes" % (group.kind, template.args[0]))
+        self.own = own
+
+    def value(self, point):
+        """The table read at a point given by role, with the pin's own capacitance added to the load."""
+        weights = []
+        for role, index in self.axes:
+            if role not in point:
+                raise ValueError("no %s value for a table that has that axis" % role)
+            weights.append(axis_weights(index, point[role] + (self.own if role == "load" else 0)))
+        if len(weights) == 1:
+            return sum(weight * self.rows[0][at] for at, weight in weights[0])
+        return sum(first_weight * second_weight * self.rows[first][second]
+                   for first, first_weight in weights[0] for second, second_weight in weights[1])
 
 
-def model_timing(library, pins, ports, loads):
-    """Boundary timing of the model in ps by (check, port, edge, clock), for the given ports."""
+def model_arcs(library, pins):
+    """Tables of the model by (check, port, edge, clock), for every compared port."""
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
-    timing = {}
-    for port in ports:
-        pin = pins.get(port)
-        if pin is None:
+    arcs = {}
+    for port, pin in sorted(pins.items()):
+        if not port.startswith(PREFIXES):
             continue
         for group in pin.find("timing"):
             kind = group.attrs.get("timing_type")
             clock = group.attrs.get("related_pin")
             if kind in ("setup_rising", "hold_rising"):
                 check = kind.split("_")[0]
-                tables = [(table, table.kind.split("_")[0], None)
+                tables = [(table, table.kind.split("_")[0], 0.0)
                           for table in group.find("rise_constraint") + group.find("fall_constraint")]
             elif kind == "rising_edge":
                 # The model writer puts the early arcs in the groups with an sdf_cond.
                 check = "early" if "sdf_cond" in group.attrs else "late"
-                if port not in loads:
-                    raise ValueError("the layout gives no load for %s" % port)
                 tables = []
                 for table in group.find("cell_rise") + group.find("cell_fall"):
                     edge = table.kind.split("_")[1]
-                    own = float(pin.attrs.get("%s_capacitance" % edge, pin.attrs.get("capacitance", "0")))
-                    tables.append((table, edge, loads[port] + own))
+                    own = pin.attrs.get("%s_capacitance" % edge, pin.attrs.get("capacitance"))
+                    if own is None:
+                        raise ValueError("%s has no capacitance" % port)
+                    tables.append((table, edge, float(own)))
             else:
                 raise ValueError("%s has a %s arc, which the check does not compare" % (port, kind))
-            for table, edge, load in tables:
-                timing[(check, port, edge, clock)] = table_value(templates, table, load)
-    return timing
+            if not tables:
+                raise ValueError("%s has a %s arc to %s without tables" % (port, kind, clock))
+            for table, edge, own in tables:
+                key = (check, port, edge, clock)
+                if key in arcs:
+                    raise ValueError("%s has two %s %s tables to %s" % (port, check, edge, clock))
+                arcs[key] = Table(templates, table, own)
+    return arcs
+
+
+def number_text(value):
+    return ("%.4f" % value).rstrip("0").rstrip(".")
+
+
+def write_points(path, top, out):
+    """The points file of one model for its port session: the transitions and loads of each point."""
+    library, cell = liberty_cell(path, top)
+    if cell is None:
+        raise ValueError("%s has no cell %s" % (path, top))
+    pins = liberty_pins(cell)
+    arcs = model_arcs(library, pins)
+    if not arcs:
+        raise ValueError("%s has no arc at a compared port" % path)
+    axes = {}
+    for (check, port, edge, clock), table in arcs.items():
+        for role, index in table.axes:
+            axes.setdefault((role, clock if role == "clock" else port), []).append(index)
+
+    # Every table of an axis starts at the same point. The last point is the lowest end among
+    # them, so that no table is read beyond its range, and the middle is that of the longest axis.
+    levels = {}
+    for (role, name), indices in axes.items():
+        if any(abs(index[0] - indices[0][0]) > SAME for index in indices):
+            raise ValueError("%s: the %s axes of %s start at different points" % (path, role, name))
+        longest = max(indices, key=len)
+        levels[(role, name)] = (indices[0][0], longest[len(longest) // 2], min(index[-1] for index in indices))
+
+    # A load is given outside the pin, so the pin's own capacitance comes off the axis value.
+    lines = ["# Points of %s: transitions of clock and input ports in ps, loads outside the output pins in fF"
+             % os.path.basename(path), "set points {"]
+    for label, clock_level, port_level in POINTS:
+        transitions = []
+        loads = []
+        for (role, name), values in sorted(levels.items()):
+            value = values[clock_level if role == "clock" else port_level]
+            if role == "load":
+                value -= float(pins[name].attrs.get("capacitance", "0"))
+                if value < -SAME:
+                    raise ValueError("%s: the load axis of %s starts below the pin's own capacitance" % (path, name))
+                loads += [name, number_text(max(value, 0.0))]
+            else:
+                transitions += [name, number_text(value)]
+        lines.append("    {%s {%s} {%s}}" % (label, " ".join(transitions), " ".join(loads)))
+    lines.append("}")
+    with open(out, "w") as points:
+        points.write("\n".join(lines) + "\n")
+    print("views: %d points of %d arcs written to %s" % (len(POINTS), len(arcs), out))
 
 
 def layout_timing(path):
-    """Port timing of the layout in ps by (check, port, edge, clock), and the load of each output."""
+    """Port timing of the layout in ps by (check, port, edge, clock), as a list of (point, value)."""
     timing = {}
-    loads = {}
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] not in CHECKS or len(words) != (6 if words[0] in ("late", "early") else 5):
+        try:
+            if words[0] not in CHECKS or len(words) != 7:
+                raise ValueError
+            value, clock_transition, last = (float(word) for word in words[4:])
+        except ValueError:
             raise ValueError("%s:%d: line not understood: %s" % (path, number, line.strip()))
-        timing[tuple(words[:4])] = float(words[4])
-        if len(words) == 6:
-            loads[words[1]] = float(words[5])
+        point = {"clock": clock_transition, "load" if words[0] in ("late", "early") else "data": last}
+        timing.setdefault(tuple(words[:4]), []).append((point, value))
     if not timing:
         raise ValueError("%s holds no port timing" % path)
-    return timing, loads
+    return timing
+
+
+def span_misses(table, points):
+    """What the compared points of an arc leave out of its table's range, as text, or None."""
+    for role, index in table.axes:
+        values = sorted({round(point[role] + (table.own if role == "load" else 0), 3) for point in points})
+        span = index[-1] - index[0]
+        if values[0] > index[0] + SAME or values[-1] < index[-1] - 0.01 * span:
+            return "%s from %g to %g of %g to %g" % (role, values[0], values[-1], index[0], index[-1])
+        if len(values) < (2 if role == "clock" else 3):
+            return "only %d %s values" % (len(values), role)
+    return None
 
 
 def spef_design(path):
@@ -252,17 +334,30 @@ def gds_has_structure(path, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--views", required=True)
-    parser.add_argument("--rtl", required=True)
+    parser.add_argument("--views")
+    parser.add_argument("--rtl")
     parser.add_argument("--top", default="lienz_scd")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--gds")
-    parser.add_argument("--port-timing", required=True, help="folder of the layout's ports_CORNER.txt")
-    parser.add_argument("--port", default="rpt_valid")
+    parser.add_argument("--port-timing", help="folder of the layout's ports_MODEL.txt")
     parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--plan", metavar="LIBERTY", help="write the points of this model to --out and stop")
+    parser.add_argument("--out")
     args = parser.parse_args()
-
     top = args.top
+
+    if args.plan:
+        if not args.out:
+            parser.error("--plan needs --out")
+        try:
+            write_points(args.plan, top, args.out)
+        except (OSError, ValueError) as error:
+            print("views: FAIL, no points for %s: %s" % (args.plan, error))
+            return 1
+        return 0
+    if not (args.views and args.rtl and args.port_timing):
+        parser.error("--views, --rtl and --port-timing are needed")
+
     ports = rtl_ports(args.rtl, top)
     failures = []
 
@@ -309,99 +404,126 @@ def main():
             if not re.search(r"^create_clock\b.*\b%s\b" % re.escape(args.clock), text, re.M):
                 failures.append("%s creates no clock %s" % (path, args.clock))
 
-    # timing models and parasitics
-    delays = {}
-    models = {}
+    # parasitics
     for corner in args.corners:
-        path = view("%s_%s.lib" % (top, corner))
-        if path:
-            try:
-                library, cell = liberty_cell(path, top)
-            except ValueError as error:
-                failures.append(str(error))
-                cell = None
-            if cell is None:
-                failures.append("%s has no cell %s" % (path, top))
-            else:
-                pins = liberty_pins(cell)
-                missing(path, set(pins))
-                models[corner] = library, pins
-                delays[corner] = clock_to_output(pins, args.port, args.clock)
-                if delays[corner] is None:
-                    failures.append("%s has no arc from %s to %s" % (path, args.clock, args.port))
         path = view("%s_%s.spef" % (top, corner))
         if path:
             design = spef_design(path)
             if design != top:
                 failures.append("%s names design %s, not %s" % (path, design, top))
 
-    # port timing of the layout
-    compared = sorted(port for port in ports if port.startswith(INTERFACES))
-    for corner in args.corners:
-        path = os.path.join(args.port_timing, "ports_%s.txt" % corner)
-        if not os.path.isfile(path):
-            failures.append("%s is missing" % path)
-            continue
-        if corner not in models:
-            continue
-        try:
-            layout, loads = layout_timing(path)
-            model = model_timing(*models[corner], compared, loads)
-        except ValueError as error:
-            failures.append(str(error))
-            continue
-        counts = {}
-        worst = {}
-        outside = []
-        one_sided = []
-        for key in sorted(set(model) | set(layout)):
-            if key not in model or key not in layout:
-                one_sided.append("%s %s %s to %s only in the %s" % (
-                    key[0], key[1], key[2], key[3], "model" if key in model else "layout"))
+    # timing models against the layout's port timing
+    compared_ports = sorted(port for port in ports if port.startswith(PREFIXES))
+    total_arcs = 0
+    total_points = 0
+    delays = {}
+    for mode, prefix in MODELS.items():
+        for corner in args.corners:
+            tag = prefix + corner
+            path = view("%s_%s.lib" % (top, tag))
+            if not path:
                 continue
-            difference = layout[key] - model[key]
-            if abs(difference) > TOLERANCE_PS:
-                outside.append("%s %s %s to %s: model %.2f ps, layout %.2f ps" % (key + (model[key], layout[key])))
-            counts[key[0]] = counts.get(key[0], 0) + 1
-            if key[0] not in worst or abs(difference) > abs(worst[key[0]][0]):
-                worst[key[0]] = difference, key
-        if outside:
-            failures.append("%s port timing differs by more than %.1f ps at %d arcs, first %s" % (
-                corner, TOLERANCE_PS, len(outside), "; ".join(outside[:5])))
-        if one_sided:
-            failures.append("%s port timing has %d arcs on one side only, first %s" % (
-                corner, len(one_sided), "; ".join(one_sided[:5])))
-        print("views: %s port timing, layout minus model, worst: %s" % (corner, ", ".join(
-            "%s %+.3f ps of %d (%s %s)" % (check, worst[check][0], counts[check], worst[check][1][1], worst[check][1][2])
-            for check in CHECKS if check in worst)))
-        for check in CHECKS:
-            if check not in worst:
-                failures.append("%s port timing has no %s arc to compare" % (corner, check))
-        timed = {key[1] for key in model} | {key[1] for key in layout}
-        for prefix in INTERFACES:
-            if not any(port.startswith(prefix) for port in timed):
-                failures.append("%s port timing has no arc at any %s* port" % (corner, prefix))
-        untimed = [port for port in compared if port not in timed]
-        if untimed:
-            print("views: %s, no timing in model or layout at %d ports: %s" % (corner, len(untimed), " ".join(untimed)))
-        holds = {}
-        for (check, port, edge, clock), value in model.items():
-            prefix = next(prefix for prefix in INTERFACES if port.startswith(prefix))
-            if check == "hold" and (prefix not in holds or value > holds[prefix][0]):
-                holds[prefix] = (value, port, edge, clock)
-        print("views: %s hold requirement of the model, worst pin: %s" % (corner, ", ".join(
-            "%s* %.1f ps (%s %s to %s)" % ((prefix,) + holds[prefix]) for prefix in INTERFACES if prefix in holds)))
+            try:
+                library, cell = liberty_cell(path, top)
+                if cell is None:
+                    raise ValueError("%s has no cell %s" % (path, top))
+                pins = liberty_pins(cell)
+                missing(path, set(pins))
+                model = model_arcs(library, pins)
+                layout = layout_timing(os.path.join(args.port_timing, "ports_%s.txt" % tag))
+            except (OSError, ValueError) as error:
+                failures.append(str(error))
+                continue
+
+            counts = {}
+            worst = {}
+            outside = []
+            one_sided = []
+            uncovered = []
+            for key in sorted(set(model) | set(layout)):
+                if key not in model or key not in layout:
+                    one_sided.append("%s %s %s to %s only in the %s" % (
+                        key[0], key[1], key[2], key[3], "model" if key in model else "layout"))
+                    continue
+                table = model[key]
+                if len(layout[key]) != len(POINTS):
+                    uncovered.append("%s %s %s to %s: %d of %d points timed" % (key + (len(layout[key]), len(POINTS))))
+                miss = span_misses(table, [point for point, _ in layout[key]])
+                if miss:
+                    uncovered.append("%s %s %s to %s: %s" % (key + (miss,)))
+                for point, value in layout[key]:
+                    try:
+                        expected = table.value(point)
+                    except ValueError as error:
+                        outside.append("%s %s %s to %s: %s" % (key + (error,)))
+                        continue
+                    difference = value - expected
+                    where = "%s %s, clock %g ps, %s %g %s" % (
+                        key[1], key[2], point["clock"], "load" if "load" in point else "input",
+                        point.get("load", point.get("data")), "fF" if "load" in point else "ps")
+                    if abs(difference) > TOLERANCE_PS[key[0]]:
+                        outside.append("%s %s: model %.2f ps, layout %.2f ps" % (key[0], where, expected, value))
+                    counts[key[0]] = counts.get(key[0], 0) + 1
+                    if key[0] not in worst or abs(difference) > abs(worst[key[0]][0]):
+                        worst[key[0]] = difference, where
+            arcs = len(set(model) & set(layout))
+            points = sum(counts.values())
+            total_arcs += arcs
+            total_points += points
+            name = "%s %s" % (mode, corner)
+            if outside:
+                failures.append("%s port timing differs by more than the tolerance at %d of %d points, first %s" % (
+                    name, len(outside), points, "; ".join(outside[:5])))
+            if one_sided:
+                failures.append("%s port timing has %d arcs on one side only, first %s" % (
+                    name, len(one_sided), "; ".join(one_sided[:5])))
+            if uncovered:
+                failures.append("%s port timing misses points of %d arcs, first %s" % (
+                    name, len(uncovered), "; ".join(uncovered[:5])))
+            print("views: %s, layout minus model at %d arcs and %d points, worst: %s" % (name, arcs, points, ", ".join(
+                "%s %+.3f ps of %d (%s)" % (check, worst[check][0], counts[check], worst[check][1])
+                for check in CHECKS if check in worst)))
+            for check in CHECKS:
+                if check not in worst:
+                    failures.append("%s port timing has no %s arc to compare" % (name, check))
+            timed = {key[1] for key in model} | {key[1] for key in layout}
+            for port_prefix in EXPECTED[mode]:
+                if not any(port.startswith(port_prefix) for port in timed):
+                    failures.append("%s port timing has no arc at any %s* port" % (name, port_prefix))
+            untimed = [port for port in compared_ports if port not in timed]
+            if untimed:
+                print("views: %s, no timing in model or layout at %d ports: %s" % (name, len(untimed), " ".join(untimed)))
+
+            # hold requirement and clock-to-output at the first point, with ideal edges and no load
+            first = {"clock": 0.0, "data": 0.0, "load": 0.0}
+            holds = {}
+            for (check, port, edge, clock), table in model.items():
+                if check != "hold":
+                    continue
+                port_prefix = next(port_prefix for port_prefix in PREFIXES if port.startswith(port_prefix))
+                value = table.value(first)
+                if port_prefix not in holds or value > holds[port_prefix][0]:
+                    holds[port_prefix] = (value, port, edge, clock)
+            print("views: %s hold requirement of the model at ideal edges, worst pin: %s" % (name, ", ".join(
+                "%s* %.1f ps (%s %s to %s)" % ((port_prefix,) + holds[port_prefix])
+                for port_prefix in PREFIXES if port_prefix in holds)))
+            late = [table.value(first) for (check, port, edge, clock), table in model.items()
+                    if check == "late" and port == ORDER_PORT[mode] and clock == args.clock]
+            if late:
+                delays.setdefault(mode, {})[corner] = max(late)
+            else:
+                failures.append("%s has no arc from %s to %s" % (path, args.clock, ORDER_PORT[mode]))
 
     # Corners must come out in order, since a session with several corners loaded gives every
     # model the slow clock-to-output.
-    known = [corner for corner in args.corners if delays.get(corner) is not None]
-    if known:
-        print("views: %s clock-to-output from %s, late, first table point: %s" % (
-            args.port, args.clock, ", ".join("%s %.1f ps" % (corner, delays[corner]) for corner in known)))
-    for slower, faster in zip(known, known[1:]):
-        if delays[faster] >= delays[slower]:
-            failures.append("%s clock-to-output is not shorter at %s (%.1f ps) than at %s (%.1f ps)" % (
-                args.port, faster, delays[faster], slower, delays[slower]))
+    for mode, by_corner in delays.items():
+        known = [corner for corner in args.corners if corner in by_corner]
+        print("views: %s %s clock-to-output from %s, late, first table point: %s" % (
+            mode, ORDER_PORT[mode], args.clock, ", ".join("%s %.1f ps" % (corner, by_corner[corner]) for corner in known)))
+        for slower, faster in zip(known, known[1:]):
+            if by_corner[faster] >= by_corner[slower]:
+                failures.append("%s %s clock-to-output is not shorter at %s (%.1f ps) than at %s (%.1f ps)" % (
+                    mode, ORDER_PORT[mode], faster, by_corner[faster], slower, by_corner[slower]))
 
     # layout
     if args.gds:
@@ -414,9 +536,10 @@ def main():
         print("views: FAIL, " + failure)
     if failures:
         return 1
-    print("views: pass, %d ports in LEF, netlist and %d Liberty models, %d SPEF, two SDC%s, "
-          "and the models' port timing within %.1f ps of the layout's" % (
-              len(ports), len(args.corners), len(args.corners), " and GDS" if args.gds else "", TOLERANCE_PS))
+    print("views: pass, %d ports in LEF, netlist and %d Liberty models, %d SPEF, two SDC%s, and %d points "
+          "of %d arcs within %s of the layout's port timing" % (
+              len(ports), len(MODELS) * len(args.corners), len(args.corners), " and GDS" if args.gds else "",
+              total_points, total_arcs, ", ".join("%s %.1f ps" % item for item in TOLERANCE_PS.items())))
     return 0
 
 

@@ -137,5 +137,13 @@ needs = ["build/flow/9_eco.odb", "build/flow/final.gds", "build/flow/views/*"]
 release = true
 
 [[fault]]
+name = "liberty_last_load"
+build = "make views TOOL_THREADS=4 -o build/flow/9_eco.odb -o build/flow/final.gds && python3 tests/faults/liberty_arc.py --last-load"
+command = "make views TOOL_THREADS=4 -o build/flow/9_eco.odb -o build/flow/final.gds"
+says = "shift fast port timing differs by more than"
+needs = ["build/flow/9_eco.odb", "build/flow/final.gds", "build/flow/views/*"]
+release = true
+
+[[fault]]
 patch = "tests/faults/smoke_report_bit.patch"
 fails = "bench"
