@@ -270,6 +270,11 @@ The limits apply to every codeword without ``len_err``. A codeword whose
 ``llr_last`` comes early can have its last beat accepted before the decoder is
 free, so its latency is not bounded.
 
+A codeword that queues behind others, or whose report meets ``rpt_ready`` low,
+reports later. That cycle is still fixed by the port events (the cycle in which
+each beat is accepted, ``rpt_ready`` on every edge and the transfer cycles of
+the earlier reports), and the plan gives it in section Decode latency.
+
 Reports
 =======
 

@@ -774,7 +774,8 @@ Decode latency
 Nothing between the channel buffer and the report port waits on data, so the
 latency of a codeword is a fixed sum of steps. We count it as the testbench
 does, from the ``core_clk`` edge that accepts the last beat to the edge that
-transfers the first word of the report:
+transfers the first word of the report. For a codeword that finds nothing
+ahead of it:
 
    L = 2 R + N (n + 4) / 4 + K + 17 + 13 D
 
@@ -819,52 +820,133 @@ transfers the first word of the report:
 
 R depends only on the stage, E, N and the mode, because the positions of the
 last beat do. A first-stage beat usually needs two passes, and a second-stage
-beat up to eight. The list size, the payload and the noise do not enter. The
-model gives the same sum term by term (``model/latency.py``).
-
-The formula holds under three conditions:
-
-* Rate recovery has written every earlier beat of the codeword when the last
-  beat is accepted. This is always so when the last beat is accepted at least
-  64 cycles after the beat before it, for example because it waited for the
-  decoder, since the input buffer holds at most two beats of at most 16 cycles
-  each.
-* The frozen-bit mask of the buffer is complete on the edge after the last
-  write.
-* ``rpt_ready`` is high on every edge from the acceptance to the transfer.
-  Earlier reports then leave the queue within a few cycles, long before the
-  result.
-
-When a back-to-back stream outruns rate recovery, the beat before the last
-still waits in the input buffer and starts its first read on the accepting
-edge. Its cycles, less one, are added to the tail. They are 2 R' for a first
-stage and max(2 R', 9) for a second stage, whose positions come from the
-channel interleaver walk at one LLR a cycle (R' being that beat's passes). A
-beat partly written at the acceptance adds less. A mask that is not yet
-complete adds its wait. We saw one, of 12 cycles, on the first codeword after
-reset of ``extremes_shorten`` (9 beats at N = 128). With ``rpt_ready`` low, the
-report waits as long as the port does.
-
-The bench's worst figures both come from back-to-back second stages of format
-2-B (K = 72) in the random run:
-
-* N = 512, E2 = 512, repetition. The beat before the last takes 8 passes and
-  the last beat 5, so the tail is 15 + 10 = 25 and
-  L = 25 + 1,664 + 72 + 17 = 1,778.
-* N = 1,024, E2 = 1,600 (and E2 = 1,024 in the slots case). Both beats take 6
-  passes, so the tail is 11 + 12 = 23 and L = 23 + 3,584 + 72 + 17 = 3,696.
+beat up to eight. The list size, the payload and the noise do not enter.
 
 A first stage of the workload run (A1 = 40, K = 64, E1 = 400, punctured to
 N = 512, with the divider) whose last beat waited for the decoder gives
-4 + 1,664 + 64 + 17 + 13 = 1,762. Over every code that the block accepts, the
-model's largest value is 1,791 at N = 512 (A1 = 64, E1 = 293, back to back)
-and 3,698 at N = 1,024 (format 2-B, E2 = 632, back to back), which leaves 109
-and 202 cycles to the limits.
+4 + 1,664 + 64 + 17 + 13 = 1,762. The formula needs three things: rate
+recovery has written every earlier beat when the last one is accepted, the
+frozen-bit mask is complete by the last write, and ``rpt_ready`` is high
+throughout. When they do not hold, the codeword queues, and the rule below
+gives its report cycle instead.
 
-The testbench checks the latency of every report against this formula, exactly
-when the last beat came 64 or more cycles after the one before it, and
-otherwise between the figure above and the back-to-back figure plus any mask
-wait.
+Queued codewords
+----------------
+
+A codeword can wait for rate recovery to finish the codeword ahead, for its
+channel buffer to be released, for a sequencer record (there are two, and a
+dropped codeword needs one for its descriptor too), for the beats ahead of it
+in the skid buffer, for the threshold scan of its mask, for the decoder, for
+room in the report queue and for ``rpt_ready``. Each wait ends on an edge that
+is fixed by the schedule or by a port event, so the report cycle of every
+codeword is still exact. It follows from the cycle in which each beat was
+accepted, ``rpt_ready`` on every edge and the transfer cycles of the earlier
+reports.
+
+We number cycles by the edge that ends them, so a beat accepted in cycle a
+transfers on edge a, and a register loaded there is seen from cycle a + 1. The
+rule runs over the codewords of a stream in order, starting from an idle
+block. Codeword i has beats b = 0 to B - 1 accepted in cycles a_b. A primed
+symbol belongs to the codeword before it and a double prime to the one before
+that, counting only decoded codewords for the buffer, the records, the
+decoder and the queue. A time that does not exist yet is left out of its
+maximum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Step
+     - Cycle
+     - Waits for
+   * - capture
+     - g = max(max(P', a_0, r'') + 2, p'' + 1)
+     - rate recovery done with the codeword before (last pop P'), the first
+       beat, the buffer's release by its last user (r''), and a free record
+       (push p'' of the second decoded codeword back)
+   * - acknowledge
+     - k = g + 4
+     - descriptor pipeline
+   * - dropped codeword
+     - P_b = max(P_(b-1) + 1, a_b + 1), from P_(-1) = k
+     - one beat a cycle. Nothing else is done, and P = P_(B-1).
+   * - fill start
+     - F = k + N/4 + 1
+     - preset of N/8 rows at two cycles a row
+   * - positions of beat 0
+     - I_0 = k + 2, or k + T + 10 for a second stage
+     - T is the smallest integer with T (T + 1) / 2 >= E, the triangle
+       search
+   * - beat b
+     - s_b = max(a_b + 1, I_b + 1, P_(b-1) + 1, F),
+       P_b = s_b + 2 R_b - 1 (s_b when no LLR of the beat counts),
+       I_(b+1) = max(I_b + 2, P_b), or I_b + 9 for a second stage
+     - the beat in the skid buffer, its positions (a second stage walks the
+       channel interleaver at one LLR a cycle), and the beat before it
+   * - threshold scan
+     - S = max(k + 2, X' + 1), X = S + 5 + Q
+     - the scan of the codeword before (ended at X'). Q is the number of
+       rows of eight that the scan passes, from the start row for N down to
+       the row that holds the K-th usable position.
+   * - take
+     - t = max(P + 2, X + 3, A' + 2)
+     - the full buffer, the mask (``cc_ready`` from X + 2), and the decoder
+       (previous result accepted in A')
+   * - release
+     - r = t + N (n + 3) / 8 + N/4 + K_L + 3
+     - last read of the top g step. K_L counts information positions below
+       N/2, and the first term is the schedule of an N/2 tree.
+   * - result accepted
+     - A = max(t + N (n + 4) / 4 + K + 6, p' + 1, H'' + 1)
+     - the sequencer (previous push p') and room in the report queue, which
+       holds two reports and frees a slot when a header transfers (H'')
+   * - push
+     - p = A + 7 + 13 D
+     - sequencer states and divider
+   * - header
+     - H = the first cycle from max(p + 2, W' + 1) with ``rpt_ready`` high
+     - the output register, which takes the header once the previous
+       payload has transferred (W')
+
+With nothing queued, P = a_(B-1) + 2 R, t = P + 2, A = t + N (n + 4) / 4 + K +
+6 and H = A + 9 + 13 D, which gives the formula above. The model's
+``QueueRule`` (``model/latency.py``) holds the same steps, and the case
+generator writes the fixed part of each codeword (the passes of every beat,
+T, Q, the release and result offsets and D) for the testbench.
+
+For example, a first stage of the workload run at N = 512 is acknowledged in
+cycle 3,634 because its capture waited for the push of the report two back
+(3,629 + 1 + 4). Rate recovery pops its last beat in cycle 5,357, the decoder
+takes it in 5,359, its result is accepted in 7,093 and its header transfers in
+7,115 (read from the RTL's internal signals in a workload run).
+
+The mask scan is exact, but ``cc_ready`` also needs the first four places of
+Pi(k), which the interleaver walk finds while the scan runs. The walk serves
+the leaf stream of the decode in progress first. In every bench run the scan
+ended last, so the rule does not model the walk, and a walk that set
+``cc_ready`` would show as a report one or more cycles late. We have not
+proved that it never does.
+
+Where the rule does not apply
+-----------------------------
+
+The rule starts from an idle block and knows only the codewords of a case. A
+report is not fixed by the rule alone after beats that are not part of the
+stream (single dropped beats of the register tests), and after a core reset
+that cuts a codeword whose beats the rule has seen, because the cycle in which
+the synchronized reset acts depends on where the pin falls. The testbench then
+holds the report only from below, by the figure with no wait at all
+(2 R + 2 + N (n + 4) / 4 + K + 6 + 9 + 13 D, which equals L). There is no
+upper bound, since any of the waits above may come in. No run of the bench has
+such a report.
+
+The bench's worst figures come from back-to-back second stages of format 2-B
+(K = 72) in the random run, where the beat before the last is still in the
+skid buffer, at N = 512 (E2 = 512, 1,778 cycles) and N = 1,024 (E2 = 1,600,
+3,696 cycles). Over every code that the block accepts, the model's largest
+value with one beat of backlog is 1,791 at N = 512 (A1 = 64, E1 = 293) and
+3,698 at N = 1,024 (format 2-B, E2 = 632), which leaves 109 and 202 cycles to
+the limits.
 
 Survivor selection loop
 =======================

@@ -226,6 +226,31 @@ def test_latency():
     assert not latency.uses_divider(0, True, 2, 120) and not latency.uses_divider(0, True, 0, 0)
 
 
+def test_queue_rule():
+    first = model.code_setup(0, 40, 400)
+    timing = latency.codeword_timing(first, 0, True)
+    beats = len(timing.passes)
+
+    # beats far apart give the formula's figure
+    accepts = [100 * b for b in range(beats)]
+    header = latency.QueueRule().codeword(accepts, timing, [], [], lambda cycle: True)
+    assert header - accepts[-1] == latency.decode_latency(first, divider=True).total
+
+    # the beat before the last still waiting
+    accepts[-1] = accepts[-2] + 1
+    header = latency.QueueRule().codeword(accepts, timing, [], [], lambda cycle: True)
+    assert header - accepts[-1] == latency.decode_latency(first, divider=True, backlog=True).total
+
+    # rpt_ready low moves the header to the first edge with it high
+    late = header + 50
+    assert latency.QueueRule().codeword(accepts, timing, [], [], lambda cycle: cycle >= late) == late
+
+    # a dropped codeword ahead delays the next capture by its beats
+    rule = latency.QueueRule()
+    assert rule.codeword([0, 1, 2], None, [], [], lambda cycle: True) is None
+    assert rule.last_pop == 0 + latency.REQUEST_DELAY + latency.DESCRIPTOR_DELAY + 3
+
+
 def configure(block, widths, e1, beta8, rates, sci2_max_re, enabled):
     block.write(model.REG_POOL_E1, e1)
     block.write(model.REG_POOL_WIDTHS, model.widths_register(widths))
@@ -313,6 +338,7 @@ TESTS = [
     test_code_construction,
     test_schedule,
     test_latency,
+    test_queue_rule,
     test_sequencer,
     test_pool_coding,
     test_round_trip,

@@ -15,8 +15,16 @@ module lienz_scd_tb;
   localparam int AXI_TIMEOUT = 1000;
   localparam int LIMIT_512 = 1900;
   localparam int LIMIT_1024 = 3900;
-  localparam int APART_CYCLES = 64;
-  localparam int MASK_WAIT_LIMIT = 60;
+  localparam int INDEX_PERIOD_FIRST = 2;
+  localparam int INDEX_PERIOD_SECOND = 9;
+  localparam int REQUEST_DELAY = 2;
+  localparam int DESCRIPTOR_DELAY = 4;
+  localparam int SCAN_DELAY = 2;
+  localparam int SCAN_PIPELINE = 5;
+  localparam int MASK_DELAY = 2;
+  localparam int PUSH_DELAY = 7;
+  localparam int DIVIDER_DELAY = 13;
+  localparam int HEADER_DELAY = 2;
   localparam int ERROR_LIMIT = 20;
   localparam int CLEAR_SWEEP = 24;
   localparam int CLEAR_DELAY = 12;
@@ -158,7 +166,8 @@ module lienz_scd_tb;
   logic [63:0] report_mem [MAX_REPORT_WORDS + 2];
   logic [47:0] reg_mem [MAX_REG_WRITES + 2];
   logic [15:0] wait_mem [MAX_CODEWORDS + 2];
-  logic [31:0] latency_mem [MAX_REPORT_WORDS / 2 + 2];
+  logic [63:0] timing_mem [MAX_CODEWORDS + 2];
+  logic [15:0] passes_mem [MAX_BEATS + 2];
   int beat_count = 0;
   int report_count = 0;
   int reg_write_count = 0;
@@ -199,7 +208,7 @@ module lienz_scd_tb;
     directory = {case_root, "/", case_name};
     if (!file_exists({directory, "/regs.hex"}) || !file_exists({directory, "/beats.hex"})
         || !file_exists({directory, "/reports.hex"}) || !file_exists({directory, "/waits.hex"})
-        || !file_exists({directory, "/latency.hex"})) begin
+        || !file_exists({directory, "/timing.hex"}) || !file_exists({directory, "/passes.hex"})) begin
       fail($sformatf("case %s is missing or incomplete", directory));
       finish_run();
     end
@@ -213,11 +222,14 @@ module lienz_scd_tb;
       reg_mem[i] = '1;
     for (int i = 0; i < MAX_CODEWORDS + 2; i++)
       wait_mem[i] = '1;
-    for (int i = 0; i < MAX_REPORT_WORDS / 2 + 2; i++)
-      latency_mem[i] = '1;
+    for (int i = 0; i < MAX_CODEWORDS + 2; i++)
+      timing_mem[i] = '1;
+    for (int i = 0; i < MAX_BEATS + 2; i++)
+      passes_mem[i] = '1;
     $readmemh({directory, "/regs.hex"}, reg_mem);
     $readmemh({directory, "/waits.hex"}, wait_mem);
-    $readmemh({directory, "/latency.hex"}, latency_mem);
+    $readmemh({directory, "/timing.hex"}, timing_mem);
+    $readmemh({directory, "/passes.hex"}, passes_mem);
     $readmemh({directory, "/beats.hex"}, beat_mem);
     $readmemh({directory, "/reports.hex"}, report_mem);
 
@@ -279,11 +291,18 @@ module lienz_scd_tb;
         expected_len_err++;
     end
 
-    if (latency_mem[0] != 32'(report_count) || latency_mem[report_count + 1] != '1
-        || report_count > 0 && latency_mem[report_count] == '1) begin
-      fail($sformatf("case %s: latency.hex does not hold %0d reports", case_name, report_count));
+    // A decoded codeword needs its timing line, and every beat its pass count.
+    if (timing_mem[0] != 64'(codeword_count) || timing_mem[codeword_count + 1] != '1
+        || passes_mem[0] != 16'(beat_count) || passes_mem[beat_count + 1] != '1 || passes_mem[beat_count] == '1) begin
+      fail($sformatf("case %s: timing.hex or passes.hex does not hold %0d codewords and %0d beats", case_name,
+                     codeword_count, beat_count));
       finish_run();
     end
+    for (int r = 0; r < report_count; r++)
+      if (timing_mem[1 + report_codeword[r]] == '0 || timing_mem[1 + report_codeword[r]] == '1) begin
+        fail($sformatf("case %s: report %0d has no timing line", case_name, r));
+        finish_run();
+      end
 
     // A codeword starts only once as many reports as waits.hex gives have transferred.
     if (wait_mem[0] != 16'(codeword_count) || wait_mem[codeword_count + 1] != '1) begin
@@ -666,7 +685,10 @@ module lienz_scd_tb;
   int source_started = 0;
   longint first_beat_cycle [MAX_CODEWORDS];
   longint last_beat_cycle [MAX_CODEWORDS];
-  longint last_beat_gap [MAX_CODEWORDS];
+  int beat_accept [MAX_BEATS];
+  int extra_accept [MAX_CODEWORDS];
+  bit stretched [MAX_CODEWORDS];
+  bit rule_valid = 1'b0;
 
   task automatic drive_beat(input logic [63:0] beat);
     settle();
@@ -680,6 +702,8 @@ module lienz_scd_tb;
   // One beat outside the case, offered until it is taken
   task automatic send_beat(input logic [63:0] beat, output longint accept_cycle);
     int stalled;
+    // The queueing rule knows only the case's codewords, so a pass with other beats loses it.
+    rule_valid = 1'b0;
     drive_beat(beat);
     stalled = 0;
     do begin
@@ -704,8 +728,6 @@ module lienz_scd_tb;
 
   task automatic send_codewords(input int first, input int count);
     int stalled;
-    longint previous_accept;
-    previous_accept = core_cycle;
     source_running = 1'b1;
     for (int cw = first; cw < first + count && !source_stop; cw++) begin
       while (hold_for_report[cw] >= 0 && hold_for_report[cw] < pass_limit && pass_reports <= hold_for_report[cw]
@@ -741,11 +763,9 @@ module lienz_scd_tb;
             first_beat_cycle[cw] = core_cycle;
             source_started = cw + 1;
           end
-          if (b == cw_end[cw]) begin
+          if (b == cw_end[cw])
             last_beat_cycle[cw] = core_cycle;
-            last_beat_gap[cw] = core_cycle - previous_accept;
-          end
-          previous_accept = core_cycle;
+          beat_accept[b] = int'(core_cycle);
         end
       end
     end
@@ -755,6 +775,145 @@ module lienz_scd_tb;
     source_running = 1'b0;
   endtask
 
+  // A codeword of the case with one empty beat more, whose llr_last makes it a length error with
+  // the same decode
+  task automatic send_stretched(input int cw);
+    logic [63:0] beat;
+    int stalled;
+    stretched[cw] = 1'b1;
+    for (int b = cw_begin[cw]; b <= cw_end[cw] + 1; b++) begin
+      beat = b <= cw_end[cw] ? beat_mem[1 + b] : {beat_mem[1 + cw_end[cw]][63:48], 48'h0};
+      beat[55] = b > cw_end[cw];
+      drive_beat(beat);
+      stalled = 0;
+      do begin
+        @(posedge core_clk);
+        stalled++;
+      end while (llr_ready !== 1'b1 && stalled < STALL_TIMEOUT);
+      if (stalled == STALL_TIMEOUT)
+        fail($sformatf("llr_ready low for %0d cycles on a stretched codeword", STALL_TIMEOUT));
+      if (b == cw_begin[cw])
+        first_beat_cycle[cw] = core_cycle;
+      if (b <= cw_end[cw])
+        beat_accept[b] = int'(core_cycle);
+      else begin
+        extra_accept[cw] = int'(core_cycle);
+        last_beat_cycle[cw] = core_cycle;
+      end
+    end
+    settle();
+    llr_valid = 1'b0;
+    llr_last = 1'b0;
+  endtask
+
+  // Queueing rule (plan, section Decode latency). It follows the codewords of a pass in stream
+  // order from an idle block, from the accept cycle of every beat, rpt_ready on every edge and the
+  // transfer cycles of the earlier reports, and gives the cycle of each report's header.
+  bit ready_at [];
+  longint header_at [MAX_REPORT_WORDS / 2];
+  longint payload_at [MAX_REPORT_WORDS / 2];
+  longint push_at [MAX_REPORT_WORDS / 2];
+  int rule_codeword_next;
+  int rule_reports;
+  longint rule_last_pop;
+  longint rule_release [2];
+  bit rule_order;
+  longint rule_scan_end;
+  longint rule_accepted;
+
+  function automatic void rule_reset();
+    rule_valid = 1'b1;
+    rule_codeword_next = 0;
+    rule_reports = 0;
+    rule_last_pop = -1000;
+    rule_release = '{-1000, -1000};
+    rule_order = 1'b0;
+    rule_scan_end = -1000;
+    rule_accepted = -1000;
+  endfunction
+
+  function automatic longint max2(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // Returns the header cycle of a decoded codeword, or -1 for a dropped one.
+  function automatic longint rule_step(int cw, bit decoded, longint header_seen);
+    logic [63:0] timing;
+    longint capture;
+    longint ack;
+    longint pop;
+    longint fill;
+    longint index;
+    longint done;
+    longint start;
+    longint scan;
+    longint take;
+    longint accepted;
+    longint push;
+    longint header;
+    int period;
+    int passes;
+    int beats;
+    int accept;
+
+    beats = cw_end[cw] - cw_begin[cw] + 1 + int'(stretched[cw]);
+    capture = max2(max2(rule_last_pop, longint'(beat_accept[cw_begin[cw]])), rule_release[rule_order]) + REQUEST_DELAY;
+    if (rule_reports >= 2)
+      capture = max2(capture, push_at[rule_reports - 2] + 1);
+    ack = capture + DESCRIPTOR_DELAY;
+
+    // dropped: one beat a cycle after the acknowledge
+    if (!decoded) begin
+      pop = ack;
+      for (int b = 0; b < beats; b++) begin
+        accept = b < beats - int'(stretched[cw]) ? beat_accept[cw_begin[cw] + b] : extra_accept[cw];
+        pop = max2(pop + 1, longint'(accept) + 1);
+      end
+      rule_last_pop = pop;
+      return -1;
+    end
+
+    // rate recovery: preset, then each beat once it is held, its positions are known and the one
+    // before it has left
+    timing = timing_mem[1 + cw];
+    fill = ack + (longint'(1) << timing[61:58]) / 4 + 1;
+    index = ack + longint'(timing[57:48]);
+    period = timing[63] ? INDEX_PERIOD_SECOND : INDEX_PERIOD_FIRST;
+    done = -1000;
+    for (int b = 0; b < beats; b++) begin
+      accept = b < beats - int'(stretched[cw]) ? beat_accept[cw_begin[cw] + b] : extra_accept[cw];
+      passes = b < beats - int'(stretched[cw]) ? int'(passes_mem[1 + cw_begin[cw] + b]) : 0;
+      start = max2(max2(longint'(accept) + 1, index + 1), max2(fill, done + 1));
+      done = passes > 0 ? start + 2 * passes - 1 : start;
+      index = max2(index + period, done);
+    end
+    rule_last_pop = done;
+
+    // frozen-bit mask, one threshold scan at a time
+    scan = max2(ack + SCAN_DELAY, rule_scan_end + 1);
+    rule_scan_end = scan + SCAN_PIPELINE + longint'(timing[47:32]);
+
+    // decoder, sequencer and report queue
+    take = max2(max2(done + 2, rule_scan_end + MASK_DELAY + 1), rule_accepted + 2);
+    rule_release[rule_order] = take + longint'(timing[31:16]);
+    rule_order = !rule_order;
+    accepted = take + longint'(timing[15:0]);
+    if (rule_reports >= 1)
+      accepted = max2(accepted, push_at[rule_reports - 1] + 1);
+    if (rule_reports >= 2)
+      accepted = max2(accepted, header_at[rule_reports - 2] + 1);
+    rule_accepted = accepted;
+    push = accepted + PUSH_DELAY + (timing[62] ? DIVIDER_DELAY : 0);
+    push_at[rule_reports] = push;
+    header = push + HEADER_DELAY;
+    if (rule_reports >= 1)
+      header = max2(header, payload_at[rule_reports - 1] + 1);
+    while (header < header_seen && !ready_at[header])
+      header++;
+    rule_reports++;
+    return header;
+  endfunction
+
   // Report sink
   longint ready_low_cycle = -1;
   int stall_left = 0;
@@ -763,8 +922,8 @@ module lienz_scd_tb;
   longint sink_header_cycle;
   int worst_512 = -1;
   int worst_1024 = -1;
-  int latency_count = 0;
   int exact_count = 0;
+  int range_count = 0;
 
   bit remap_on = 1'b0;
   bit remap_seen = 1'b0;
@@ -778,9 +937,12 @@ module lienz_scd_tb;
     for (int cw = 0; cw < codeword_count; cw++) begin
       first_beat_cycle[cw] = -1;
       last_beat_cycle[cw] = -1;
-      last_beat_gap[cw] = 0;
+      stretched[cw] = 1'b0;
     end
+    for (int b = 0; b < beat_count; b++)
+      beat_accept[b] = -1;
     source_started = 0;
+    rule_reset();
   endtask
 
   function automatic void take_report(logic [63:0] header, logic [63:0] payload, longint header_cycle);
@@ -788,13 +950,17 @@ module lienz_scd_tb;
     logic [63:0] expected_payload;
     logic [63:0] remapped_header;
     longint last_cycle;
+    longint expected_cycle;
+    logic [63:0] timing;
     int latency;
-    int apart;
-    int back_to_back;
+    int least;
+    int passes;
     int index;
 
     index = pass_reports;
     pass_reports++;
+    header_at[index] = header_cycle;
+    payload_at[index] = core_cycle;
     if (index >= pass_limit) begin
       fail($sformatf("case %s: extra report %0d (header %h payload %h) at cycle %0d, %0d allowed here",
                      case_name, index, header, payload, header_cycle, pass_limit));
@@ -802,6 +968,8 @@ module lienz_scd_tb;
     end
     expected_header = report_mem[1 + 2*index];
     expected_payload = report_mem[2 + 2*index];
+    if (stretched[report_codeword[index]])
+      expected_header[50] = 1'b1;
 
     // Around a commit in mid-traffic a codeword may carry either subchannel, and later ones only the new.
     if (remap_on && expected_header[61:57] < 27) begin
@@ -833,27 +1001,37 @@ module lienz_scd_tb;
                      report_codeword[index]));
       return;
     end
-    if (header[50])
-      return;
     latency = int'(header_cycle - last_cycle);
-    apart = int'(latency_mem[1 + index][31:16]);
-    back_to_back = int'(latency_mem[1 + index][15:0]);
-    if (latency < apart)
-      fail($sformatf("case %s: report %0d: decode took %0d cycles, less than the %0d of the formula", case_name,
-                     index, latency, apart));
-    if (ready_low_cycle >= last_cycle)
-      return;
 
-    // With rpt_ready high throughout the formula is exact once the last beat came apart from the one before.
-    if (last_beat_gap[report_codeword[index]] >= APART_CYCLES && latency != apart)
-      fail($sformatf("case %s: report %0d: decode took %0d cycles, the formula gives %0d (last beat %0d cycles after the one before)",
-                     case_name, index, latency, apart, last_beat_gap[report_codeword[index]]));
-    if (latency > back_to_back + MASK_WAIT_LIMIT)
-      fail($sformatf("case %s: report %0d: decode took %0d cycles, more than %0d back to back and %0d of mask wait",
-                     case_name, index, latency, back_to_back, MASK_WAIT_LIMIT));
-    latency_count++;
-    if (last_beat_gap[report_codeword[index]] >= APART_CYCLES)
+    // Codewords without a report since the last one were dropped.
+    for (int cw = rule_codeword_next; cw < report_codeword[index] && rule_valid; cw++)
+      if (first_beat_cycle[cw] < 0 || last_beat_cycle[cw] < 0)
+        rule_valid = 1'b0;
+      else
+        void'(rule_step(cw, 1'b0, 0));
+    if (rule_valid && rule_reports == index) begin
+      expected_cycle = rule_step(report_codeword[index], 1'b1, header_cycle);
+      rule_codeword_next = report_codeword[index] + 1;
       exact_count++;
+      if (expected_cycle != header_cycle)
+        fail($sformatf("case %s: report %0d: header in cycle %0d, the queueing rule gives %0d (decode took %0d cycles from the last beat)",
+                       case_name, index, header_cycle, expected_cycle, latency));
+    end else begin
+      // Without the rule only the bound with no wait at all holds.
+      rule_valid = 1'b0;
+      range_count++;
+      timing = timing_mem[1 + report_codeword[index]];
+      passes = stretched[report_codeword[index]] ? 0 : int'(passes_mem[1 + cw_end[report_codeword[index]]]);
+      least = (passes > 0 ? 2 * passes : 1) + 2 + int'(timing[15:0]) + PUSH_DELAY + (timing[62] ? DIVIDER_DELAY : 0)
+              + HEADER_DELAY;
+      if (latency < least)
+        fail($sformatf("case %s: report %0d: decode took %0d cycles, less than the %0d with no wait", case_name,
+                       index, latency, least));
+    end
+
+    // The limits hold for a codeword without a length error and with rpt_ready high throughout.
+    if (header[50] || ready_low_cycle >= last_cycle)
+      return;
     if (header[30:27] <= 4'd9 && latency > LIMIT_512)
       fail($sformatf("case %s: report %0d (n %0d): decode took %0d cycles, limit %0d", case_name, index,
                      header[30:27], latency, LIMIT_512));
@@ -869,6 +1047,8 @@ module lienz_scd_tb;
   always @(posedge core_clk) begin
     if (rpt_ready !== 1'b1)
       ready_low_cycle = core_cycle;
+    if (core_cycle < ready_at.size())
+      ready_at[core_cycle] = rpt_ready === 1'b1;
 
     if (core_checks_on && rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
       if (sink_word == 0) begin
@@ -991,6 +1171,8 @@ module lienz_scd_tb;
     if (core) begin
       core_rst_n = 1'b0;
       source_stop = 1'b1;
+      if (source_started > 0)
+        rule_valid = 1'b0;
     end
     if (regs) begin
       reg_rst_n = 1'b0;
@@ -1220,6 +1402,30 @@ module lienz_scd_tb;
     drain(report_count, "pass after a preset of CNT_LEN_ERR");
     check_counters(report_count, expected_crc_fail, dropped, 32'h0000_0777 + 32'(expected_len_err),
                    "pass after a preset of CNT_LEN_ERR");
+
+    // Length errors up to saturation, with the other counters counting beside them. Codeword 0 is
+    // sent with one empty beat more, so each report is report 0 with len_err set.
+    presets[0] = 32'h0000_0100;
+    presets[1] = 32'h0000_0200;
+    presets[2] = 32'h0000_0300;
+    presets[3] = 32'hFFFF_FFFD;
+    for (int i = 0; i < 4; i++)
+      write_register(ADDR_CNT_DECODED + 12'(4 * i), presets[i]);
+    for (int i = 0; i < 3; i++) begin
+      begin_pass(1);
+      send_stretched(0);
+      drain(1, "length error from a preset near saturation");
+    end
+    send_beat(dropped_beat(), accept_cycle);
+    repeat (40) @(posedge core_clk);
+    check_counters(presets[0] + 3, presets[1] + 32'(3 * !report_mem[1][51]), presets[2] + 1, 32'hFFFF_FFFF,
+                   "preset 0xFFFF_FFFD and three length errors");
+    write_register(ADDR_CNT_LEN_ERR, 32'hFFFF_FFFF);
+    begin_pass(1);
+    send_stretched(0);
+    drain(1, "length error from a preset of 0xFFFF_FFFF");
+    check_counters(presets[0] + 4, presets[1] + 32'(4 * !report_mem[1][51]), presets[2] + 1, 32'hFFFF_FFFF,
+                   "preset 0xFFFF_FFFF and one length error");
 
     // A clear and a preset one after the other: the later write wins.
     write_register(ADDR_CNT_DECODED, 32'h0000_0055);
@@ -1792,8 +1998,8 @@ module lienz_scd_tb;
 
   // End of run
   task automatic finish_run();
-    $display("%s: %0d core cycles, %0d decode latencies measured, %0d of them against the exact figure", run_label,
-             core_cycle, latency_count, exact_count);
+    $display("%s: %0d core cycles, %0d reports held to an exact cycle, %0d to a range", run_label, core_cycle,
+             exact_count, range_count);
     if (worst_512 >= 0)
       $display("FIGURE decode_cycles_512 %0d", worst_512);
     if (worst_1024 >= 0)
@@ -1833,6 +2039,7 @@ module lienz_scd_tb;
     for (int i = 0; i < 6; i++)
       rng[i] = (64'h9E37_79B9_7F4A_7C15 * (64'(seed) + 1)) ^ (64'hD1B5_4A32_D192_ED03 * (i + 1));
     model_reset();
+    ready_at = new[watchdog_cycles + 2];
     bus_in_valid = 1'b1;
     bus_in_data = random_bus_word();
     $display("%s, core period %0.3f ns", run_label, period_ns);

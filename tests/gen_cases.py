@@ -185,7 +185,8 @@ class Case:
         beats = []
         words = []
         waits = []
-        latencies = []
+        timings = []
+        passes = []
         info = [HEADER]
         cycles = 0
         decoded_since = {}
@@ -226,10 +227,14 @@ class Case:
                 line += " early"
             if report is None:
                 info.append(f"{line}  dropped")
+                timings.append(0)
+                passes += [0] * len(codeword.beats)
                 continue
             words += report.words()
             setup, _ = block.decodes[-1]
-            latencies.append(0 if report.len_err else report_latency(block, setup, report))
+            timing = report_timing(block, setup, report)
+            timings.append(timing_word(timing))
+            passes += [timing.beat_passes(beat) for beat in range(len(codeword.beats))]
             cycles += model.decode_cycles(setup.n, setup.k, codeword.stage).total
             mode = ("repeat", "puncture", "shorten")[setup.mode]
             info.append(f"{line}  N {setup.size:4d} E {setup.e:4d} K {setup.k:3d} {mode:8s}"
@@ -244,20 +249,25 @@ class Case:
             "beats.hex": hex_file([beat.word() for beat in beats], 16),
             "reports.hex": hex_file(words, 16),
             "waits.hex": hex_file(waits, 4),
-            "latency.hex": hex_file(latencies, 8),
+            "timing.hex": hex_file(timings, 16),
+            "passes.hex": hex_file(passes, 4),
             "info.txt": "\n".join(info) + "\n",
         }, cycles, block
 
 
-def report_latency(block, setup, report):
-    """Decode latency with the last beat apart from the one before it, and back to back, as one word."""
+def report_timing(block, setup, report):
     rate = 0
     if report.crc_ok and report.stage == model.FIRST_STAGE:
         rate = block.active[model.REG_RATE + 4 * report.fields["mcs"]]
     divider = latency.uses_divider(report.stage, report.crc_ok, report.fields.get("sci2_format"), rate)
-    apart = latency.decode_latency(setup, divider).total
-    back_to_back = latency.decode_latency(setup, divider, backlog=True).total
-    return (apart << 16) | back_to_back
+    return latency.codeword_timing(setup, report.stage, divider)
+
+
+def timing_word(timing):
+    """One line of timing.hex, with the fields that the testbench's queueing rule reads."""
+    assert timing.index_delay < 1 << 10 and timing.release < 1 << 16 and timing.result < 1 << 16
+    return ((timing.stage << 63) | (int(timing.divider) << 62) | ((timing.size.bit_length() - 1) << 58)
+            | (timing.index_delay << 48) | (timing.scan_rows << 32) | (timing.release << 16) | timing.result)
 
 
 def interleaved(case, pairs, lag=2):
