@@ -125,6 +125,18 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def $(FLOW_SRC)/flow/picture.tcl
 	    $(RUN_OPENROAD) flow/picture.tcl > $(FLOW_ABS)/final_picture.log 2>&1 \
 	    || { tail -20 $(FLOW_ABS)/final_picture.log; exit 1; }
 
+# placement picture by unit, committed as doc/floorplan.png
+FLOORPLAN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
+
+.PHONY: floorplan-picture
+
+floorplan-picture: $(FLOW_OUT)/floorplan.png
+
+$(FLOW_OUT)/floorplan.png: $(FLOW_OUT)/final.def scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py --def $(FLOW_OUT)/final.def $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
+	    --record $(FLOW_OUT)/floorplan.json --out $@
+
 # checks
 check-floorplan: $(FLOW_OUT)/6_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_OUT)/6_detail_place.def \
