@@ -14,10 +14,10 @@ MACROS = ["fakeram7_128x64", "fakeregfile_128x64"]
 
 # Proof scopes. A unit with every input free is a stronger claim than the same unit inside the top.
 SCOPES = {
-    "top": {"module": "lienz_scd", "prefix": "", "params": []},
-    "sequencer": {"module": "scd_sequencer", "prefix": "u_sequencer.", "params": []},
-    "list_decoder": {"module": "scd_list_decoder", "prefix": "u_list_decoder.", "params": ["LIST_SIZE=7"]},
-    "code_construction": {"module": "scd_code_construction", "prefix": "u_code_construction.", "params": []},
+    "top": {"module": "lienz_scd", "prefix": "", "params": [], "clock": "core_clk"},
+    "sequencer": {"module": "scd_sequencer", "prefix": "u_sequencer.", "params": [], "clock": "clk"},
+    "list_decoder": {"module": "scd_list_decoder", "prefix": "u_list_decoder.", "params": ["LIST_SIZE=7"], "clock": "clk"},
+    "code_construction": {"module": "scd_code_construction", "prefix": "u_code_construction.", "params": [], "clock": "clk"},
 }
 MODEL = "scd_proof_regfile"
 
@@ -27,11 +27,24 @@ MUTANTS = {
         "where": "rtl/scd_crc.sv:77, u_list_decoder.u_crc.column[19] inverted at the register output",
         "cell": ("driver", "u_list_decoder.u_crc.column"),
         "mode": "inv", "port": "Q", "bit": 19, "scope": "list_decoder",
+        "invariant": {"scope": "list_decoder", "monitor": "crc_column_monitor",
+                      "connect": {"leaf_load": "u_list_decoder.u_crc.leaf_load", "update": "u_list_decoder.u_crc.update"}},
+        "relations": [{"kind": "xor", "registers": ["u_list_decoder.u_crc.column"], "bit": 19, "phase": "phase"}],
     },
     "divider_overflow": {
         "where": "rtl/scd_divider.sv:50, u_sequencer.u_divider.overflow inverted at the register output",
         "cell": ("driver", "u_sequencer.u_divider.overflow"),
         "mode": "inv", "port": "Q", "bit": 0, "scope": "sequencer",
+        "invariant": {"scope": "sequencer", "monitor": "divider_overflow_monitor",
+                      "connect": {"start": "u_sequencer.u_divider.start", "state": "u_sequencer.state_q",
+                                  "divide": "u_sequencer.divide_q"}},
+        "relations": [
+            {"kind": "xor", "registers": ["u_sequencer.u_divider.overflow"], "bit": 0, "phase": "phase"},
+            # a limit step without a division leaves e2_q and the table entry it reaches unread
+            {"kind": "when", "registers": ["u_sequencer.e2_q"] + [f"u_sequencer.param_e2[{c}]" for c in range(27)],
+             "condition": {"u_sequencer.e2_q": "u_sequencer.params_valid_q",
+                           **{f"u_sequencer.param_e2[{c}]": f"u_sequencer.param_valid[{c}]" for c in range(27)}}},
+        ],
     },
     "prefrozen_index": {
         "where": "rtl/scd_code_construction.sv:180, lane 7 index bit 3 stuck at 0 in the compare with scan_size",
@@ -45,11 +58,109 @@ MUTANTS = {
         "mode": "const1", "port": "wen_in", "bit": 0,
         "models": ["u_list_decoder.g_bank[1].u_bank.u_mem"],
     },
+    "leaf_low_limit": {
+        "where": "rtl/scd_code_construction.sv:583, leaf_start inverted as the load condition of leaf_low_limit",
+        "cell": ("compare", "rtl/scd_code_construction.sv:583.", "u_code_construction.leaf_low_limit", "$mux"),
+        "mode": "inv", "port": "S", "bit": 0, "scope": "code_construction",
+        "invariant": {"scope": "top", "monitor": "leaf_low_limit_monitor",
+                      "connect": {"leaf_start": "u_code_construction.leaf_start",
+                                  "leaf_next": "u_code_construction.leaf_next",
+                                  "streamed_low_limit": "u_code_construction.g_head[0].u_prefrozen.low_limit",
+                                  "leaf_low_limit": "u_code_construction.leaf_low_limit",
+                                  "decoder_state": "u_list_decoder.state", "decoder_buf": "u_list_decoder.buf_q",
+                                  "decoder_next_buf": "u_list_decoder.next_buf",
+                                  "decoder_n_log": "u_list_decoder.n_log",
+                                  "streamed_n_log": "u_list_decoder.cc_n_log", "release_buf": "u_list_decoder.release_q",
+                                  "execute_valid": "u_list_decoder.x_valid", "execute_top": "u_list_decoder.x_top",
+                                  "execute_g": "u_list_decoder.x_g", "execute_kind": "u_list_decoder.x_kind",
+                                  "execute_top_last": "u_list_decoder.x_top_last",
+                                  "schedule_running": "u_list_decoder.u_schedule.running",
+                                  "schedule_done": "u_list_decoder.u_schedule.done",
+                                  "schedule_size_log": "u_list_decoder.u_schedule.size_log",
+                                  "schedule_stage": "u_list_decoder.u_schedule.stage",
+                                  "schedule_chunk": "u_list_decoder.u_schedule.chunk",
+                                  "schedule_top": "u_list_decoder.u_schedule.top", "schedule_g": "u_list_decoder.u_schedule.g_step",
+                                  "schedule_select": "u_list_decoder.u_schedule.select_pending",
+                                  "schedule_final": "u_list_decoder.u_schedule.final_select",
+                                  "schedule_leaf": "u_list_decoder.u_schedule.leaf",
+                                  "record_push": "u_sequencer.record_push",
+                                  "write_ptr": "u_sequencer.write_ptr_q", "read_ptr": "u_sequencer.read_ptr_q",
+                                  "buffer_full": "u_rate_recovery.cb_full", "fill_buf": "u_rate_recovery.order",
+                                  "fill_state": "u_rate_recovery.state", "request": "u_rate_recovery.cw_req",
+                                  "accept": "u_code_construction.accept",
+                                  "limit_go": "u_code_construction.limit_go", "limit_buf": "u_code_construction.limit_buf",
+                                  "record_count": "u_sequencer.record_count_q", "post_state": "u_sequencer.state_q",
+                                  "result_valid": "u_list_decoder.res_valid", "result_ready": "u_sequencer.res_ready",
+                                  "request_sampled": "u_sequencer.u_descriptor.sample_q",
+                                  "request_lengths": "u_sequencer.u_descriptor.lengths_q",
+                                  "request_compared": "u_sequencer.u_descriptor.compare_q",
+                                  "request_acked": "u_sequencer.u_descriptor.cw_ack"},
+                      "free": ["u_list_decoder.leaf_frozen", "u_list_decoder.cc_ready", "u_sequencer.divide_done",
+                               "u_sequencer.divide_q", "u_sequencer.param_valid", "u_sequencer.param_format",
+                               "u_sequencer.param_e2"]},
+        "relations": [{"kind": "copy", "registers": ["u_code_construction.leaf_low_limit"], "value": "shadow"}],
+    },
     # observable mutants, kept to show that a difference is found
     "crc_column_stuck": {
         "where": "rtl/scd_crc.sv:77, u_list_decoder.u_crc.column[19] stuck at 0 at the register output",
         "cell": ("driver", "u_list_decoder.u_crc.column"),
         "mode": "const0", "port": "Q", "bit": 19, "scope": "list_decoder",
+        "invariant": {"scope": "list_decoder", "monitor": "crc_column_monitor",
+                      "connect": {"leaf_load": "u_list_decoder.u_crc.leaf_load", "update": "u_list_decoder.u_crc.update"}},
+        "relations": [{"kind": "xor", "registers": ["u_list_decoder.u_crc.column"], "bit": 19, "phase": "phase"}],
+        "expect": "disproved",
+    },
+    "crc_column_first_cycle": {
+        "where": "rtl/scd_crc.sv:77, u_list_decoder.u_crc.column[19] inverted, claimed read on the first cycle after its load",
+        "cell": ("driver", "u_list_decoder.u_crc.column"),
+        "mode": "inv", "port": "Q", "bit": 19, "scope": "list_decoder",
+        "invariant": {"scope": "list_decoder", "monitor": "crc_column_first_cycle_monitor",
+                      "connect": {"leaf_load": "u_list_decoder.u_crc.leaf_load", "update": "u_list_decoder.u_crc.update"}},
+        "relations": [{"kind": "xor", "registers": ["u_list_decoder.u_crc.column"], "bit": 19, "phase": "phase"}],
+        "expect": "disproved",
+    },
+    "divider_overflow_any_limit": {
+        "where": "rtl/scd_divider.sv:50, overflow inverted, claimed read an odd number of cycles after its load in every POST_LIMIT",
+        "cell": ("driver", "u_sequencer.u_divider.overflow"),
+        "mode": "inv", "port": "Q", "bit": 0, "scope": "sequencer",
+        "invariant": {"scope": "sequencer", "monitor": "divider_overflow_any_limit_monitor",
+                      "connect": {"start": "u_sequencer.u_divider.start", "state": "u_sequencer.state_q",
+                                  "divide": "u_sequencer.divide_q"}},
+        "relations": [{"kind": "xor", "registers": ["u_sequencer.u_divider.overflow"], "bit": 0, "phase": "phase"}],
+        "expect": "disproved",
+    },
+    "divider_overflow_equal": {
+        "where": "rtl/scd_divider.sv:50, overflow inverted, with e2_q and param_e2 claimed equal in both copies",
+        "cell": ("driver", "u_sequencer.u_divider.overflow"),
+        "mode": "inv", "port": "Q", "bit": 0, "scope": "sequencer",
+        "invariant": {"scope": "sequencer", "monitor": "divider_overflow_monitor",
+                      "connect": {"start": "u_sequencer.u_divider.start", "state": "u_sequencer.state_q",
+                                  "divide": "u_sequencer.divide_q"}},
+        "relations": [{"kind": "xor", "registers": ["u_sequencer.u_divider.overflow"], "bit": 0, "phase": "phase"}],
+        "expect": "disproved",
+    },
+    "leaf_low_limit_always": {
+        "where": "rtl/scd_code_construction.sv:583, leaf_start inverted as the load condition of leaf_low_limit, claimed equal to the streamed limit in every cycle",
+        "cell": ("compare", "rtl/scd_code_construction.sv:583.", "u_code_construction.leaf_low_limit", "$mux"),
+        "mode": "inv", "port": "S", "bit": 0, "scope": "code_construction",
+        "invariant": {"scope": "code_construction", "monitor": "leaf_low_limit_always_monitor",
+                      "connect": {"leaf_start": "u_code_construction.leaf_start",
+                                  "leaf_next": "u_code_construction.leaf_next",
+                                  "streamed_low_limit": "u_code_construction.g_head[0].u_prefrozen.low_limit",
+                                  "leaf_low_limit": "u_code_construction.leaf_low_limit"}},
+        "relations": [{"kind": "copy", "registers": ["u_code_construction.leaf_low_limit"], "value": "shadow"}],
+        "expect": "disproved",
+    },
+    "leaf_low_limit_unread": {
+        "where": "rtl/scd_code_construction.sv:583, leaf_start inverted as the load condition of leaf_low_limit, with no invariant",
+        "cell": ("compare", "rtl/scd_code_construction.sv:583.", "u_code_construction.leaf_low_limit", "$mux"),
+        "mode": "inv", "port": "S", "bit": 0, "scope": "code_construction",
+        "invariant": {"scope": "code_construction", "monitor": "leaf_low_limit_unread_monitor",
+                      "connect": {"leaf_start": "u_code_construction.leaf_start",
+                                  "leaf_next": "u_code_construction.leaf_next",
+                                  "streamed_low_limit": "u_code_construction.g_head[0].u_prefrozen.low_limit",
+                                  "leaf_low_limit": "u_code_construction.leaf_low_limit"}},
+        "relations": [{"kind": "copy", "registers": ["u_code_construction.leaf_low_limit"], "value": "shadow"}],
         "expect": "disproved",
     },
     "prefrozen_index_bit6": {
@@ -75,6 +186,12 @@ MUTANTS = {
 }
 
 
+def fail(message):
+    # an error is never a verdict, so it exits 2 like an undecided proof
+    print(f"proof error: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
 def run(command, log, cwd, timeout=None):
     with open(log, "w") as out:
         return subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, timeout=timeout).returncode
@@ -83,7 +200,7 @@ def run(command, log, cwd, timeout=None):
 def yosys(script, log, cwd):
     status = run(["yosys", "-q", "-l", str(log), str(script)], str(log) + ".out", cwd)
     if status != 0:
-        sys.exit(f"proof error: yosys failed on {script}, see {log}")
+        fail(f"yosys failed on {script}, see {log}")
 
 
 def read_script(work, scope):
@@ -160,7 +277,7 @@ def locate(rtlil, spec, prefix):
         if len(spec) > 3:
             chosen = [c for c in chosen if c["type"] == spec[3]]
     if len(chosen) != 1:
-        sys.exit(f"proof error: {spec} matches {len(chosen)} cells, not one")
+        fail(f"{spec} matches {len(chosen)} cells, not one")
     return chosen[0]["name"]
 
 
@@ -178,7 +295,7 @@ def retime_register_clock(rtlil):
                 text = "\n".join(block)
                 if "connect \\CLK \\reg_clk" in text:
                     if not block[0].strip().startswith("cell $dff "):
-                        sys.exit(f"proof error: a {block[0].strip()} runs on reg_clk")
+                        fail(f"a {block[0].strip()} runs on reg_clk")
                     text = text.replace("cell $dff ", "cell $dffe ", 1)
                     text = text.replace("connect \\CLK \\reg_clk", "connect \\CLK \\core_clk\n    connect \\EN \\reg_clk_edge")
                     text = text.replace("parameter \\CLK_POLARITY 1", "parameter \\CLK_POLARITY 1\n    parameter \\EN_POLARITY 1")
@@ -195,7 +312,7 @@ def retime_register_clock(rtlil):
             continue
         out.append(line)
     if re.search(r"connect \\(CLK|EN|ARST|SRST|CLR|SET) \\reg_clk\b", "\n".join(out)):
-        sys.exit("proof error: reg_clk still reaches a cell")
+        fail("reg_clk still reaches a cell")
     return "\n".join(out) + "\n", moved
 
 
@@ -222,7 +339,7 @@ def add_output(rtlil, module, name, cell_text):
     port_ids = [int(m) for m in re.findall(r"^  wire (?:width \d+ )?(?:input|output) (\d+) ", rtlil, re.M)]
     head = f"module \\{module}\n"
     if head not in rtlil:
-        sys.exit(f"proof error: no module {module}")
+        fail(f"no module {module}")
     start = rtlil.index(head)
     end = rtlil.index("\nend\n", start)
     added = f"\n  wire output {max(port_ids) + 1} \\{name}\n{cell_text}"
@@ -238,6 +355,69 @@ def compare_cell(name, signal, bits, value, output):
             f"    connect \\Y \\{output}\n  end\n")
 
 
+MONITORS = ROOT / "tests" / "proofs" / "monitors.sv"
+
+
+def monitor_ports(name, direction):
+    # ports of one monitor module in one direction and their widths, from its header
+    text = MONITORS.read_text()
+    match = re.search(rf"^module {name} \((.*?)\);", text, re.M | re.S)
+    if not match:
+        fail(f"no monitor {name} in {MONITORS}")
+    ports = {}
+    for port in re.finditer(rf"{direction}\s+logic\s*(?:\[(\d+):0\])?\s*(\w+)", match.group(1)):
+        ports[port.group(2)] = int(port.group(1) or 0) + 1
+    return ports
+
+
+def insert_monitor(rtlil, module, invariant, scope, outside_free=False):
+    # The monitor becomes a cell of the scope's module, reading design wires by name. Its outputs
+    # are module outputs named proof.PORT, so they survive clean-up and reach the miter. With
+    # outside_free, a port whose net lies outside the scope reads a new free input instead. The
+    # step then holds for every value there, the real one included.
+    head = f"module \\{module}\n"
+    if head not in rtlil:
+        fail(f"no module {module}")
+    start = rtlil.index(head)
+    end = rtlil.index("\nend\n", start)
+    body = rtlil[start:end]
+    next_id = max(int(m) for m in re.findall(r"^  wire (?:width \d+ )?(?:input|output) (\d+) ", body, re.M)) + 1
+    lines = []
+    connects = [f"    connect \\clk \\{scope['clock']}"]
+    widths = monitor_ports(invariant["monitor"], "input")
+    for port, signal in invariant["connect"].items():
+        inside = signal.startswith(scope["prefix"])
+        signal = signal[len(scope["prefix"]):] if inside else signal
+        if not re.search(rf"^  wire (?:width \d+ )?(?:(?:input|output) \d+ )?\\{re.escape(signal)}$", body, re.M):
+            if not (outside_free and scope["prefix"] and not inside):
+                fail(f"no wire {signal} for monitor port {port}")
+            signal = f"proof_in.{port}"
+            lines.append(f"  wire width {widths[port]} input {next_id} \\{signal}")
+            next_id += 1
+        connects.append(f"    connect \\{port} \\{signal}")
+    for port, width in monitor_ports(invariant["monitor"], "output").items():
+        lines.append(f"  wire width {width} output {next_id} \\proof.{port}")
+        connects.append(f"    connect \\{port} \\proof.{port}")
+        next_id += 1
+    lines.append(f"  cell \\{invariant['monitor']} \\proof_monitor")
+    lines += connects
+    lines.append("  end")
+    return rtlil[:end] + "\n" + "\n".join(lines) + rtlil[end:]
+
+
+def read_with_monitor(work, invariant, scope, outside_free=False):
+    # the scope as read.ys leaves it, with the monitor inside, as one flat module
+    text = insert_monitor((work / "read.il").read_text(), scope["module"], invariant, scope, outside_free)
+    (work / "monitored.il").write_text(text)
+    return [
+        f"read_verilog -sv {MONITORS}",
+        "proc",
+        f"read_rtlil {work}/monitored.il",
+        f"hierarchy -top {scope['module']}",
+        "flatten",
+    ]
+
+
 def prove_invariant(work, invariant, budget):
     # One copy of the design in the invariant's scope, every input free, every register starting
     # at zero. The only output is asserted when the invariant fails, and PDR proves it never is.
@@ -245,12 +425,20 @@ def prove_invariant(work, invariant, budget):
     work.mkdir(parents=True, exist_ok=True)
     (work / "read.ys").write_text(read_script(work, scope))
     yosys(work / "read.ys", work / "read.log", ROOT)
-    signal = invariant["signal"][len(scope["prefix"]):]
-    if f"\\{signal}\n" not in (work / "read.il").read_text():
-        sys.exit(f"proof error: no wire {signal}")
-    prepare = [
-        f"read_rtlil {work}/read.il",
-        "flatten",
+    if "monitor" in invariant:
+        head = read_with_monitor(work, invariant, scope)
+    else:
+        head = [f"read_rtlil {work}/read.il"]
+        signal = invariant["signal"][len(scope["prefix"]):]
+        if f"\\{signal}\n" not in (work / "read.il").read_text():
+            fail(f"no wire {signal}")
+    # A cut net is driven by a free input in every cycle, which only widens the behaviour proved.
+    free = [name[len(scope["prefix"]):] if name.startswith(scope["prefix"]) else name for name in invariant.get("free", [])]
+    cuts = []
+    for name in free:
+        pattern = name.replace("[", "?").replace("]", "?")
+        cuts += [f"select -assert-count 1 w:{pattern}", f"cutpoint w:{pattern}"]
+    prepare = head + ["flatten"] + cuts + [
         f"expose -evert t:{MACROS[0]} t:{MACROS[1]}",
         "memory_map",
         "opt_clean",
@@ -263,7 +451,11 @@ def prove_invariant(work, invariant, budget):
     yosys(work / "prepare.ys", work / "prepare.log", ROOT)
 
     text, _ = retime_register_clock((work / "cut.il").read_text())
-    cell = compare_cell("invariant_check", signal, invariant["bits"], invariant["value"], "invariant_bad")
+    if "monitor" in invariant:
+        cell = ("  cell $logic_not $invariant_check\n    parameter \\A_SIGNED 0\n    parameter \\A_WIDTH 1\n"
+                "    parameter \\Y_WIDTH 1\n    connect \\A \\proof.holds\n    connect \\Y \\invariant_bad\n  end\n")
+    else:
+        cell = compare_cell("invariant_check", signal, invariant["bits"], invariant["value"], "invariant_bad")
     (work / "design.il").write_text(add_output(text, scope["module"], "invariant_bad", cell))
     model = [
         f"read_rtlil {work}/design.il",
@@ -283,7 +475,8 @@ def prove_invariant(work, invariant, budget):
     (work / "model.ys").write_text("\n".join(model) + "\n")
     yosys(work / "model.ys", work / "model.log", ROOT)
 
-    abc = f"read_aiger {work}/design.aig; strash; print_stats; &get -n; &scl; &put; print_stats; pdr -T {budget}; write_cex -n {work}/cex.txt"
+    engine = invariant.get("engine", "pdr -T {budget}").format(budget=budget)
+    abc = f"read_aiger {work}/design.aig; strash; print_stats; &get -n; &scl; &put; print_stats; {engine}; write_cex -n {work}/cex.txt"
     (work / "abc.cmd").write_text(abc + "\n")
     try:
         status = run(["yosys-abc", "-c", abc], work / "abc.log", ROOT, timeout=budget + 120)
@@ -292,17 +485,54 @@ def prove_invariant(work, invariant, budget):
     return abc_verdict((work / "abc.log").read_text(), status)
 
 
-def cut_registers(rtlil, module, signal):
+def const(width, value=0):
+    return f"{width}'{value:0{width}b}"
+
+
+def binary_cell(kind, name, a, b, y, width, y_width=None):
+    return [f"  cell ${kind} $relation${name}", "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
+            f"    parameter \\A_WIDTH {width}", f"    parameter \\B_WIDTH {width}",
+            f"    parameter \\Y_WIDTH {y_width or width}", f"    connect \\A {a}", f"    connect \\B {b}",
+            f"    connect \\Y {y}", "  end"]
+
+
+def mux_cell(name, a, b, select, y, width):
+    return [f"  cell $mux $relation${name}", f"    parameter \\WIDTH {width}", f"    connect \\A {a}",
+            f"    connect \\B {b}", f"    connect \\S {select}", f"    connect \\Y {y}", "  end"]
+
+
+def cut_registers(rtlil, module, side, relations=(), signal=None):
     # Every $dff becomes a free present-state input and a next-state output, named after the
-    # cell, so both copies get the same ports. Returns the text and the input that holds signal.
+    # cell, so both copies get the same ports. A relation changes how the gate copy's register
+    # meets the shared state, and both copies get the same extra ports for it.
+    #   xor:  gate register = shared state XOR the monitor's phase at one bit
+    #   when: gate register = shared state where a condition register is set, free elsewhere,
+    #         and the next state is compared only where the condition's next state is set
+    #   copy: gate register = a monitor output, and its next state must equal that output's next
+    # Returns the text and the input that holds signal.
+    port_ids = [int(m) for m in re.findall(r"^  wire (?:width \d+ )?(?:input|output) (\d+) ", rtlil, re.M)]
+    next_id = max(port_ids) + 1
+    registers = {}
+    for match in re.finditer(r"^  cell \$dff (\S+)\n(.*?)^  end$", rtlil, re.M | re.S):
+        text = match.group(2)
+        registers[match.group(1)] = {
+            "width": int(re.search(r"parameter \\WIDTH (\d+)", text).group(1)),
+            "data": re.search(r"connect \\D (.+)", text).group(1),
+            "state": re.search(r"connect \\Q (.+)", text).group(1),
+        }
+    by_register = {}
+    for relation in relations:
+        for register in relation["registers"]:
+            cell = "$driver$" + register
+            if cell not in registers:
+                fail(f"no register {cell} for a {relation['kind']} relation")
+            by_register[cell] = relation
     out = []
     wires = []
     connects = []
-    block = None
     holder = None
     inside = False
-    port_ids = [int(m) for m in re.findall(r"^  wire (?:width \d+ )?(?:input|output) (\d+) ", rtlil, re.M)]
-    next_id = max(port_ids) + 1
+    block = None
     for line in rtlil.splitlines():
         if line.startswith("module "):
             inside = line == f"module \\{module}"
@@ -313,19 +543,53 @@ def cut_registers(rtlil, module, signal):
             block.append(line)
             if line.strip() != "end":
                 continue
-            text = "\n".join(block)
+            cell = block[0].split()[2]
             block = None
-            name = text.split()[2].lstrip("\\$")
-            width = int(re.search(r"parameter \\WIDTH (\d+)", text).group(1))
-            data = re.search(r"connect \\D (.+)", text).group(1)
-            state = re.search(r"connect \\Q (.+)", text).group(1)
-            wires.append(f"  wire width {width} input {next_id} \\present.{name}")
-            wires.append(f"  wire width {width} output {next_id + 1} \\next.{name}")
+            name = cell.lstrip("\\$")
+            register = registers[cell]
+            width, data, state = register["width"], register["data"], register["state"]
+            present, following = f"\\present.{name}", f"\\next.{name}"
+            wires.append(f"  wire width {width} input {next_id} {present}")
+            wires.append(f"  wire width {width} output {next_id + 1} {following}")
             next_id += 2
-            connects.append(f"  connect {state} \\present.{name}")
-            connects.append(f"  connect \\next.{name} {data}")
             if state == f"\\{signal}":
                 holder = f"present.{name}"
+            relation = by_register.get(cell)
+            kind = relation["kind"] if relation else None
+            if kind == "xor" and side == "gate":
+                bit = relation["bit"]
+                def mask(phase):
+                    parts = ([const(width - 1 - bit)] if bit < width - 1 else []) + [phase] + ([const(bit)] if bit else [])
+                    return "{ " + " ".join(parts) + " }" if len(parts) > 1 else parts[0]
+                connects += binary_cell("xor", f"present.{name}", present, mask(f"\\proof.{relation['phase']}"), state, width)
+                connects += binary_cell("xor", f"next.{name}", data, mask(f"\\proof.{relation['phase']}_next"), following, width)
+            elif kind == "when":
+                free = f"\\free.{name}"
+                wires.append(f"  wire width {width} input {next_id} {free}")
+                next_id += 1
+                condition = registers["$driver$" + relation["condition"][cell[len("$driver$"):]]]
+                if condition["width"] != 1:
+                    fail(f"the condition of {cell} is not one bit")
+                condition_present = "\\present." + ("$driver$" + relation["condition"][cell[len("$driver$"):]]).lstrip("\\$")
+                if side == "gate":
+                    connects += mux_cell(f"present.{name}", free, present, condition_present, state, width)
+                else:
+                    connects.append(f"  connect {state} {present}")
+                connects += mux_cell(f"next.{name}", const(width), data, condition["data"], following, width)
+            elif kind == "copy":
+                related = f"\\related.{name}"
+                wires.append(f"  wire output {next_id} {related}")
+                next_id += 1
+                connects.append(f"  connect {following} {const(width)}")
+                if side == "gate":
+                    connects.append(f"  connect {state} \\proof.{relation['value']}")
+                    connects += binary_cell("eq", f"related.{name}", data, f"\\proof.{relation['value']}_next", related, width, 1)
+                else:
+                    connects.append(f"  connect {state} {present}")
+                    connects.append(f"  connect {related} 1'1")
+            else:
+                connects.append(f"  connect {state} {present}")
+                connects.append(f"  connect {following} {data}")
             continue
         if inside and line == "end":
             out += connects
@@ -334,8 +598,10 @@ def cut_registers(rtlil, module, signal):
         if inside and line.startswith("module "):
             out.append("PORTS")
     out[out.index("PORTS"):out.index("PORTS") + 1] = wires
-    if re.search(r"^\s*cell \$(dff|dffe|sdff|adff|ff)\b", "\n".join(out), re.M) or holder is None:
-        sys.exit(f"proof error: registers left uncut, or no register drives {signal}")
+    if re.search(r"^\s*cell \$(dff|dffe|sdff|adff|ff)\b", "\n".join(out), re.M):
+        fail("registers left uncut")
+    if signal is not None and holder is None:
+        fail(f"no register drives {signal}")
     return "\n".join(out) + "\n", holder
 
 
@@ -348,7 +614,21 @@ def prove_step(work, mutant, invariant, budget):
     (work / "read.ys").write_text(read_script(work, scope))
     yosys(work / "read.ys", work / "read.log", ROOT)
     cell = locate((work / "read.il").read_text(), mutant["cell"], scope["prefix"])
-    signal = invariant["signal"][len(scope["prefix"]):]
+    monitored = "monitor" in invariant
+    if monitored:
+        head = read_with_monitor(work, invariant, scope, outside_free=True)
+        signal = None
+    else:
+        head = [f"read_rtlil {work}/read.il"]
+        signal = invariant["signal"][len(scope["prefix"]):]
+    relations = []
+    for relation in mutant.get("relations", []):
+        relation = dict(relation)
+        strip = lambda name: name[len(scope["prefix"]):] if name.startswith(scope["prefix"]) else name
+        relation["registers"] = [strip(name) for name in relation["registers"]]
+        if "condition" in relation:
+            relation["condition"] = {strip(key): strip(value) for key, value in relation["condition"].items()}
+        relations.append(relation)
     prepare = [
         "flatten",
         f"expose -evert t:{MACROS[0]} t:{MACROS[1]}",
@@ -361,7 +641,7 @@ def prove_step(work, mutant, invariant, budget):
         "select -assert-none t:$dlatch t:$adff t:$aldff t:$dffsr t:$sr t:$dffe t:$sdff t:$mem t:$mem_v2",
     ]
     # the cut registers are named after their cells, so both copies are mapped before the mutation
-    script = [f"read_rtlil {work}/read.il"] + prepare + ["design -save base"]
+    script = head + prepare + ["design -save base"]
     script += [f"mutate -mode {mutant['mode']} -module {scope['module']} -cell {cell} -port \\{mutant['port']} -portbit {mutant['bit']}"]
     script += ["opt_clean", "setundef -undriven -zero", f"rename {scope['module']} gate", f"write_rtlil {work}/gate_cut.il"]
     script += ["design -load base", f"rename {scope['module']} gold", f"write_rtlil {work}/gold_cut.il"]
@@ -370,38 +650,57 @@ def prove_step(work, mutant, invariant, budget):
 
     holders = set()
     for side in ["gold", "gate"]:
-        text, holder = cut_registers((work / f"{side}_cut.il").read_text(), side, signal)
+        text, holder = cut_registers((work / f"{side}_cut.il").read_text(), side, side, relations, signal)
         (work / f"{side}.il").write_text(text)
         holders.add(holder)
     if len(holders) != 1:
-        sys.exit(f"proof error: {signal} is held by different registers in the two copies")
+        fail(f"{signal} is held by different registers in the two copies")
     holder = holders.pop()
     miter = [
         f"read_rtlil {work}/gold.il",
         f"read_rtlil {work}/gate.il",
-        "miter -equiv -flatten gold gate miter",
+        "miter -equiv -flatten -make_outputs gold gate miter",
         "hierarchy -top miter",
         f"write_rtlil {work}/miter.il",
     ]
     (work / "miter.ys").write_text("\n".join(miter) + "\n")
     yosys(work / "miter.ys", work / "miter.log", ROOT)
 
-    # miter inputs take the prefix in_
+    # miter inputs take the prefix in_, the original's outputs gold_
     text = (work / "miter.il").read_text()
-    signal = "in_" + holder
-    cells = "  wire \\invariant_broken\n  wire \\invariant_met\n"
-    cells += compare_cell("invariant_broken", signal, invariant["bits"], invariant["value"], "invariant_broken")
-    cells += ("  cell $logic_not $invariant_met\n    parameter \\A_SIGNED 0\n"
-              "    parameter \\A_WIDTH 1\n    parameter \\Y_WIDTH 1\n    connect \\A \\invariant_broken\n"
-              "    connect \\Y \\invariant_met\n  end\n"
-              "  cell $logic_and $counted\n    parameter \\A_SIGNED 0\n    parameter \\B_SIGNED 0\n"
+    if monitored:
+        met = "gold_proof.holds"
+        if not re.search(rf"^  wire output \d+ \\{re.escape(met)}$", text, re.M):
+            fail(f"the miter has no {met}")
+        cells = "  wire \\invariant_met\n  connect \\invariant_met \\gold_proof.holds\n"
+        checked = f"miter/o:{met}"
+    else:
+        signal = "in_" + holder
+        cells = "  wire \\invariant_broken\n  wire \\invariant_met\n"
+        cells += compare_cell("invariant_broken", signal, invariant["bits"], invariant["value"], "invariant_broken")
+        cells += ("  cell $logic_not $invariant_met\n    parameter \\A_SIGNED 0\n"
+                  "    parameter \\A_WIDTH 1\n    parameter \\Y_WIDTH 1\n    connect \\A \\invariant_broken\n"
+                  "    connect \\Y \\invariant_met\n  end\n")
+        checked = f"miter/i:{signal.replace('[', '?').replace(']', '?')}"
+    # The monitor's outputs are left out of the compare, since in the mutant they read the
+    # mutant's registers. Its registers are cut like the unit's, so their next states still count.
+    compared = [(int(width or 1), name) for width, name in
+                re.findall(r"^  wire (?:width (\d+) )?output \d+ \\gold_(\S+)$", text, re.M)
+                if not name.startswith("proof.")]
+    cells += "  wire width %d \\compared_differ\n  wire \\differs\n" % len(compared)
+    for index, (width, name) in enumerate(compared):
+        cells += "\n".join(binary_cell("ne", f"compare.{name}", f"\\gold_{name}", f"\\gate_{name}",
+                                        f"\\compared_differ [{index}]", width, 1)) + "\n"
+    cells += (f"  cell $reduce_or $differs\n    parameter \\A_SIGNED 0\n    parameter \\A_WIDTH {len(compared)}\n"
+              "    parameter \\Y_WIDTH 1\n    connect \\A \\compared_differ\n    connect \\Y \\differs\n  end\n")
+    cells += ("  cell $logic_and $counted\n    parameter \\A_SIGNED 0\n    parameter \\B_SIGNED 0\n"
               "    parameter \\A_WIDTH 1\n    parameter \\B_WIDTH 1\n    parameter \\Y_WIDTH 1\n"
-              "    connect \\A \\trigger\n    connect \\B \\invariant_met\n    connect \\Y \\difference\n  end\n")
+              "    connect \\A \\differs\n    connect \\B \\invariant_met\n    connect \\Y \\difference\n  end\n")
     (work / "assumed.il").write_text(add_output(text, "miter", "difference", cells))
     model = [
         f"read_rtlil {work}/assumed.il",
         "hierarchy -top miter",
-        f"select -assert-count 1 miter/i:{signal.replace('[', '?').replace(']', '?')}",
+        f"select -assert-count 1 {checked}",
         "delete -output o:* w:difference %d",
         "techmap",
         "opt_clean",
@@ -428,17 +727,19 @@ def main_split(args, mutant, work):
     started = time.time()
     invariant = mutant["invariant"]
     steps = {}
-    verdict, frame = prove_invariant(work / "invariant", invariant, args.budget)
-    steps["invariant"] = {"verdict": verdict, "frame": frame, "wall_s": round(time.time() - started, 1)}
-    print(f"{args.name}: invariant {verdict} in {time.time() - started:.0f} s")
+    if args.only in (None, "invariant"):
+        verdict, frame = prove_invariant(work / "invariant", invariant, args.budget)
+        steps["invariant"] = {"verdict": verdict, "frame": frame, "wall_s": round(time.time() - started, 1)}
+        print(f"{args.name}: invariant {verdict} in {time.time() - started:.0f} s")
     middle = time.time()
-    verdict, _ = prove_step(work / "step", mutant, invariant, args.budget)
-    steps["step"] = {"verdict": verdict, "wall_s": round(time.time() - middle, 1)}
-    print(f"{args.name}: step under the invariant {verdict} in {time.time() - middle:.0f} s")
+    if args.only in (None, "step"):
+        verdict, _ = prove_step(work / "step", mutant, invariant, args.budget)
+        steps["step"] = {"verdict": verdict, "wall_s": round(time.time() - middle, 1)}
+        print(f"{args.name}: step under the invariant {verdict} in {time.time() - middle:.0f} s")
     elapsed = time.time() - started
 
     verdicts = [step["verdict"] for step in steps.values()]
-    if all(word == "proved" for word in verdicts):
+    if len(verdicts) == 2 and all(word == "proved" for word in verdicts):
         verdict = "proved"
     elif "disproved" in verdicts:
         verdict = "refuted"
@@ -461,15 +762,19 @@ def main():
     parser.add_argument("name", choices=sorted(MUTANTS))
     parser.add_argument("--out", default=str(ROOT / "build" / "proofs"))
     parser.add_argument("--budget", type=int, default=1800, help="wall-time budget of the engine, seconds")
-    parser.add_argument("--engine", default="pdr", choices=["pdr", "dprove"])
+    parser.add_argument("--engine", default="pdr", choices=["pdr", "dprove", "bmc"],
+                        help="bmc only bounds the claim, so it never passes")
+    parser.add_argument("--whole", action="store_true", help="compare whole copies, also where a split proof is set")
+    parser.add_argument("--only", choices=["invariant", "step"], help="run one step of a split proof, which never passes")
+    parser.add_argument("--scope", choices=sorted(SCOPES), help="scope of a whole-copy miter, in place of the claim's")
     args = parser.parse_args()
 
     mutant = MUTANTS[args.name]
     work = Path(args.out).resolve() / args.name
     work.mkdir(parents=True, exist_ok=True)
-    if "invariant" in mutant:
+    if "invariant" in mutant and not args.whole:
         return main_split(args, mutant, work)
-    scope = SCOPES[mutant.get("scope", "top")]
+    scope = SCOPES[args.scope or mutant.get("scope", "top")]
     models = [name[len(scope["prefix"]):] for name in mutant.get("models", [])]
     started = time.time()
 
@@ -532,11 +837,15 @@ def main():
     built = time.time() - started
 
     # engine
+    # The bounded check runs on the miter as built, so its depth counts cycles from the zero start.
     if args.engine == "pdr":
         engine = f"pdr -T {args.budget}"
-    else:
+    elif args.engine == "dprove":
         engine = f"dprove -r -m -j -T {args.budget}"
-    abc = f"read_aiger {work}/miter.aig; strash; print_stats; &get -n; &scl; &lcorr; &scorr; &put; print_stats; {engine}; write_cex -n {work}/cex.txt"
+    else:
+        engine = f"bmc3 -T {args.budget}"
+    reduce = "" if args.engine == "bmc" else "&get -n; &scl; &lcorr; &scorr; &put; print_stats; "
+    abc = f"read_aiger {work}/miter.aig; strash; print_stats; {reduce}{engine}; write_cex -n {work}/cex.txt"
     (work / "abc.cmd").write_text(abc + "\n")
     try:
         status = run(["yosys-abc", "-c", abc], work / "abc.log", ROOT, timeout=args.budget + 120)
@@ -555,11 +864,17 @@ def main():
             break
     if status not in (0,):
         verdict = "undecided"
+    depth = None
+    if args.engine == "bmc" and verdict != "disproved":
+        verdict = "bounded"
+        frames = re.findall(r"No output asserted in (\d+) frames", log)
+        depth = int(frames[-1]) if frames else None
 
     result = {"name": args.name, "scope": scope["module"], "mutant": mutant["where"], "cell": cell, "verdict": verdict, "frame": frame,
-              "engine": engine, "build_s": round(built, 1), "wall_s": round(elapsed, 1), "exit": status}
+              "engine": engine, "bounded_frames": depth, "build_s": round(built, 1), "wall_s": round(elapsed, 1), "exit": status}
     (work / "result.json").write_text(json.dumps(result, indent=2) + "\n")
-    print(f"{args.name}: {verdict} in {elapsed:.0f} s ({mutant['where']})")
+    bound = f", no difference in {depth} frames from the zero start" if verdict == "bounded" else ""
+    print(f"{args.name}: {verdict}{bound} in {elapsed:.0f} s ({mutant['where']})")
     expected = mutant.get("expect", "proved")
     if verdict == "proved":
         return 0 if expected == "proved" else 1

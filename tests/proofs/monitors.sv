@@ -1,0 +1,337 @@
+// Invariant monitors of the split proofs, one per claim, read by prove.py.
+
+// crc_column: the syndrome update reads column on the second cycle after its load
+module crc_column_monitor (
+  input  logic clk,
+  input  logic leaf_load,
+  input  logic update,
+  output logic holds,
+  output logic phase,
+  output logic phase_next
+);
+
+  assign phase_next = leaf_load ? 1'b0 : !phase;
+
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
+
+  assign holds = !update || phase;
+
+endmodule
+
+// divider_overflow: POST_LIMIT after a division reads overflow an odd number of cycles after its load
+module divider_overflow_monitor (
+  input  logic       clk,
+  input  logic       start,
+  input  logic [3:0] state,
+  input  logic       divide,
+  output logic       holds,
+  output logic       phase,
+  output logic       phase_next
+);
+
+  localparam logic [3:0] POST_LIMIT = 4'd7;
+
+  assign phase_next = start ? 1'b0 : !phase;
+
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
+
+  assign holds = !(state == POST_LIMIT && divide) || phase;
+
+endmodule
+
+// crc_column_first_cycle: a false claim, kept to show that step 1 fails
+module crc_column_first_cycle_monitor (
+  input  logic clk,
+  input  logic leaf_load,
+  input  logic update,
+  output logic holds,
+  output logic phase,
+  output logic phase_next
+);
+
+  assign phase_next = leaf_load ? 1'b0 : !phase;
+
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
+
+  assign holds = !update || !phase;
+
+endmodule
+
+// divider_overflow_any_limit: a false claim, kept to show that step 1 fails
+module divider_overflow_any_limit_monitor (
+  input  logic       clk,
+  input  logic       start,
+  input  logic [3:0] state,
+  input  logic       divide,
+  output logic       holds,
+  output logic       phase,
+  output logic       phase_next
+);
+
+  localparam logic [3:0] POST_LIMIT = 4'd7;
+
+  logic unused_divide;
+
+  assign unused_divide = divide;
+  assign phase_next = start ? 1'b0 : !phase;
+
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
+
+  assign holds = state != POST_LIMIT || phase;
+
+endmodule
+
+// leaf_low_limit: the streamed buffer's low limit holds still from leaf_start to every leaf_next.
+// The lemmas follow each codeword's sequencer record from its acceptance to its report, which is
+// why a third codeword never reaches the streamed buffer during its decode. The record buffers
+// are copied here, because the sequencer keeps them in a memory.
+module leaf_low_limit_monitor (
+  input  logic       clk,
+  input  logic       leaf_start,
+  input  logic       leaf_next,
+  input  logic [9:0] streamed_low_limit,
+  input  logic [9:0] leaf_low_limit,
+  input  logic [2:0] decoder_state,
+  input  logic       decoder_buf,
+  input  logic       decoder_next_buf,
+  input  logic [3:0] decoder_n_log,
+  input  logic [3:0] streamed_n_log,
+  input  logic       release_buf,
+  input  logic       execute_valid,
+  input  logic       execute_top,
+  input  logic       execute_g,
+  input  logic [1:0] execute_kind,
+  input  logic       execute_top_last,
+  input  logic       schedule_running,
+  input  logic       schedule_done,
+  input  logic [3:0] schedule_size_log,
+  input  logic [3:0] schedule_stage,
+  input  logic [6:0] schedule_chunk,
+  input  logic       schedule_top,
+  input  logic       schedule_g,
+  input  logic       schedule_select,
+  input  logic       schedule_final,
+  input  logic [9:0] schedule_leaf,
+  input  logic [1:0] buffer_full,
+  input  logic       fill_buf,
+  input  logic [2:0] fill_state,
+  input  logic       request,
+  input  logic       accept,
+  input  logic       limit_go,
+  input  logic       limit_buf,
+  input  logic [1:0] record_count,
+  input  logic       record_push,
+  input  logic       write_ptr,
+  input  logic       read_ptr,
+  input  logic [3:0] post_state,
+  input  logic       result_valid,
+  input  logic       result_ready,
+  input  logic       request_sampled,
+  input  logic       request_lengths,
+  input  logic       request_compared,
+  input  logic       request_acked,
+  output logic       holds,
+  output logic [9:0] shadow,
+  output logic [9:0] shadow_next
+);
+
+  localparam logic [2:0] ST_IDLE = 3'd0;
+  localparam logic [2:0] ST_TAKE = 3'd1;
+  localparam logic [2:0] ST_LOAD = 3'd2;
+  localparam logic [2:0] ST_RUN = 3'd3;
+  localparam logic [2:0] S_REQ = 3'd1;
+  localparam logic [2:0] S_PRESET = 3'd2;
+  localparam logic [2:0] S_FILL = 3'd3;
+
+  // what the mutant's register holds: last cycle's streamed limit, kept over a leaf_start
+  assign shadow_next = leaf_start ? shadow : streamed_low_limit;
+
+  always_ff @(posedge clk) begin
+    shadow <= shadow_next;
+  end
+
+  // record buffers, and whether the decoder has given its buffer back
+  logic record_buf [2];
+  logic released;
+
+  always_ff @(posedge clk) begin
+    if (record_push) begin
+      record_buf[write_ptr] <= fill_buf;
+    end
+    if (decoder_state == ST_IDLE) begin
+      released <= 1'b0;
+    end else if (release_buf) begin
+      released <= 1'b1;
+    end
+  end
+
+  logic       busy;
+  logic       streaming;
+  logic       post_busy;
+  logic       filling;
+  logic       requesting;
+  logic       head_buf;
+  logic       second_buf;
+  logic       last_buf;
+  logic [9:0] half;
+  logic [2:0] untaken;
+  logic [2:0] records;
+  logic [9:0] last_leaf;
+  logic       top_done;
+  logic [7:0] chunks;
+
+  assign busy = decoder_state != ST_IDLE;
+  assign streaming = busy && decoder_state <= ST_RUN;
+  assign post_busy = post_state != 4'd0;
+  assign filling = fill_state == S_PRESET || fill_state == S_FILL;
+  assign requesting = request_sampled || request_lengths || request_compared || request_acked;
+  assign untaken = 3'(buffer_full[0]) + 3'(buffer_full[1]) - 3'(busy && buffer_full[decoder_buf]);
+  assign records = 3'(busy) + 3'(post_busy) + 3'(filling) + untaken;
+  assign head_buf = record_buf[read_ptr];
+  assign second_buf = record_buf[!read_ptr];
+  assign last_buf = record_buf[!write_ptr];
+  assign half = 10'(1 << (schedule_size_log - 4'd1));
+  assign last_leaf = 10'((1 << schedule_size_log) - 1);
+  assign chunks = 8'(1 << (schedule_stage - 4'd3));
+  assign top_done = schedule_running && schedule_leaf == half && schedule_stage == schedule_size_log - 4'd1;
+
+  // the codeword of a buffer holds the first record, or the second behind one in post-processing
+  logic owns_decoder_buf;
+  logic owns_next_buf;
+
+  assign owns_decoder_buf = post_busy ? record_count == 2'd2 && second_buf == decoder_buf
+                                      : record_count != 2'd0 && head_buf == decoder_buf;
+  assign owns_next_buf = post_busy ? record_count == 2'd2 && second_buf == decoder_next_buf
+                                   : record_count != 2'd0 && head_buf == decoder_next_buf;
+
+  logic claim;
+  logic schedule_lemmas;
+  logic stream_lemmas;
+  logic fill_lemmas;
+  logic record_lemmas;
+  logic release_lemmas;
+
+  assign claim = !leaf_next || shadow == leaf_low_limit;
+
+  assign schedule_lemmas = (!schedule_running || (!schedule_done && schedule_leaf <= last_leaf
+                                                  && schedule_stage != 4'd0 && schedule_stage <= schedule_size_log))
+                        && (!schedule_running || !schedule_top || schedule_stage == schedule_size_log)
+                        && (!schedule_running || !(schedule_stage == schedule_size_log && schedule_g)
+                            || schedule_leaf == half)
+                        && (!schedule_running || (schedule_stage >= 4'd3 ? {1'b0, schedule_chunk} < chunks
+                                                                         : schedule_chunk == 7'd0))
+                        && (!(schedule_running && schedule_select) || schedule_stage == 4'd1)
+                        && (!(schedule_running && schedule_final) || (schedule_select && schedule_leaf == last_leaf))
+                        && (!execute_valid || decoder_state == ST_RUN)
+                        && (!(execute_valid && execute_top && execute_g)
+                            || (schedule_running && schedule_leaf == half
+                                && schedule_stage >= schedule_size_log - 4'd1))
+                        && (!release_buf || (schedule_running && !released && schedule_leaf == half
+                                             && schedule_stage == schedule_size_log - 4'd1));
+
+  assign stream_lemmas = (!schedule_running || decoder_state == ST_RUN)
+                      && (!(decoder_state == ST_LOAD || decoder_state == ST_RUN) || leaf_low_limit == streamed_low_limit)
+                      && (decoder_state != ST_RUN || shadow == streamed_low_limit)
+                      && !(streaming && limit_go && limit_buf == decoder_buf)
+                      && !(streaming && accept && fill_buf == decoder_buf);
+
+  assign fill_lemmas = request == (fill_state == S_REQ)
+                    && !(accept && buffer_full[fill_buf])
+                    && !((fill_state == S_REQ || filling) && buffer_full[fill_buf])
+                    && $onehot0({request_sampled, request_lengths, request_compared, request_acked})
+                    && (!requesting || fill_state == S_REQ)
+                    && (!requesting || record_count <= 2'd1);
+
+  assign record_lemmas = post_state <= 4'd8
+                      && (!result_ready || !post_busy)
+                      && ((decoder_state == 3'd7) == result_valid)
+                      && fill_state <= 3'd4
+                      && (write_ptr ^ read_ptr) == record_count[0]
+                      && {1'b0, record_count} == records
+                      && record_count <= 2'd2
+                      && (record_count != 2'd2 || head_buf != second_buf)
+                      && (record_count == 2'd0 || (filling ? last_buf == fill_buf : last_buf != fill_buf))
+                      && (!busy || owns_decoder_buf)
+                      && (busy || !buffer_full[decoder_next_buf] || owns_next_buf)
+                      && (!busy || !buffer_full[!decoder_buf] || (record_count == 2'd2 && !post_busy))
+                      && (!busy || decoder_buf != decoder_next_buf)
+                      && (fill_buf != decoder_next_buf) == untaken[0];
+
+  assign release_lemmas = !((decoder_state == ST_TAKE || decoder_state == ST_LOAD) && released)
+                       && (!busy || released || buffer_full[decoder_buf])
+                       && (!busy || !released || !buffer_full[decoder_buf])
+                       && (!(busy && decoder_state > ST_RUN) || released)
+                       && (decoder_state != ST_RUN || schedule_running || schedule_done)
+                       && (!(decoder_state == ST_RUN && schedule_done) || released)
+                       && (!(decoder_state == ST_TAKE || decoder_state == ST_LOAD)
+                           || (streamed_n_log >= 4'd5 && streamed_n_log <= 4'd10))
+                       && (!schedule_running || (schedule_size_log >= 4'd5 && schedule_size_log <= 4'd10
+                                                 && decoder_n_log == schedule_size_log))
+                       && (!top_done || schedule_chunk != 7'd0
+                           || (execute_valid && execute_kind == 2'd0 && execute_top && execute_g && execute_top_last))
+                       && (!top_done || schedule_chunk != 7'd1 || release_buf || released)
+                       && (!top_done || schedule_chunk < 7'd2 || released)
+                       && (!schedule_running || schedule_leaf < half
+                           || (schedule_leaf == half && schedule_stage >= schedule_size_log - 4'd1) || released);
+
+  assign holds = claim && schedule_lemmas && stream_lemmas && fill_lemmas && record_lemmas && release_lemmas;
+
+endmodule
+
+// leaf_low_limit_always: a false claim, kept to show that step 1 fails
+module leaf_low_limit_always_monitor (
+  input  logic       clk,
+  input  logic       leaf_start,
+  input  logic       leaf_next,
+  input  logic [9:0] streamed_low_limit,
+  input  logic [9:0] leaf_low_limit,
+  output logic       holds,
+  output logic [9:0] shadow,
+  output logic [9:0] shadow_next
+);
+
+  logic unused_leaf_next;
+
+  assign unused_leaf_next = leaf_next;
+  assign shadow_next = leaf_start ? shadow : streamed_low_limit;
+
+  always_ff @(posedge clk) begin
+    shadow <= shadow_next;
+  end
+
+  assign holds = shadow == leaf_low_limit;
+
+endmodule
+
+// leaf_low_limit_unread: no invariant at all, kept to show that step 2 fails
+module leaf_low_limit_unread_monitor (
+  input  logic       clk,
+  input  logic       leaf_start,
+  input  logic       leaf_next,
+  input  logic [9:0] streamed_low_limit,
+  input  logic [9:0] leaf_low_limit,
+  output logic       holds,
+  output logic [9:0] shadow,
+  output logic [9:0] shadow_next
+);
+
+  logic unused_inputs;
+
+  assign unused_inputs = leaf_next ^ ^leaf_low_limit;
+  assign shadow_next = leaf_start ? shadow : streamed_low_limit;
+
+  always_ff @(posedge clk) begin
+    shadow <= shadow_next;
+  end
+
+  assign holds = 1'b1;
+
+endmodule
