@@ -4,7 +4,7 @@
 
 PROOFS_OUT ?= build/proofs
 PROOF_BUDGET ?= 1800
-PROOFS := crc_column divider_overflow prefrozen_index bank_wen
+PROOFS := crc_column divider_overflow prefrozen_index leaf_low_limit bank_wen
 
 .PHONY: proofs
 
