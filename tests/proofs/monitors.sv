@@ -93,7 +93,9 @@ endmodule
 // The lemmas follow each codeword's sequencer record from its acceptance to its report, which is
 // why a third codeword never reaches the streamed buffer during its decode. The record buffers
 // are copied here, because the sequencer keeps them in a memory.
-module leaf_low_limit_monitor (
+module leaf_low_limit_monitor #(
+  parameter logic [3:0] MIN_N_LOG = 4'd5
+) (
   input  logic       clk,
   input  logic       leaf_start,
   input  logic       leaf_next,
@@ -138,6 +140,9 @@ module leaf_low_limit_monitor (
   input  logic       request_lengths,
   input  logic       request_compared,
   input  logic       request_acked,
+  input  logic [39:0] descriptor,
+  input  logic [3:0] buffer_n_log_0,
+  input  logic [3:0] buffer_n_log_1,
   output logic       holds,
   output logic [9:0] shadow,
   output logic [9:0] shadow_next
@@ -187,6 +192,7 @@ module leaf_low_limit_monitor (
   logic [9:0] last_leaf;
   logic       top_done;
   logic [7:0] chunks;
+  logic [10:0] low_leaf;
 
   assign busy = decoder_state != ST_IDLE;
   assign streaming = busy && decoder_state <= ST_RUN;
@@ -201,6 +207,7 @@ module leaf_low_limit_monitor (
   assign half = 10'(1 << (schedule_size_log - 4'd1));
   assign last_leaf = 10'((1 << schedule_size_log) - 1);
   assign chunks = 8'(1 << (schedule_stage - 4'd3));
+  assign low_leaf = 11'(schedule_leaf) & 11'((1 << schedule_stage) - 1);
   assign top_done = schedule_running && schedule_leaf == half && schedule_stage == schedule_size_log - 4'd1;
 
   // the codeword of a buffer holds the first record, or the second behind one in post-processing
@@ -223,12 +230,16 @@ module leaf_low_limit_monitor (
 
   assign schedule_lemmas = (!schedule_running || (!schedule_done && schedule_leaf <= last_leaf
                                                   && schedule_stage != 4'd0 && schedule_stage <= schedule_size_log))
-                        && (!schedule_running || !schedule_top || schedule_stage == schedule_size_log)
+                        && (!schedule_running || schedule_top == (schedule_stage == schedule_size_log))
                         && (!schedule_running || !(schedule_stage == schedule_size_log && schedule_g)
                             || schedule_leaf == half)
                         && (!schedule_running || (schedule_stage >= 4'd3 ? {1'b0, schedule_chunk} < chunks
                                                                          : schedule_chunk == 7'd0))
-                        && (!(schedule_running && schedule_select) || schedule_stage == 4'd1)
+                        && (!(schedule_running && schedule_stage == schedule_size_log)
+                            || schedule_leaf == (schedule_g ? half : 10'd0))
+                        && (!schedule_running || low_leaf == (schedule_g ? 11'(1 << (schedule_stage - 4'd1)) : 11'd0))
+                        && (!(schedule_running && schedule_select)
+                            || (schedule_final ? schedule_stage == 4'd1 : schedule_g && schedule_chunk == 7'd0))
                         && (!(schedule_running && schedule_final) || (schedule_select && schedule_leaf == last_leaf))
                         && (!execute_valid || decoder_state == ST_RUN)
                         && (!(execute_valid && execute_top && execute_g)
@@ -275,6 +286,11 @@ module leaf_low_limit_monitor (
                            || (streamed_n_log >= 4'd5 && streamed_n_log <= 4'd10))
                        && (!schedule_running || (schedule_size_log >= 4'd5 && schedule_size_log <= 4'd10
                                                  && decoder_n_log == schedule_size_log))
+                       && (!(execute_valid && execute_kind == 2'd0 && execute_top && execute_g && execute_top_last)
+                           || (!(released || release_buf) && top_done && schedule_chunk == 7'd0))
+                       && (!(schedule_running && (schedule_leaf < half
+                                                  || (schedule_stage == schedule_size_log && schedule_leaf == half)))
+                           || !released)
                        && (!top_done || schedule_chunk != 7'd0
                            || (execute_valid && execute_kind == 2'd0 && execute_top && execute_g && execute_top_last))
                        && (!top_done || schedule_chunk != 7'd1 || release_buf || released)
@@ -282,7 +298,22 @@ module leaf_low_limit_monitor (
                        && (!schedule_running || schedule_leaf < half
                            || (schedule_leaf == half && schedule_stage >= schedule_size_log - 4'd1) || released);
 
-  assign holds = claim && schedule_lemmas && stream_lemmas && fill_lemmas && record_lemmas && release_lemmas;
+  // Code sizes of the descriptor and of every buffer that holds or takes a codeword. A
+  // MIN_N_LOG above 5 makes the lemmas false, which step 1 must then reject.
+  logic [3:0] descriptor_n_log;
+  logic [1:0] size_valid;
+  logic       size_lemmas;
+
+  assign descriptor_n_log = descriptor[5:2];
+  assign size_valid[0] = buffer_n_log_0 >= MIN_N_LOG && buffer_n_log_0 <= 4'd10;
+  assign size_valid[1] = buffer_n_log_1 >= MIN_N_LOG && buffer_n_log_1 <= 4'd10;
+
+  assign size_lemmas = (!request_acked || (descriptor_n_log >= MIN_N_LOG && descriptor_n_log <= 4'd10))
+                    && (!(buffer_full[0] || (filling && !fill_buf)) || size_valid[0])
+                    && (!(buffer_full[1] || (filling && fill_buf)) || size_valid[1]);
+
+  assign holds = claim && schedule_lemmas && stream_lemmas && fill_lemmas && record_lemmas && release_lemmas
+              && size_lemmas;
 
 endmodule
 

@@ -94,7 +94,11 @@ MUTANTS = {
                                   "request_sampled": "u_sequencer.u_descriptor.sample_q",
                                   "request_lengths": "u_sequencer.u_descriptor.lengths_q",
                                   "request_compared": "u_sequencer.u_descriptor.compare_q",
-                                  "request_acked": "u_sequencer.u_descriptor.cw_ack"},
+                                  "request_acked": "u_sequencer.u_descriptor.cw_ack",
+                                  "descriptor": "u_code_construction.cw_desc",
+                                  "buffer_n_log_0": "u_code_construction.buf_n_log[0]",
+                                  "buffer_n_log_1": "u_code_construction.buf_n_log[1]"},
+                      "mapped": True,
                       "free": ["u_list_decoder.leaf_frozen", "u_list_decoder.cc_ready", "u_sequencer.divide_done",
                                "u_sequencer.divide_q", "u_sequencer.param_valid", "u_sequencer.param_format",
                                "u_sequencer.param_e2"]},
@@ -185,6 +189,15 @@ MUTANTS = {
     },
 }
 
+
+# the leaf_low_limit claim with size lemmas that are false, kept to show that step 1 fails
+MUTANTS["leaf_low_limit_narrow"] = {
+    **MUTANTS["leaf_low_limit"],
+    "where": "rtl/scd_code_construction.sv:583, leaf_start inverted as the load condition of leaf_low_limit, "
+             "with the false lemma that every code size is 6 to 10",
+    "invariant": {**MUTANTS["leaf_low_limit"]["invariant"], "parameters": {"MIN_N_LOG": 6}},
+    "expect": "disproved",
+}
 
 def fail(message):
     # an error is never a verdict, so it exits 2 like an undecided proof
@@ -361,7 +374,7 @@ MONITORS = ROOT / "tests" / "proofs" / "monitors.sv"
 def monitor_ports(name, direction):
     # ports of one monitor module in one direction and their widths, from its header
     text = MONITORS.read_text()
-    match = re.search(rf"^module {name} \((.*?)\);", text, re.M | re.S)
+    match = re.search(rf"^module {name} (?:#\(.*?\) )?\((.*?)\);", text, re.M | re.S)
     if not match:
         fail(f"no monitor {name} in {MONITORS}")
     ports = {}
@@ -400,6 +413,7 @@ def insert_monitor(rtlil, module, invariant, scope, outside_free=False):
         connects.append(f"    connect \\{port} \\proof.{port}")
         next_id += 1
     lines.append(f"  cell \\{invariant['monitor']} \\proof_monitor")
+    lines += [f"    parameter \\{name} {value}" for name, value in invariant.get("parameters", {}).items()]
     lines += connects
     lines.append("  end")
     return rtlil[:end] + "\n" + "\n".join(lines) + rtlil[end:]
@@ -407,13 +421,21 @@ def insert_monitor(rtlil, module, invariant, scope, outside_free=False):
 
 def read_with_monitor(work, invariant, scope, outside_free=False):
     # the scope as read.ys leaves it, with the monitor inside, as one flat module
-    text = insert_monitor((work / "read.il").read_text(), scope["module"], invariant, scope, outside_free)
+    source = work / "read.il"
+    if invariant.get("mapped"):
+        # Map the memories first, so that the monitor can name their words (buf_n_log[0]).
+        (work / "map.ys").write_text(f"read_rtlil {source}\nmemory_map\nwrite_rtlil {work}/mapped.il\n")
+        yosys(work / "map.ys", work / "map.log", ROOT)
+        source = work / "mapped.il"
+    text = insert_monitor(source.read_text(), scope["module"], invariant, scope, outside_free)
     (work / "monitored.il").write_text(text)
     return [
         f"read_verilog -sv {MONITORS}",
         "proc",
         f"read_rtlil {work}/monitored.il",
         f"hierarchy -top {scope['module']}",
+        # a monitor with parameters is derived here, after the first proc
+        "proc",
         "flatten",
     ]
 
