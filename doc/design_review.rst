@@ -5,8 +5,9 @@ Lienz-SCD design review
 The plan was reviewed before design work against the block's requirements.
 Every finding was shown with a concrete failing case, and the plan was changed
 as stated. Rows 1 to 9 come from the first review. Rows 10 to 15 were found
-later by a second reading of the plan, and rows 16 to 24 by reading the
-signed-off layout and testbench again before hand-off. The last column names
+later by a second reading of the plan, rows 16 to 24 by reading the
+signed-off layout and testbench again before hand-off, and rows 25 to 33 by
+reading release 1.0 as verification and integration leads would. The last column names
 the testbench run or flow run that covers each row.
 
 .. list-table::
@@ -239,3 +240,87 @@ the testbench run or flow run that covers each row.
      - ``make unit`` runs the core, front and control unit benches and fails
        if any fails or lacks its pass line, and ``make ci`` runs it.
      - ``make unit``, ``make ci``
+   * - 25
+     - Three survivors of the all-modules draw had only undecided proofs, and
+       the draw passed at exactly its bar, so one more survivor in a later draw
+       fails the block.
+     - serious
+     - Split proofs with a relation between the mutant's register and the
+       original's (XOR a phase, compared only under a condition). Column bit
+       19 of the CRC and the divider's overflow flag are proved to change no
+       output. Bank 1's write enable stuck at 1 stays undecided and is listed
+       in the pending list with its bounded depth.
+     - ``make proofs``
+   * - 26
+     - Control survivor 100 (``leaf_low_limit`` loaded on the inverted
+       ``leaf_start``) was only argued. Its argument rests on
+       ``buf_low_limit`` of the streamed buffer never being written during
+       its leaf stream.
+     - moderate
+     - Stimuli from the ports (early and late ``llr_last``, a codeword into
+       the other buffer during a decode, ``rpt_ready`` held low, early second
+       stages, drops) never broke that ordering, because two sequencer records
+       hold both buffers until the report push. A scratch copy with four
+       records did break it, and the mutant then failed the bench. A split
+       proof at the top shows that the mutant changes no output.
+     - ``make proofs``, tb/README.rst
+   * - 27
+     - A length-error counter that wraps to 0 at 0xFFFF_FFFF passed the bench.
+     - minor
+     - A directed test presets ``CNT_LEN_ERR`` near the top, sends length
+       errors and checks that it stops at 0xFFFF_FFFF while the other
+       counters count on. Seen failing on an RTL copy whose counter wraps.
+     - regs
+   * - 28
+     - A report whose last beat came within 64 cycles of the one before, or
+       whose ``rpt_ready`` went low, was checked only against a range, so a
+       delay of a few cycles there passed unseen.
+     - moderate
+     - The plan's decode latency gains the queueing rule, driven only by port
+       events, and the bench holds every report to its exact transfer cycle.
+       Seen failing on an RTL copy that takes a queued codeword one cycle
+       late. The interleaver walk ahead of ``cc_ready`` is left out of the
+       rule, and no run reaches it.
+     - every bench run (746 reports exact in run 28)
+   * - 29
+     - Chip-level test-mode timing had no arcs for ``scan_in``, ``scan_out``
+       and ``scan_en``, so chain hops between this block and its neighbours
+       went untimed at 200 MHz.
+     - serious
+     - ``make views`` writes a shift-mode Liberty model at each corner, with
+       ``scan_en``'s case lifted so that it has arcs, and the view check
+       holds it to the layout's shift-mode timing. The integration notes say
+       which model serves which chip mode and give the hold at every scan
+       input.
+     - ``make views``, run 28
+   * - 30
+     - The view check compared only the first point of each table, at 5 fF,
+       so a model wrong at the load of a long chip-level wire passed.
+     - moderate
+     - Five points of every table (first, middle and last index, and both
+       crossed corners) are compared, within 3.5 ps for setup and late
+       clock-to-output and 0.8 ps for hold and early. A kept fault edits one
+       value at the last load only and is caught.
+     - ``make views``, release run 29
+   * - 31
+     - The README showed only the routed layout, in which the macros, the
+       unit regions and the bus corridor could not be told apart.
+     - minor
+     - A placement picture by unit with the macros labelled and the pins by
+       interface, made by ``make floorplan-picture``.
+     - run 28
+   * - 32
+     - The README gave the workload run's decode latency as the bench's,
+       while the goals judge the worst over all runs, and a run record named
+       a folder of the build machine.
+     - minor
+     - Both figures are given and named, and the record says what the clone
+       was.
+     - run 28
+   * - 33
+     - ``scan_en`` is held by case analysis in both modes, so its switch
+       between shift and capture is timed by nothing inside the block.
+     - minor
+     - No repair inside the block. The shift models carry its arcs, and the
+       integration notes give its setup and hold at the pin for chip timing.
+     - ``make views``, run 28

@@ -41,6 +41,8 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 25   ``fc84db1``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `16_release.rst`_
 26   ``fc84db1``  release run         +77.3     0         +9.7       n/a       0      8,876     `16_release.rst`_
 27   ``4919a74``  release run         +77.3     0         +9.7       n/a       0      8,876     `16_release.rst`_
+28   ``57716b5``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `17_release_1_0_1.rst`_
+29   ``57716b5``  release run         +77.3     0         +9.7       n/a       0      8,876     `17_release_1_0_1.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
@@ -62,3 +64,4 @@ SRAMs) went through every stage once. That run only proved the plumbing and is n
 .. _14_post_route_eco.rst: 14_post_route_eco.rst
 .. _15_counter_preset.rst: 15_counter_preset.rst
 .. _16_release.rst: 16_release.rst
+.. _17_release_1_0_1.rst: 17_release_1_0_1.rst

@@ -10,44 +10,50 @@ is one flat ASAP7 hard macro at 850 MHz with nine SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the layout of release 1.0 (run 25, commit `fc84db1`), after the post-route ECO
-stage: the two channel buffers at the west edge, four path banks west and three east of the
-processing elements, and the bus corridor along the north edge.
+The routed layout of release 1.0.1 (run 28, the same layout as run 25 of release 1.0), after the
+post-route ECO stage: the two channel buffers at the west edge, four path banks west and three
+east of the processing elements, and the bus corridor along the north edge.
+
+![Placement by unit](doc/floorplan.png)
+
+The same layout by unit, made by `make floorplan-picture` from the final DEF of run 28. It
+outlines and labels the nine SRAMs, colours the standard cells by unit from their hierarchical
+names (logic that synthesis left unnamed takes the unit of the cells it connects to, in a paler
+shade), and marks the pins of each interface and the through-bus corridor on the north edge.
 
 ## Targets and results
 
-Release 1.0 is signed off. `make signoff` from a clean build folder at commit `fc84db1` (run
-25 in [runs/](runs/README.rst)) built the layout to GDS, ended in SIGNOFF PASS with 30 checks
+Release 1.0.1 is signed off. `make signoff` from a clean build folder at commit `57716b5` (run
+28 in [runs/](runs/README.rst)) built the layout to GDS, ended in SIGNOFF PASS with 30 checks
 passed and four not applicable, and every own script passed. The release run of the sign-off
-command on the same build (run 26) ended in SIGNOFF PASS with the six kept faults of the own
-checks caught, and so did its repeat with the open row below listed (run 27). The excerpts are in
-[runs/16_release.rst](runs/16_release.rst). [signoff/pending](signoff/pending) holds two rows of
-the project's own, for surviving mutants without a proof, which the sign-off command does not
-judge.
+command on the same build (run 29) ended in SIGNOFF PASS with the seven kept faults of the own
+checks caught. The excerpts are in [runs/17_release_1_0_1.rst](runs/17_release_1_0_1.rst).
+[signoff/pending](signoff/pending) holds one row of the project's own, for the surviving mutant
+without a proof, which the sign-off command does not judge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +77.3 ps, TNS 0 | run 25 |
-| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 25 |
-| hold at FF | 8 ps uncertainty | +9.7 ps | run 25 |
-| hold at the input ports, FF, ideal input edge | passes without the BUFx4 driver | +12.8 ps (ECO stage report) | run 25 |
-| scan shift | 5.0 ns (200 MHz) | +343 ps setup, +9.7 ps hold | run 25 |
-| decode latency, N = 512 | at most 1,900 cycles | 1,765 in the bench, 1,791 worst by the plan's formula | run 25 |
-| decode latency, N = 1,024 | at most 3,900 cycles | 3,688 in the bench, 3,698 worst by the formula | run 25 |
-| placed cells | about 50,000 | 48,113 synthesized, 51,315 placed, 59,050 final with hold buffers | run 25 |
-| outline | twice as wide as tall, 46% starting utilization, fixed at RTL freeze | 210.06 x 105.03 um (22,063 um2), 45.7% | run 25 |
-| SLVT share | at most 28% of cells | 5.3% | `make targets`, run 25 |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.79% VDD, 1.71% VSS (estimate) | run 25 |
-| power, workload at TT | | 75.3 mW (estimate) | run 25 |
-| clock skew and insertion, core_clk registers | | 22.4 ps skew, 245 ps mean at SS; 18.6 ps, 139 ps at FF | `make targets`, run 25 |
-| routing layers | signals M1 to M7, power M8 and M9 | routing check passed, 0 router violations | run 25 |
-| DRC and LVS | no error beyond a stock block's | passed (DRC on 49 of 242 windows, LVS by metal trace) | run 25 |
-| through-bus | exactly two cycles, through any reset | checked on every cycle of every bench run | run 25 |
-| coverage | 90% of lines and branches | 98.8% and 98.2% | run 25 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | run 25 |
-| scan chains | every chain shifts intact | 16 chains of 557 to 632 flops | `make scan-sim`, run 25 |
-| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 25 |
-| hand-off views | agree with each other and with the layout | models within 0.6 ps of the layout's port timing | `make views`, run 25 |
+| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +77.3 ps, TNS 0 | run 28 |
+| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 28 |
+| hold at FF | 8 ps uncertainty | +9.7 ps | run 28 |
+| hold at the input ports, FF, ideal input edge | passes without the BUFx4 driver | +12.8 ps (ECO stage report) | run 28 |
+| scan shift | 5.0 ns (200 MHz) | +343 ps setup, +9.7 ps hold | run 28 |
+| decode latency, N = 512 | at most 1,900 cycles | 1,778 worst over the bench's runs, 1,765 in the workload run, 1,791 worst by the plan's formula | run 28 |
+| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 worst over the bench's runs, 3,688 in the workload run, 3,698 worst by the formula | run 28 |
+| placed cells | about 50,000 | 48,113 synthesized, 51,315 placed, 59,050 final with hold buffers | run 28 |
+| outline | twice as wide as tall, 46% starting utilization, fixed at RTL freeze | 210.06 x 105.03 um (22,063 um2), 45.7% | run 28 |
+| SLVT share | at most 28% of cells | 5.3% | `make targets`, run 28 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.79% VDD, 1.71% VSS (estimate) | run 28 |
+| power, workload at TT | | 75.3 mW (estimate) | run 28 |
+| clock skew and insertion, core_clk registers | | 22.4 ps skew, 245 ps mean at SS; 18.6 ps, 139 ps at FF | `make targets`, run 28 |
+| routing layers | signals M1 to M7, power M8 and M9 | routing check passed, 0 router violations | run 28 |
+| DRC and LVS | no error beyond a stock block's | passed (DRC on 49 of 242 windows, LVS by metal trace) | run 28 |
+| through-bus | exactly two cycles, through any reset | checked on every cycle of every bench run | run 28 |
+| coverage | 90% of lines and branches | 98.8% and 98.2% | run 28 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | run 28 |
+| scan chains | every chain shifts intact | 16 chains of 557 to 632 flops | `make scan-sim`, run 28 |
+| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 28 |
+| hand-off views | agree with each other and with the layout | functional and shift models at three corners within 3.5 ps (setup, late) and 0.8 ps (hold, early) of the layout's port timing at five table points, worst +2.2 ps | `make views`, run 28 |
 
 Every figure that touches an SRAM rests on its typical-only timing view, and power and IR drop on
 its Liberty and 3 mW each, so those figures are estimates.
@@ -75,29 +81,44 @@ The figures leave out what the kit and the views do not hold:
 Open items. The first stands in the pending list, and the others are weaknesses found and
 written down. None is a miss of the sign-off command.
 
-- Mutants. Four of the all-modules draw and one of the control draw survive.
-  The four of the all-modules draw are claimed to change no output. Of their sequential proofs
-  ([tests/proofs](tests/proofs/README.rst), `make proofs`) one is proved (lane 7's index bit 3 in
-  code construction) and three end undecided after 900 s, so `make proofs` fails and the row
-  `proofs` stands in [signoff/pending](signoff/pending). The control survivor (`scd_code_construction.sv` line 583) is argued in
-  [tb/README.rst](tb/README.rst), not proved, and has a pending row of its own.
+- Mutants. Four of the all-modules draw and one of the control draw survive, and each is claimed
+  to change no output. Four of these claims are proved by the sequential proofs of
+  [tests/proofs](tests/proofs/README.rst) (`make proofs`): CRC column bit 19, the divider's
+  overflow flag, lane 7's index bit 3 and the control survivor (`leaf_low_limit`), which no
+  stimulus from the ports could reach ([tb/README.rst](tb/README.rst)). Bank 1's write enable
+  stuck at 1 is undecided, so `make proofs` fails and the row `proofs` stands in the pending list.
 - The bench cannot tell from outside whether a clear or preset wins on a shared edge or the event
-  is counted first, only that no write is lost. `CNT_LEN_ERR` is not driven to saturation.
-- The view check compares the first point of each Liberty table at 5 fF, and only the functional
-  mode has a timing model.
+  is counted first, only that no write is lost.
+- The bench's queueing rule leaves out the interleaver walk ahead of `cc_ready`. No run reaches
+  it, and nothing proves that none can.
+- `scan_en` is held by case analysis in both modes, so its switch between shift and capture is
+  timed by nothing inside the block. The shift models give its requirement at the pin.
+- The Liberty models read setup up to 2.2 ps optimistic at the long bus-entry wires once the
+  input transition is above zero ([doc/integration.rst](doc/integration.rst)).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the tag `v1.0`. Its RTL, constraints, flow, testbench and sign-off configuration
-are those of commit `fc84db1`, which `make signoff` from a clean checkout (run 25) and the release
-run of the sign-off command on the same build (run 26) signed off. Later commits up to the tag
-change only documents, run records, the mutant proofs and the pending row, and run 27 repeated the
-release run with that row at `4919a74`.
+Release 1.0.1 is the tag `v1.0.1`. Its RTL, constraints, flow, testbench and sign-off
+configuration are those of commit `57716b5`, which `make signoff` from a clean checkout (run 28)
+and the release run on the same build (run 29) signed off. Later commits up to the tag change
+only documents, run records, the mutant proofs and the pending list. Since 1.0 it changes no
+RTL, constraint or layout script, so the layout is that of release 1.0. What changed:
+
+- The testbench holds every report to its exact transfer cycle by the plan's queueing rule, and
+  drives `CNT_LEN_ERR` to saturation.
+- The mutant proofs carry relations between the mutant and the original and invariants written
+  as monitors, and three more claims are proved, the control survivor among them.
+- `make views` adds Liberty models of the shift mode, and the view check compares five points of
+  every table.
+- `make floorplan-picture` draws the placement by unit.
+
+Release 1.0 is the tag `v1.0` at the layout and sources of commit `fc84db1` (runs 25 to 27).
+
 `make views` builds its hand-off views from the database after the post-route ECO stage into
 `build/flow/views`, and [doc/integration.rst](doc/integration.rst) tells chip integration how to
 use them. In a new clone with an empty `HOME`, following this README alone, `make ci` took
-6 minutes, `make signoff` 18 and `make views` under 2 (run 24). At the release `make signoff`
-runs the view check too and took 21 minutes (run 25).
+6 minutes, `make signoff` 18 and `make views` under 2 (run 24). At release 1.0.1 `make signoff`
+takes 24.5 minutes (run 28), and `make ci` took 8 minutes in a new clone at `57716b5`.
 
 ## Documents
 
@@ -144,7 +165,8 @@ equal to the RTL and runs the early sign-off on the placed design. Other targets
 | Target | What it does |
 |---|---|
 | `make place`, `make route`, `make eco`, `make gds` | the layout to that stage, in `build/flow`; `eco` is the post-route repair on extracted wires |
-| `make views` | the hand-off views: abstract LEF, routed netlist, Liberty and SPEF for each corner, SDC of both modes, beside the GDS |
+| `make views` | the hand-off views: abstract LEF, routed netlist, Liberty models of both modes and SPEF for each corner, SDC of both modes, beside the GDS |
+| `make floorplan-picture` | the placement picture by unit, `doc/floorplan.png` |
 | `make signoff` | every stage to GDS from an emptied `build/flow`, the whole sign-off run, and the project's own scripts, the view check included |
 | `make unit` | the unit benches of the list decoder, the front end and the control units |
 | `make proofs` | the sequential proofs that surviving mutants change no output |
