@@ -366,3 +366,147 @@ module leaf_low_limit_unread_monitor (
   assign holds = 1'b1;
 
 endmodule
+
+// bank_wen: no path uses a part of bank 1 that the mutant's extra writes left different, unless
+// it is path 1 while inactive
+module bank_wen_monitor #(
+  parameter logic ALL_ROWS = 1'b0
+) (
+  input  logic          clk,
+  input  logic [6:0]    chosen_row,
+  input  logic          x_out_bank,
+  input  logic [6:0]    active,
+  input  logic [6:0]    bank_waddr,
+  input  logic [63:0]   bank_wmask,
+  input  logic          bank_ren,
+  input  logic [6:0]    bank_raddr,
+  input  logic          x_valid,
+  input  logic [1:0]    x_kind,
+  input  logic [3:0]    x_stage,
+  input  logic          x_top,
+  input  logic          x_top_term,
+  input  logic          x_top_half,
+  input  logic          x_bypass,
+  input  logic [48:0]   row_select,
+  input  logic [48:0]   ps_select,
+  input  logic [13:0]   cand_valid,
+  output logic          holds,
+  output logic [511:0]  dirty,
+  output logic [511:0]  dirty_next,
+  output logic [3:0]    read_dirty,
+  output logic [3:0]    read_dirty_next,
+  output logic          hold_clean,
+  output logic          hold_clean_next
+);
+
+  localparam logic [1:0] KIND_BANK = 2'd0;
+
+  // write parts: low LLR half, high LLR half, low sums, high sums
+  logic       written;
+  logic [3:0] parts;
+
+  assign written = x_out_bank && active[1];
+  assign parts = {bank_wmask[60], bank_wmask[56], bank_wmask[28], bank_wmask[0]};
+
+  // dirty parts of every row, or of one row chosen in the first cycle
+  logic [3:0] row_dirty;
+
+  if (ALL_ROWS) begin : g_all
+    logic unused_row;
+
+    assign unused_row = ^chosen_row;
+
+    always_comb begin
+      dirty_next = dirty;
+      for (int i = 0; i < 4; i++) begin
+        if (parts[i]) begin
+          dirty_next[4*bank_waddr + i] = !written;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      dirty <= dirty_next;
+    end
+
+    assign row_dirty = dirty[4*bank_raddr +: 4];
+  end else begin : g_one
+    logic       started;
+    logic [6:0] row_q;
+    logic [6:0] row;
+    logic [3:0] watched;
+    logic [3:0] watched_next;
+
+    assign row = started ? row_q : chosen_row;
+
+    always_comb begin
+      watched_next = watched;
+      if (bank_waddr == row) begin
+        for (int i = 0; i < 4; i++) begin
+          if (parts[i]) begin
+            watched_next[i] = !written;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      started <= 1'b1;
+      row_q <= row;
+      watched <= watched_next;
+    end
+
+    assign dirty = '0;
+    assign dirty_next = '0;
+    assign row_dirty = (bank_raddr == row) ? watched : 4'd0;
+  end
+
+  // parts behind the registered read data
+  assign read_dirty_next = bank_ren ? row_dirty : read_dirty;
+
+  always_ff @(posedge clk) begin
+    read_dirty <= read_dirty_next;
+  end
+
+  // path 1's stage 4 outputs, kept for the stage 3 bypass
+  assign hold_clean_next = x_valid && (x_kind == KIND_BANK) && (x_stage == 4'd4) && active[1];
+
+  always_ff @(posedge clk) begin
+    hold_clean <= hold_clean_next;
+  end
+
+  // Path k's select bits sit at 7*(6-k), because the unpacked arrays keep index 0 at the top.
+  logic [6:0] row_use;
+  logic [6:0] sum_use;
+  logic [6:0] bad;
+  logic [3:0] row_parts;
+  logic [3:0] sum_parts;
+
+  assign row_parts = {2'b00, !(x_bypass && x_stage == 4'd3), 1'b1} & read_dirty;
+  assign sum_parts = {x_top_half, !x_top_half, 2'b00} & read_dirty;
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      row_use[k] = (x_kind == KIND_BANK) && !x_top && row_select[7*(6-k) + 1] && (row_parts != 4'd0);
+      sum_use[k] = x_top && x_top_term && ps_select[7*(6-k) + 1] && (sum_parts != 4'd0);
+      bad[k] = (row_use[k] || sum_use[k]) && (k != 1 || active[1]);
+    end
+  end
+
+  // the candidates of a select are those of the active paths
+  localparam logic [1:0] KIND_SELECT = 2'd3;
+
+  logic [13:0] active_pairs;
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      active_pairs[2*k] = active[k];
+      active_pairs[2*k+1] = active[k];
+    end
+  end
+
+  assign holds = (bad == 7'd0)
+               && !(x_valid && x_kind == KIND_BANK && x_bypass && x_stage == 4'd3 && active[1] && !hold_clean)
+               && !(x_valid && x_kind == KIND_SELECT && cand_valid != active_pairs);
+
+endmodule

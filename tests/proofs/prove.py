@@ -21,6 +21,30 @@ SCOPES = {
 }
 MODEL = "scd_proof_regfile"
 
+# bank_wen: the monitor reads the list decoder's write, read and execute nets
+BANK_WEN_CONNECT = {"chosen_row": None,
+                    **{port: f"u_list_decoder.{port}" for port in
+                       ["x_out_bank", "active", "bank_waddr", "bank_wmask", "bank_ren", "bank_raddr", "x_valid",
+                        "x_kind", "x_stage", "x_top", "x_top_term", "x_top_half", "x_bypass", "row_select",
+                        "ps_select"]},
+                    "cand_valid": "u_list_decoder.u_survivor_select.cand_valid"}
+BANK_ROWS = [f"u_list_decoder.g_bank[1].u_bank.u_mem.mem[{row}]" for row in range(128)]
+BANK_WEN_RELATIONS = [
+    # bank 1's rows and read data differ only in dirty parts
+    {"kind": "masked", "registers": BANK_ROWS + ["u_list_decoder.g_bank[1].u_bank.u_mem.rdata_out"],
+     "mask": {**{name: ["dirty", 4 * row] for row, name in enumerate(BANK_ROWS)},
+              "u_list_decoder.g_bank[1].u_bank.u_mem.rdata_out": ["read_dirty", 0]}},
+    # path 1's flops and candidates count only while path 1 is active
+    {"kind": "when", "registers": ["u_list_decoder.llr2[1]", "u_list_decoder.llr1[1]", "u_list_decoder.metric[1]"],
+     "condition": {name: ["u_list_decoder.active", 1] for name in
+                   ["u_list_decoder.llr2[1]", "u_list_decoder.llr1[1]", "u_list_decoder.metric[1]"]}},
+    {"kind": "when", "registers": [f"u_list_decoder.pe_hold[1][{i}]" for i in range(4)],
+     "condition": {f"u_list_decoder.pe_hold[1][{i}]": {"monitor": "hold_clean"} for i in range(4)}},
+    {"kind": "when", "registers": [f"u_list_decoder.u_survivor_select.cand_metric[{c}]" for c in (2, 3)],
+     "condition": {f"u_list_decoder.u_survivor_select.cand_metric[{c}]": ["u_list_decoder.u_survivor_select.cand_valid", c]
+                   for c in (2, 3)}},
+]
+
 # name: the mutated cell, the change, the macros simulated inside the proof, the expected verdict
 MUTANTS = {
     "crc_column": {
@@ -57,6 +81,15 @@ MUTANTS = {
         "cell": ("name", "u_list_decoder.g_bank[1].u_bank.u_mem"),
         "mode": "const1", "port": "wen_in", "bit": 0,
         "models": ["u_list_decoder.g_bank[1].u_bank.u_mem"],
+        "scope": "list_decoder",
+        # the pin's net has no other reader, so step 2 sets the driver's output instead
+        "step_cell": ("output", "u_list_decoder.g_bank[1].u_bank.wen"), "step_port": "Y",
+        "invariant": {"scope": "top", "monitor": "bank_wen_monitor", "step_parameters": {"ALL_ROWS": 1},
+                      "connect": BANK_WEN_CONNECT,
+                      "free": ["u_list_decoder.leaf_frozen", "u_list_decoder.cc_ready", "u_sequencer.divide_done",
+                               "u_sequencer.divide_q", "u_sequencer.param_valid", "u_sequencer.param_format",
+                               "u_sequencer.param_e2"]},
+        "relations": BANK_WEN_RELATIONS,
     },
     "leaf_low_limit": {
         "where": "rtl/scd_code_construction.sv:583, leaf_start inverted as the load condition of leaf_low_limit",
@@ -199,6 +232,14 @@ MUTANTS["leaf_low_limit_narrow"] = {
     "expect": "disproved",
 }
 
+# the bank_wen claim with bank 1's rows and read data claimed equal, kept to show that step 2 fails
+MUTANTS["bank_wen_rows_equal"] = {
+    **MUTANTS["bank_wen"],
+    "where": "rtl/scd_sram_tp.sv:13, bank 1 write enable stuck at 1 at the macro pin, with bank 1 claimed equal",
+    "relations": BANK_WEN_RELATIONS[1:],
+    "expect": "disproved",
+}
+
 def fail(message):
     # an error is never a verdict, so it exits 2 like an undecided proof
     print(f"proof error: {message}", file=sys.stderr)
@@ -282,6 +323,8 @@ def locate(rtlil, spec, prefix):
         chosen = [c for c in all_cells if c["name"] == "$driver$" + spec[1] and c["type"] == "$dff"]
     elif kind == "name":
         chosen = [c for c in all_cells if c["name"] == "\\" + spec[1]]
+    elif kind == "output":
+        chosen = [c for c in all_cells if c["connect"].get("Y") == "\\" + spec[1]]
     else:
         chosen = [c for c in all_cells if c["src"] and c["src"].startswith(spec[1])]
         if spec[2]:
@@ -399,6 +442,11 @@ def insert_monitor(rtlil, module, invariant, scope, outside_free=False):
     connects = [f"    connect \\clk \\{scope['clock']}"]
     widths = monitor_ports(invariant["monitor"], "input")
     for port, signal in invariant["connect"].items():
+        if signal is None:
+            lines.append(f"  wire width {widths[port]} input {next_id} \\proof_in.{port}")
+            connects.append(f"    connect \\{port} \\proof_in.{port}")
+            next_id += 1
+            continue
         inside = signal.startswith(scope["prefix"])
         signal = signal[len(scope["prefix"]):] if inside else signal
         if not re.search(rf"^  wire (?:width \d+ )?(?:(?:input|output) \d+ )?\\{re.escape(signal)}$", body, re.M):
@@ -542,13 +590,24 @@ def cut_registers(rtlil, module, side, relations=(), signal=None):
             "data": re.search(r"connect \\D (.+)", text).group(1),
             "state": re.search(r"connect \\Q (.+)", text).group(1),
         }
+    # a relation names a register by its driver, or else by the wire or slice that it drives
+    by_state = {register["state"]: cell for cell, register in registers.items()}
+
+    def find(register, kind):
+        cell = "$driver$" + register
+        if cell not in registers:
+            cell = by_state.get("\\" + register)
+        if cell is None:
+            fail(f"no register {register} for a {kind} relation")
+        return cell
+
     by_register = {}
+    named = {}
     for relation in relations:
         for register in relation["registers"]:
-            cell = "$driver$" + register
-            if cell not in registers:
-                fail(f"no register {cell} for a {relation['kind']} relation")
+            cell = find(register, relation["kind"])
             by_register[cell] = relation
+            named[cell] = register
     out = []
     wires = []
     connects = []
@@ -589,15 +648,60 @@ def cut_registers(rtlil, module, side, relations=(), signal=None):
                 free = f"\\free.{name}"
                 wires.append(f"  wire width {width} input {next_id} {free}")
                 next_id += 1
-                condition = registers["$driver$" + relation["condition"][cell[len("$driver$"):]]]
-                if condition["width"] != 1:
-                    fail(f"the condition of {cell} is not one bit")
-                condition_present = "\\present." + ("$driver$" + relation["condition"][cell[len("$driver$"):]]).lstrip("\\$")
+                # the condition is a one-bit register, one bit of a register, or a monitor output
+                spec = relation["condition"][named[cell]]
+                if isinstance(spec, dict):
+                    condition_present = f"\\proof.{spec['monitor']}"
+                    condition_next = f"\\proof.{spec['monitor']}_next"
+                else:
+                    spec_name, spec_bit = (spec, None) if isinstance(spec, str) else spec
+                    condition_cell = find(spec_name, kind)
+                    condition = registers[condition_cell]
+                    condition_present = "\\present." + condition_cell.lstrip("\\$")
+                    condition_next = condition["data"]
+                    if spec_bit is None and condition["width"] != 1:
+                        fail(f"the condition of {cell} is not one bit")
+                    if spec_bit is not None:
+                        condition_wire = f"\\condition.{name}"
+                        wires.append(f"  wire width {condition['width']} {condition_wire}")
+                        connects.append(f"  connect {condition_wire} {condition_next}")
+                        condition_present = f"{condition_present} [{spec_bit}]"
+                        condition_next = f"{condition_wire} [{spec_bit}]"
                 if side == "gate":
                     connects += mux_cell(f"present.{name}", free, present, condition_present, state, width)
                 else:
                     connects.append(f"  connect {state} {present}")
-                connects += mux_cell(f"next.{name}", const(width), data, condition["data"], following, width)
+                connects += mux_cell(f"next.{name}", const(width), data, condition_next, following, width)
+            elif kind == "masked":
+                # A 64-bit row is free where the monitor marks its part dirty (bits 27:0, 55:28,
+                # 59:56 and 63:60), and its next state is compared only where the part is clean.
+                if width != 64:
+                    fail(f"{cell} is not a 64-bit row")
+                output, first = relation["mask"][named[cell]]
+                def expand(port):
+                    bits = [f"\\proof.{port} [{first + part}]" for part in range(4)]
+                    return "{ " + " ".join([bits[3]] * 4 + [bits[2]] * 4 + [bits[1]] * 28 + [bits[0]] * 28) + " }"
+                free = f"\\free.{name}"
+                wires.append(f"  wire width {width} input {next_id} {free}")
+                next_id += 1
+                for suffix in ["mask", "clean", "clean_next", "kept", "taken"]:
+                    wires.append(f"  wire width {width} \\{suffix}.{name}")
+                connects.append(f"  connect \\mask.{name} {expand(output)}")
+                connects += [f"  cell $not $relation$clean.{name}", "    parameter \\A_SIGNED 0",
+                             f"    parameter \\A_WIDTH {width}", f"    parameter \\Y_WIDTH {width}",
+                             f"    connect \\A \\mask.{name}", f"    connect \\Y \\clean.{name}", "  end"]
+                connects += [f"  cell $not $relation$clean_next.{name}", "    parameter \\A_SIGNED 0",
+                             f"    parameter \\A_WIDTH {width}", f"    parameter \\Y_WIDTH {width}",
+                             f"    connect \\A {expand(output + '_next')}", f"    connect \\Y \\clean_next.{name}", "  end"]
+                if side == "gate":
+                    connects += binary_cell("and", f"kept.{name}", present, f"\\clean.{name}", f"\\kept.{name}", width)
+                    connects += binary_cell("and", f"taken.{name}", free, f"\\mask.{name}", f"\\taken.{name}", width)
+                    connects += binary_cell("or", f"present.{name}", f"\\kept.{name}", f"\\taken.{name}", state, width)
+                else:
+                    connects.append(f"  connect {state} {present}")
+                    connects.append(f"  connect \\kept.{name} {const(width)}")
+                    connects.append(f"  connect \\taken.{name} {const(width)}")
+                connects += binary_cell("and", f"next.{name}", data, f"\\clean_next.{name}", following, width)
             elif kind == "copy":
                 related = f"\\related.{name}"
                 wires.append(f"  wire output {next_id} {related}")
@@ -627,6 +731,20 @@ def cut_registers(rtlil, module, side, relations=(), signal=None):
     return "\n".join(out) + "\n", holder
 
 
+def model_script(work, scope, models):
+    # the register file model under a name of its own, for the banks that the proof simulates
+    if not models:
+        return []
+    model = (ROOT / "sim" / "fakeregfile_128x64.sv").read_text().replace("module fakeregfile_128x64", f"module {MODEL}")
+    (work / f"{MODEL}.sv").write_text(model)
+    lines = [f"read_verilog -sv {work}/{MODEL}.sv", f"proc {MODEL}"]
+    for name in models:
+        pattern = name[len(scope["prefix"]):].replace("[", "?").replace("]", "?")
+        lines.append(f"select -assert-count 1 {scope['module']}/{pattern}")
+        lines.append(f"chtype -set {MODEL} {scope['module']}/{pattern}")
+    return lines
+
+
 def prove_step(work, mutant, invariant, budget):
     # Original and mutant unit with every register cut into a free present state and a compared
     # next state, so this is one combinational check. The miter output counts only where the
@@ -635,9 +753,12 @@ def prove_step(work, mutant, invariant, budget):
     work.mkdir(parents=True, exist_ok=True)
     (work / "read.ys").write_text(read_script(work, scope))
     yosys(work / "read.ys", work / "read.log", ROOT)
-    cell = locate((work / "read.il").read_text(), mutant["cell"], scope["prefix"])
+    # A mutated macro pin that the step simulates is mutated at the net's only driver instead,
+    # so that both copies are mapped alike before the mutation.
+    cell = locate((work / "read.il").read_text(), mutant.get("step_cell", mutant["cell"]), scope["prefix"])
     monitored = "monitor" in invariant
     if monitored:
+        invariant = {**invariant, "parameters": {**invariant.get("parameters", {}), **invariant.get("step_parameters", {})}}
         head = read_with_monitor(work, invariant, scope, outside_free=True)
         signal = None
     else:
@@ -649,8 +770,13 @@ def prove_step(work, mutant, invariant, budget):
         strip = lambda name: name[len(scope["prefix"]):] if name.startswith(scope["prefix"]) else name
         relation["registers"] = [strip(name) for name in relation["registers"]]
         if "condition" in relation:
-            relation["condition"] = {strip(key): strip(value) for key, value in relation["condition"].items()}
+            relation["condition"] = {strip(key): value if isinstance(value, dict) else
+                                     strip(value) if isinstance(value, str) else [strip(value[0]), value[1]]
+                                     for key, value in relation["condition"].items()}
+        if "mask" in relation:
+            relation["mask"] = {strip(key): value for key, value in relation["mask"].items()}
         relations.append(relation)
+    head += model_script(work, scope, mutant.get("models", []))
     prepare = [
         "flatten",
         f"expose -evert t:{MACROS[0]} t:{MACROS[1]}",
@@ -664,7 +790,8 @@ def prove_step(work, mutant, invariant, budget):
     ]
     # the cut registers are named after their cells, so both copies are mapped before the mutation
     script = head + prepare + ["design -save base"]
-    script += [f"mutate -mode {mutant['mode']} -module {scope['module']} -cell {cell} -port \\{mutant['port']} -portbit {mutant['bit']}"]
+    step_port = mutant.get("step_port", mutant["port"])
+    script += [f"mutate -mode {mutant['mode']} -module {scope['module']} -cell {cell} -port \\{step_port} -portbit {mutant['bit']}"]
     script += ["opt_clean", "setundef -undriven -zero", f"rename {scope['module']} gate", f"write_rtlil {work}/gate_cut.il"]
     script += ["design -load base", f"rename {scope['module']} gold", f"write_rtlil {work}/gold_cut.il"]
     (work / "mutate.ys").write_text("\n".join(script) + "\n")
