@@ -87,8 +87,9 @@ integration notes name the pins whose setup the model reads optimistic.
 Not run or still open
 ---------------------
 
-* ``make proofs`` fails. Four of five claims are proved, and ``bank_wen`` is open, as the
-  pending list says.
+* ``make proofs`` fails. At ``92f6e68`` it ran for 37 minutes: four claims were proved
+  (``leaf_low_limit: proved in 51 s``) and ``bank_wen`` ended ``undecided in 1969 s``. Its split
+  proof, added after that run, is undecided in both steps, as the pending list says.
 * ``scan_en`` is held by case analysis in both modes, so its switch between shift and capture
   is timed by nothing inside the block. The shift models give its requirement at the pin.
 * The bench's queueing rule leaves out the interleaver walk ahead of ``cc_ready``. No run reached
