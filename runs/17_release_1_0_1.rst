@@ -63,6 +63,14 @@ them::
     liberty_last_load: the command exited with 2 and printed 'shift fast port timing differs by
     more than'
 
+Run 30 repeated the release run at ``12e9985`` on the same build, with the pending list as
+released. Since ``57716b5`` only documents, the mutant proofs and the pending list had changed.
+It ended the same way in 23 minutes::
+
+    PASS  faults       7 of 7 items passed, 123 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lienz_scd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 View check
 ----------
 

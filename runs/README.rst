@@ -43,6 +43,7 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 27   ``4919a74``  release run         +77.3     0         +9.7       n/a       0      8,876     `16_release.rst`_
 28   ``57716b5``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `17_release_1_0_1.rst`_
 29   ``57716b5``  release run         +77.3     0         +9.7       n/a       0      8,876     `17_release_1_0_1.rst`_
+30   ``12e9985``  release run         +77.3     0         +9.7       n/a       0      8,876     `17_release_1_0_1.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the

@@ -27,7 +27,7 @@ Release 1.0.1 is signed off. `make signoff` from a clean build folder at commit 
 28 in [runs/](runs/README.rst)) built the layout to GDS, ended in SIGNOFF PASS with 30 checks
 passed and four not applicable, and every own script passed. The release run of the sign-off
 command on the same build (run 29) ended in SIGNOFF PASS with the seven kept faults of the own
-checks caught. The excerpts are in [runs/17_release_1_0_1.rst](runs/17_release_1_0_1.rst).
+checks caught, and so did its repeat with the final pending list (run 30). The excerpts are in [runs/17_release_1_0_1.rst](runs/17_release_1_0_1.rst).
 [signoff/pending](signoff/pending) holds one row of the project's own, for the surviving mutant
 without a proof, which the sign-off command does not judge.
 
@@ -101,7 +101,8 @@ written down. None is a miss of the sign-off command.
 Release 1.0.1 is the tag `v1.0.1`. Its RTL, constraints, flow, testbench and sign-off
 configuration are those of commit `57716b5`, which `make signoff` from a clean checkout (run 28)
 and the release run on the same build (run 29) signed off. Later commits up to the tag change
-only documents, run records, the mutant proofs and the pending list. Since 1.0 it changes no
+only documents, run records, the mutant proofs and the pending list, and run 30 repeated the
+release run at `12e9985` with the pending list as released. Since 1.0 it changes no
 RTL, constraint or layout script, so the layout is that of release 1.0. What changed:
 
 - The testbench holds every report to its exact transfer cycle by the plan's queueing rule, and
