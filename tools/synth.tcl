@@ -43,7 +43,15 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
 # The survivor-select cone keeps its module name in the flat netlist, so the layout can find it.
 set_keep_hierarchy -in_place scd_survivor_select*
 
-read_rtl -top lienz_scd {*}$rtl_files
+# variant defines, NAME=VALUE words taken from the design description
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend define_options -define $define
+    }
+}
+
+read_rtl -top lienz_scd {*}$define_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort high -stages $out_dir/stages
