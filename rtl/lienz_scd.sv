@@ -5,7 +5,12 @@
 module lienz_scd
   import scd_pkg::*;
 #(
+  // The list-size-8 derivative sets SCD_LIST_SIZE in its own design description.
+`ifdef SCD_LIST_SIZE
+  parameter int LIST_SIZE = `SCD_LIST_SIZE
+`else
   parameter int LIST_SIZE = 7
+`endif
 ) (
   // clocks and resets
   input  logic         core_clk,
