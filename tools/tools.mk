@@ -21,7 +21,7 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 
 # equivalence
 # The placed netlist, scan outputs removed and scan_en held low, is proved against a reference
-# written from the committed RTL, with synthesis's stages as hints. eqcheck refuses paths through
+# written from the committed RTL with the variant's defines, with synthesis's stages as hints. eqcheck refuses paths through
 # a link and inputs in its own folder, so it runs in the real build folder with inputs one below.
 FLOW_OUT ?= build/flow
 EQUIV_LIBS = $(foreach vt,LVT SLVT,\
@@ -43,6 +43,7 @@ equiv: $(FLOW_OUT)/6_detail_place_noscan.v
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cd $(FLOW_SRC) && gatesyn ref --top lienz_scd --remove-port scan_out \
 	    $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings \
+	    $$(for define in $$($(RTL_DEFINES)); do echo -D $$define; done) \
 	    $$($(RTL_LIST)) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	cp $(FLOW_OUT)/6_detail_place_noscan.v $(EQUIV_DIR)/in/net.v
 	printf '%s\n' \
