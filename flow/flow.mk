@@ -1,15 +1,18 @@
-# Layout flow of lienz_scd, from committed sources into build/flow
+# Layout flow of either variant, from committed sources into its build folder
 
 ifndef RUN_LAYOUT
 include tools/tools.mk
 endif
 
 PYTHON ?= python3
+VARIANT ?= lienz_scd
+DESIGN ?= design.json
+CONFIG ?= signoff/$(VARIANT).toml
 FLOW_OUT ?= build/flow
 FLOW_REV ?= HEAD
 FLOW_SRC := $(FLOW_OUT)/src
 FLOW_ABS = $(abspath $(FLOW_OUT))
-FLOW_SOURCES := rtl constraints flow tools design.json
+FLOW_SOURCES := rtl constraints flow tools design.json designs
 
 .PHONY: synth floorplan place cts route eco gds check-floorplan early picture final-picture flow-clean
 
@@ -44,19 +47,23 @@ $(FLOW_SRC)/%: $(FLOW_OUT)/src.stamp ;
 
 # The RTL is a set of files, so it is tracked by one hash over their content.
 $(FLOW_OUT)/rtl.sha: $(FLOW_OUT)/src.stamp
-	@cd $(FLOW_SRC) && find rtl design.json -type f 2>/dev/null | sort | xargs sha256sum > $(FLOW_ABS)/rtl.sha.next
+	@cd $(FLOW_SRC) && find rtl design.json designs -type f 2>/dev/null | sort | xargs sha256sum > $(FLOW_ABS)/rtl.sha.next
 	@cmp -s $@.next $@ || mv $@.next $@
 	@rm -f $@.next
 
-# Sources in the order of design.json, else the package first and the rest by name.
-RTL_LIST = if [ -f design.json ]; then \
-    $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+# Sources in the order of the design description, else the package first and the rest by name.
+RTL_LIST = if [ -f $(DESIGN) ]; then \
+    $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'; \
     else ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv; fi
+
+# NAME=VALUE words of the variant's defines
+RTL_DEFINES = $(PYTHON) -c 'import json; defines = json.load(open("$(DESIGN)")).get("defines") or {}; \
+    print(" ".join(f"{name}={value}" for name, value in defines.items()))'
 
 # synthesis
 $(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $(FLOW_SRC)/$(SYNTH_SCRIPT)
 	@mkdir -p $(FLOW_OUT)/synth
-	cd $(FLOW_SRC) && $(RUN_SYNTH) $(FLOW_ABS)/synth constraints/lienz_scd.sdc $$($(RTL_LIST)) \
+	cd $(FLOW_SRC) && SYNTH_DEFINES="$$($(RTL_DEFINES))" $(RUN_SYNTH) $(FLOW_ABS)/synth constraints/lienz_scd.sdc $$($(RTL_LIST)) \
 	    > $(FLOW_ABS)/synth.log 2>&1 || { tail -30 $(FLOW_ABS)/synth.log; exit 1; }
 	@cmp -s $(FLOW_OUT)/synth/synth.v $@ || cp $(FLOW_OUT)/synth/synth.v $@
 	@cat $(FLOW_OUT)/synth/synth_summary.txt
@@ -64,11 +71,11 @@ $(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $
 # layout stages
 # Each stage reads the database of the one before and writes its own database and DEF.
 define run_stage
-	cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) $(RUN_LAYOUT) flow/$(1).tcl > $(FLOW_ABS)/$(1).log 2>&1 \
+	cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) FLOW_VARIANT=$(VARIANT) $(RUN_LAYOUT) flow/$(1).tcl > $(FLOW_ABS)/$(1).log 2>&1 \
 	    || { tail -30 $(FLOW_ABS)/$(1).log; exit 1; }
 endef
 
-STAGE_COMMON := $(FLOW_SRC)/flow/settings.tcl $(FLOW_SRC)/constraints/lienz_scd.sdc
+STAGE_COMMON := $(FLOW_SRC)/flow/settings.tcl $(FLOW_SRC)/flow/settings_$(VARIANT).tcl $(FLOW_SRC)/constraints/lienz_scd.sdc
 
 $(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_SRC)/flow/floorplan.tcl $(STAGE_COMMON)
 	$(call run_stage,floorplan)
@@ -135,15 +142,16 @@ floorplan-picture: $(FLOW_OUT)/floorplan.png
 
 $(FLOW_OUT)/floorplan.png: $(FLOW_OUT)/final.def scripts/floorplan_picture.py
 	$(PYTHON) scripts/floorplan_picture.py --def $(FLOW_OUT)/final.def $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
-	    --record $(FLOW_OUT)/floorplan.json --out $@
+	    --record $(FLOW_OUT)/floorplan.json --name $(VARIANT) --out $@
 
 # checks
 check-floorplan: $(FLOW_OUT)/6_detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_OUT)/6_detail_place.def \
-	    --record $(FLOW_OUT)/floorplan.json --settings $(FLOW_SRC)/flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --variant $(VARIANT) --def $(FLOW_OUT)/6_detail_place.def \
+	    --record $(FLOW_OUT)/floorplan.json --settings $(FLOW_SRC)/flow/settings.tcl \
+	    --settings $(FLOW_SRC)/flow/settings_$(VARIANT).tcl
 
 early: $(FLOW_OUT)/6_detail_place.odb
-	signoff run signoff/lienz_scd.toml --early $(FLOW_OUT)/6_detail_place.def
+	signoff run $(CONFIG) --early $(FLOW_OUT)/6_detail_place.def
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
@@ -191,11 +199,11 @@ targets:
 	@rm -f $(TARGETS_OUT)/*.log $(TARGETS_OUT)/targets.rpt
 	@status=0; \
 	for stage in 1_floorplan final; do \
-	    TARGETS_DB=$(FLOW_OUT)/$$stage.odb $(RUN_LAYOUT) flow/targets.tcl \
+	    FLOW_VARIANT=$(VARIANT) TARGETS_DB=$(FLOW_OUT)/$$stage.odb $(RUN_LAYOUT) flow/targets.tcl \
 	        > $(TARGETS_OUT)/$$stage.log 2>&1 || status=1; \
 	done; \
 	for corner in $(TARGETS_CORNERS); do \
-	    CORNER=$$corner FLOW_OUT=$(FLOW_OUT) TARGETS_OUT=$(TARGETS_OUT) FLOW_SDC=$(TARGETS_SDC) \
+	    FLOW_VARIANT=$(VARIANT) CORNER=$$corner FLOW_OUT=$(FLOW_OUT) TARGETS_OUT=$(TARGETS_OUT) FLOW_SDC=$(TARGETS_SDC) \
 	        $(RUN_LAYOUT) flow/targets.tcl > $(TARGETS_OUT)/$$corner.log 2>&1 || status=1; \
 	done; \
 	grep -h '^Targets:' $(TARGETS_OUT)/1_floorplan.log $(TARGETS_OUT)/final.log \
@@ -210,7 +218,7 @@ targets:
 # fails, else 1 when an own check failed. The command runs on a line of its own, so make -n
 # never starts it.
 SIGNOFF ?= signoff
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT ?= $(dir $(FLOW_OUT))signoff/full
 SIGNOFF_CHECKS := scan-sim reset-sim check-floorplan targets views
 
 .PHONY: signoff
@@ -219,7 +227,7 @@ signoff:
 	rm -rf $(FLOW_OUT)
 	$(MAKE) --no-print-directory route gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@$(SIGNOFF) run signoff/lienz_scd.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	@$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	echo $$? > $(SIGNOFF_OUT).status; tail -n 1 $(SIGNOFF_OUT).log
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -247,7 +255,7 @@ VIEWS_INPUTS = $(VIEWS_DB) $(VIEWS_SRC)/flow/views.tcl $(VIEWS_SRC)/constraints/
 define run_views
 	@mkdir -p $(VIEWS_WORK)
 	cd $(VIEWS_SRC) && FLOW_OUT=$(FLOW_ABS) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
-	    VIEWS_WORK=$(abspath $(VIEWS_WORK)) CORNER=$(1) VIEWS_STEP=$(3) VIEWS_MODE=$(4) \
+	    VIEWS_WORK=$(abspath $(VIEWS_WORK)) FLOW_VARIANT=$(VARIANT) CORNER=$(1) VIEWS_STEP=$(3) VIEWS_MODE=$(4) \
 	    $(RUN_LAYOUT) flow/views.tcl > $(abspath $(VIEWS_WORK))/$(2).log 2>&1 \
 	    || { tail -30 $(abspath $(VIEWS_WORK))/$(2).log; exit 1; }
 endef

@@ -1,4 +1,4 @@
-# Settings shared by every layout stage of lienz_scd
+# Settings shared by every layout stage of both variants
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -23,10 +23,13 @@ foreach {corner pvt} {slow SS fast FF} {
     read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 }
 
+# variant
+# The outline and what else differs between the release and the derivative sit in a file of
+# each variant's own.
+set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "lienz_scd"}]
+source [file dirname [info script]]/settings_$variant.tcl
+
 # floorplan
-# Outline fixed at RTL freeze. The core lies four rows inside the die and holds 381 rows.
-set die_width 210.06
-set die_height 105.03
 set core_margin 1.08
 set core_utilization 0.46
 set die_aspect 2.0

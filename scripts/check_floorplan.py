@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed lienz_scd DEF and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed DEF of either variant and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import glob
@@ -12,7 +12,6 @@ import sys
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.02
 DIE_ASPECT = 2.0
-DIE = (210.06, 105.03)
 CORE_MARGIN = 1.08
 EDGE_CLEARANCE = 14.0
 FLUSH = 0.5
@@ -22,6 +21,13 @@ TOP_SIGNAL_LAYER = 7
 WEST = ("llr_", "bus_in_")
 EAST = ("bus_out_",)
 SOUTH = ("rpt_", "axi_", "scan_", "core_clk", "reg_clk", "core_rst_n", "reg_rst_n")
+
+# Outlines fixed for each variant, and the path banks west and east of the PE region. These are
+# never read from the settings that the check holds to them.
+VARIANTS = {
+    "lienz_scd": {"die": (210.06, 105.03), "channel_buffers": 2, "bank_groups": (4, 3)},
+    "lienz_scd_l8": {"die": (221.40, 110.70), "channel_buffers": 2, "bank_groups": (4, 4)},
+}
 
 # pin edge of a macro whose pins lie on its west side in R0
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
@@ -149,7 +155,8 @@ class Report:
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
 
 
-def check_outline(report, design, record, flow):
+def check_outline(report, design, record, flow, variant):
+    DIE = VARIANTS[variant]["die"]
     dbu = design["dbu"]
     x0, y0, x1, y1 = (value / dbu for value in design["die"])
     aspect = (x1 - x0) / (y1 - y0)
@@ -192,14 +199,17 @@ def macro_box(design, name):
     return (x, y, x + width, y + height)
 
 
-def check_macros(report, design, core, flow):
+def check_macros(report, design, core, flow, variant):
     dbu = design["dbu"]
     lefs = design["lef"]
     halo_setting = float(flow.get("macro_halo", 0))
     corridor = float(flow.get("corridor_height", 0))
     macros = [name for name, entry in design["components"].items()
               if lefs.get(entry["master"], {}).get("block")]
-    report.item("macro count", len(macros) >= 6, f"{len(macros)} macros")
+    buffers = VARIANTS[variant]["channel_buffers"]
+    west_wanted, east_wanted = VARIANTS[variant]["bank_groups"]
+    report.item("macro count", len(macros) == buffers + west_wanted + east_wanted,
+                f"{len(macros)} macros against {buffers} channel buffers and {west_wanted + east_wanted} path banks")
     if not macros:
         return
     middle = (core[0] + core[2]) / 2
@@ -261,8 +271,8 @@ def check_macros(report, design, core, flow):
     west = sum(1 for name in macros if design["components"][name]["master"].startswith("fakeregfile")
                and (macro_box(design, name)[0] + macro_box(design, name)[2]) / 2 < middle)
     east = sum(1 for name in macros if design["components"][name]["master"].startswith("fakeregfile")) - west
-    report.item("bank groups", west == (west + east + 1) // 2,
-                f"{west} path banks west of the PE region, {east} east")
+    report.item("bank groups", (west, east) == (west_wanted, east_wanted),
+                f"{west} path banks west of the PE region, {east} east, against {west_wanted} and {east_wanted}")
 
 
 def check_pins(report, design):
@@ -432,7 +442,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--record", required=True, help="floorplan.json written by the floorplan stage")
-    parser.add_argument("--settings", required=True, help="flow/settings.tcl")
+    parser.add_argument("--variant", required=True, choices=sorted(VARIANTS))
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow/settings.tcl and the variant's settings file")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's cells and SRAMs")
     args = parser.parse_args()
 
@@ -441,7 +453,7 @@ def main():
     lef_files = args.lef or (glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
                              + [os.path.join(platform, name) for name in
                                 ("fakeram7_128x64.lef", "fakeregfile_128x64.lef")])
-    for path in [args.def_file, args.record, args.settings] + lef_files:
+    for path in [args.def_file, args.record] + args.settings + lef_files:
         if not os.path.isfile(path):
             report.item("inputs", False, f"{path} is missing")
             return 1
@@ -450,14 +462,16 @@ def main():
     design["lef"] = read_lef(lef_files)
     with open(args.record) as handle:
         record = json.load(handle)
-    flow = settings(args.settings)
+    flow = {}
+    for path in args.settings:
+        flow.update(settings(path))
     if design["die"] is None or not design["rows"] or "dbu" not in design:
         report.item("inputs", False, f"{args.def_file} has no die, rows or units")
         return 1
     design["row_ends"] = row_ends(args.def_file, design)
 
-    core = check_outline(report, design, record, flow)
-    check_macros(report, design, core, flow)
+    core = check_outline(report, design, record, flow, args.variant)
+    check_macros(report, design, core, flow, args.variant)
     check_pins(report, design)
     check_layers(report, design, flow)
     check_scan(report, design)

@@ -1,4 +1,4 @@
-# Generates doc/floorplan.png (make floorplan-picture): the placed cells of a lienz_scd DEF by unit, with macros and pins
+# Generates the floorplan picture (make floorplan-picture): the placed cells of a DEF of either variant by unit, with macros and pins
 
 import argparse
 import collections
@@ -363,6 +363,7 @@ def main():
     parser.add_argument("--record", required=True, help="the floorplan stage's record, for the corridor height")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--name", default="lienz_scd", help="the variant, for the title")
     args = parser.parse_args()
 
     sizes = read_lef(args.lef)
@@ -470,12 +471,12 @@ def main():
     for line, text in enumerate([
             "Dark cells carry their unit's prefix (registers and survivor selection). Pale cells lost it in",
             "synthesis and take the unit of the cells they connect to. Pins take the colour of the unit they",
-            "serve. CB0 and CB1 are the channel buffers, B0 to B6 the path banks. One through-bus net in",
+            f"serve. CB0 and CB1 are the channel buffers, B0 to B{len(macros) - 3} the path banks. One through-bus net in",
             f"{WIRE_SAMPLE} is drawn with its routed wires."]):
         canvas.text(text, left, note - line * 4.0)
     bottom = note - 15.0
 
-    title = f"lienz_scd, {args.def_file.split('/')[-1]}: placed cells by unit, SRAM macros and pins"
+    title = f"{args.name}, {args.def_file.split('/')[-1]}: placed cells by unit, SRAM macros and pins"
     canvas.text(title, die.left, die.top + 4.0)
     area = db.DBox(die.left - MARGIN, bottom, die.right + MARGIN, die.top + 8.0)
     height = canvas.save(args.out, args.width, area)

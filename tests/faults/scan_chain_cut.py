@@ -2,11 +2,15 @@
 # Deliberate test bug for make scan-sim: the first flop of scan chain 5 in the routed netlist
 # takes its scan input from a constant, so the chain is cut at its start.
 
+import argparse
 import re
 import sys
 
-NETLIST = "build/flow/final.v"
-CHAINS = "build/flow/scan_chains.txt"
+parser = argparse.ArgumentParser()
+parser.add_argument("--flow", default="build/flow")
+args = parser.parse_args()
+NETLIST = args.flow + "/final.v"
+CHAINS = args.flow + "/scan_chains.txt"
 
 first = next(line.split()[3] for line in open(CHAINS) if line.split()[0] == "5").replace("\\", "")
 text = open(NETLIST).read()

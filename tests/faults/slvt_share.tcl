@@ -1,7 +1,8 @@
 # Deliberate test bug for make targets: two in five standard cells of the final layout take their
 # SLVT twins, which puts the SLVT share over its bound.
 
-read_db build/flow/final.odb
+set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
+read_db $flow_out/final.odb
 set db [ord::get_db]
 set cells 0
 set swapped 0
@@ -21,4 +22,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "slvt_share: $swapped of $cells cells swapped to SLVT"
-write_db build/flow/final.odb
+write_db $flow_out/final.odb
