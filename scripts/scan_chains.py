@@ -33,6 +33,7 @@ class Netlist:
                     self.outputs[(name, pin)] = net
 
     # Follows a net through buffers and inverters to the scan inputs and scan outputs it reaches.
+    # Repair may use the kit's clock buffers and inverters on a data net, so those are followed too.
     def ends(self, net, inversions=0):
         found = []
         for port in re.findall(r"^scan_out\[\d+\]$", net):
@@ -40,8 +41,8 @@ class Netlist:
         for master, name, pin in self.loads.get(net, []):
             if master.startswith("SDFH") and pin == "SI":
                 found.append(("flop", name, inversions))
-            elif re.match(r"(BUF|HB|INV)", master) and pin == "A" and (name, "Y") in self.outputs:
-                step = 1 if master.startswith("INV") else 0
+            elif re.match(r"(BUF|HB|INV|CKBUF|CKINV)", master) and pin == "A" and (name, "Y") in self.outputs:
+                step = 1 if re.match(r"(CK)?INV", master) else 0
                 found += self.ends(self.outputs[(name, "Y")], inversions + step)
         return found
 
