@@ -287,3 +287,17 @@ $(VIEWS_WORK)/points_%.tcl: $(VIEWS_OUT)/lienz_scd_%.lib scripts/check_views.py
 
 $(VIEWS_WORK)/ports_%.txt: $(VIEWS_WORK)/points_%.tcl $(VIEWS_OUT)/lienz_scd_%.lib $(VIEWS_INPUTS)
 	$(call run_views,$(patsubst shift_%,%,$*),ports_$*,ports,$(if $(filter shift_%,$*),shift,func))
+
+# worst paths through survivor selection and the crossbar
+# At placement with estimated wires and ideal clocks, and on the final layout with the sign-off
+# command's slow extraction once a sign-off run has written it.
+PATHS_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+
+.PHONY: paths
+
+paths: $(FLOW_OUT)/6_detail_place.odb
+	cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) FLOW_VARIANT=$(VARIANT) PATHS_DB=$(FLOW_ABS)/6_detail_place.odb \
+	    PATHS_REPORT=$(FLOW_ABS)/paths_placement.rpt $(RUN_LAYOUT) flow/paths.tcl 2>&1 | grep '^Paths:'
+	@test -f $(FLOW_OUT)/final.odb && test -f $(PATHS_SPEF) || { echo "paths: no final layout or $(PATHS_SPEF)"; exit 1; }
+	cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) FLOW_VARIANT=$(VARIANT) PATHS_DB=$(FLOW_ABS)/final.odb \
+	    PATHS_SPEF=$(abspath $(PATHS_SPEF)) PATHS_REPORT=$(FLOW_ABS)/paths_final.rpt $(RUN_LAYOUT) flow/paths.tcl 2>&1 | grep '^Paths:'
