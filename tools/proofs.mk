@@ -2,15 +2,22 @@
 # tests/proofs/prove.py builds each miter with Yosys and runs ABC on it. Exit 0 is proved,
 # 1 a difference found, 2 undecided or an error, and only 0 passes.
 
+DESIGN ?= design.json
 PROOFS_OUT ?= build/proofs
 PROOF_BUDGET ?= 1800
-PROOFS := crc_column divider_overflow prefrozen_index leaf_low_limit bank_wen
+
+# Each variant's own draw leaves its own survivors, so the list is chosen by VARIANT. PROOFS on
+# the command line overrides it.
+PROOFS_lienz_scd ?= crc_column divider_overflow prefrozen_index leaf_low_limit bank_wen
+PROOFS_lienz_scd_l8 ?= crc_column divider_overflow prefrozen_index leaf_low_limit select_load
+PROOFS ?= $(PROOFS_$(or $(VARIANT),lienz_scd))
 
 .PHONY: proofs
 
 proofs:
+	@test -n "$(strip $(PROOFS))" || { echo "proofs: no proof list for variant $(VARIANT)"; exit 1; }
 	@mkdir -p $(PROOFS_OUT)
 	@status=0; for proof in $(PROOFS); do \
-	    $(PYTHON) tests/proofs/prove.py $$proof --out $(PROOFS_OUT) --budget $(PROOF_BUDGET) \
+	    $(PYTHON) tests/proofs/prove.py $$proof --design $(DESIGN) --out $(PROOFS_OUT) --budget $(PROOF_BUDGET) \
 	        || { echo "proof $$proof: not proved (exit $$?)"; status=1; }; \
 	done; exit $$status
