@@ -370,33 +370,34 @@ endmodule
 // bank_wen: no path uses a part of bank 1 that the mutant's extra writes left different, unless
 // it is path 1 while inactive
 module bank_wen_monitor #(
+  parameter int   LIST_SIZE = 7,
   parameter logic ALL_ROWS = 1'b0
 ) (
-  input  logic          clk,
-  input  logic [6:0]    chosen_row,
-  input  logic          x_out_bank,
-  input  logic [6:0]    active,
-  input  logic [6:0]    bank_waddr,
-  input  logic [63:0]   bank_wmask,
-  input  logic          bank_ren,
-  input  logic [6:0]    bank_raddr,
-  input  logic          x_valid,
-  input  logic [1:0]    x_kind,
-  input  logic [3:0]    x_stage,
-  input  logic          x_top,
-  input  logic          x_top_term,
-  input  logic          x_top_half,
-  input  logic          x_bypass,
-  input  logic [48:0]   row_select,
-  input  logic [48:0]   ps_select,
-  input  logic [13:0]   cand_valid,
-  output logic          holds,
-  output logic [511:0]  dirty,
-  output logic [511:0]  dirty_next,
-  output logic [3:0]    read_dirty,
-  output logic [3:0]    read_dirty_next,
-  output logic          hold_clean,
-  output logic          hold_clean_next
+  input  logic                             clk,
+  input  logic [6:0]                       chosen_row,
+  input  logic                             x_out_bank,
+  input  logic [LIST_SIZE-1:0]             active,
+  input  logic [6:0]                       bank_waddr,
+  input  logic [63:0]                      bank_wmask,
+  input  logic                             bank_ren,
+  input  logic [6:0]                       bank_raddr,
+  input  logic                             x_valid,
+  input  logic [1:0]                       x_kind,
+  input  logic [3:0]                       x_stage,
+  input  logic                             x_top,
+  input  logic                             x_top_term,
+  input  logic                             x_top_half,
+  input  logic                             x_bypass,
+  input  logic [LIST_SIZE*LIST_SIZE-1:0]   row_select,
+  input  logic [LIST_SIZE*LIST_SIZE-1:0]   ps_select,
+  input  logic [2*LIST_SIZE-1:0]           cand_valid,
+  output logic                             holds,
+  output logic [511:0]                     dirty,
+  output logic [511:0]                     dirty_next,
+  output logic [3:0]                       read_dirty,
+  output logic [3:0]                       read_dirty_next,
+  output logic                             hold_clean,
+  output logic                             hold_clean_next
 );
 
   localparam logic [1:0] KIND_BANK = 2'd0;
@@ -475,20 +476,21 @@ module bank_wen_monitor #(
     hold_clean <= hold_clean_next;
   end
 
-  // Path k's select bits sit at 7*(6-k), because the unpacked arrays keep index 0 at the top.
-  logic [6:0] row_use;
-  logic [6:0] sum_use;
-  logic [6:0] bad;
-  logic [3:0] row_parts;
-  logic [3:0] sum_parts;
+  // Path k's select bits sit at LIST_SIZE*(LIST_SIZE-1-k), because the unpacked arrays keep
+  // index 0 at the top.
+  logic [LIST_SIZE-1:0] row_use;
+  logic [LIST_SIZE-1:0] sum_use;
+  logic [LIST_SIZE-1:0] bad;
+  logic [3:0]           row_parts;
+  logic [3:0]           sum_parts;
 
   assign row_parts = {2'b00, !(x_bypass && x_stage == 4'd3), 1'b1} & read_dirty;
   assign sum_parts = {x_top_half, !x_top_half, 2'b00} & read_dirty;
 
   always_comb begin
-    for (int k = 0; k < 7; k++) begin
-      row_use[k] = (x_kind == KIND_BANK) && !x_top && row_select[7*(6-k) + 1] && (row_parts != 4'd0);
-      sum_use[k] = x_top && x_top_term && ps_select[7*(6-k) + 1] && (sum_parts != 4'd0);
+    for (int k = 0; k < LIST_SIZE; k++) begin
+      row_use[k] = (x_kind == KIND_BANK) && !x_top && row_select[LIST_SIZE*(LIST_SIZE-1-k) + 1] && (row_parts != 4'd0);
+      sum_use[k] = x_top && x_top_term && ps_select[LIST_SIZE*(LIST_SIZE-1-k) + 1] && (sum_parts != 4'd0);
       bad[k] = (row_use[k] || sum_use[k]) && (k != 1 || active[1]);
     end
   end
@@ -496,17 +498,57 @@ module bank_wen_monitor #(
   // the candidates of a select are those of the active paths
   localparam logic [1:0] KIND_SELECT = 2'd3;
 
-  logic [13:0] active_pairs;
+  logic [2*LIST_SIZE-1:0] active_pairs;
 
   always_comb begin
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < LIST_SIZE; k++) begin
       active_pairs[2*k] = active[k];
       active_pairs[2*k+1] = active[k];
     end
   end
 
-  assign holds = (bad == 7'd0)
+  assign holds = (bad == '0)
                && !(x_valid && x_kind == KIND_BANK && x_bypass && x_stage == 4'd3 && active[1] && !hold_clean)
                && !(x_valid && x_kind == KIND_SELECT && cand_valid != active_pairs);
+
+endmodule
+
+// select_load: the crossbar and the CRC read select_q only in the cycle after a select
+module select_load_monitor (
+  input  logic clk,
+  input  logic select_load,
+  input  logic after_select,
+  output logic holds,
+  output logic fresh,
+  output logic fresh_next
+);
+
+  assign fresh_next = select_load;
+
+  always_ff @(posedge clk) begin
+    fresh <= fresh_next;
+  end
+
+  assign holds = !after_select || fresh;
+
+endmodule
+
+// select_load_same_cycle: a false claim, kept to show that step 1 fails
+module select_load_same_cycle_monitor (
+  input  logic clk,
+  input  logic select_load,
+  input  logic after_select,
+  output logic holds,
+  output logic fresh,
+  output logic fresh_next
+);
+
+  assign fresh_next = select_load;
+
+  always_ff @(posedge clk) begin
+    fresh <= fresh_next;
+  end
+
+  assign holds = !after_select || select_load;
 
 endmodule

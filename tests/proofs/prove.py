@@ -16,7 +16,7 @@ MACROS = ["fakeram7_128x64", "fakeregfile_128x64"]
 SCOPES = {
     "top": {"module": "lienz_scd", "prefix": "", "params": [], "clock": "core_clk"},
     "sequencer": {"module": "scd_sequencer", "prefix": "u_sequencer.", "params": [], "clock": "clk"},
-    "list_decoder": {"module": "scd_list_decoder", "prefix": "u_list_decoder.", "params": ["LIST_SIZE=7"], "clock": "clk"},
+    "list_decoder": {"module": "scd_list_decoder", "prefix": "u_list_decoder.", "params": ["LIST_SIZE"], "clock": "clk"},
     "code_construction": {"module": "scd_code_construction", "prefix": "u_code_construction.", "params": [], "clock": "clk"},
 }
 MODEL = "scd_proof_regfile"
@@ -137,6 +137,16 @@ MUTANTS = {
                                "u_sequencer.param_e2"]},
         "relations": [{"kind": "copy", "registers": ["u_code_construction.leaf_low_limit"], "value": "shadow"}],
     },
+    "select_load": {
+        "where": "rtl/scd_survivor_select.sv:83, select_load stuck at 1 as the load condition of select_q",
+        "cell": ("compare", "rtl/scd_survivor_select.sv:83.", "u_list_decoder.u_survivor_select.select_q", "$mux"),
+        "mode": "const1", "port": "S", "bit": 0, "scope": "list_decoder",
+        "invariant": {"scope": "list_decoder", "monitor": "select_load_monitor",
+                      "connect": {"select_load": "u_list_decoder.x_select", "after_select": "u_list_decoder.x_after_select"}},
+        # outside the cycle after a select the mutant's select_q is unread
+        "relations": [{"kind": "when", "registers": ["u_list_decoder.u_survivor_select.select_q[*]"],
+                       "condition": {"u_list_decoder.u_survivor_select.select_q[*]": {"monitor": "fresh"}}}],
+    },
     # observable mutants, kept to show that a difference is found
     "crc_column_stuck": {
         "where": "rtl/scd_crc.sv:77, u_list_decoder.u_crc.column[19] stuck at 0 at the register output",
@@ -232,6 +242,20 @@ MUTANTS["leaf_low_limit_narrow"] = {
     "expect": "disproved",
 }
 
+# the select_load claim with a false invariant, and an observable mutant under the true one
+MUTANTS["select_load_same_cycle"] = {
+    **MUTANTS["select_load"],
+    "where": "rtl/scd_survivor_select.sv:83, select_load stuck at 1, with select_q claimed read in the cycle of the select",
+    "invariant": {**MUTANTS["select_load"]["invariant"], "monitor": "select_load_same_cycle_monitor"},
+    "expect": "disproved",
+}
+MUTANTS["select_load_stuck_low"] = {
+    **MUTANTS["select_load"],
+    "where": "rtl/scd_survivor_select.sv:83, select_load stuck at 0 as the load condition of select_q",
+    "mode": "const0",
+    "expect": "disproved",
+}
+
 # the bank_wen claim with bank 1's rows and read data claimed equal, kept to show that step 2 fails
 MUTANTS["bank_wen_rows_equal"] = {
     **MUTANTS["bank_wen"],
@@ -257,12 +281,30 @@ def yosys(script, log, cwd):
         fail(f"yosys failed on {script}, see {log}")
 
 
+def load_design(path):
+    # The variant's files and defines. A define reaches the RTL read as -D NAME=VALUE, as in the
+    # mutant draw, and SCD_LIST_SIZE also sets the list size of a unit scope and of the monitors.
+    design = json.loads(path.read_text())
+    defines = design.get("defines") or {}
+    words = [f"{name}={value}" for name, value in defines.items()] if isinstance(defines, dict) else list(defines)
+    list_size = 7
+    for word in words:
+        name, _, value = word.partition("=")
+        if name == "SCD_LIST_SIZE":
+            if not value.isdigit():
+                fail(f"SCD_LIST_SIZE in {path} is not a number")
+            list_size = int(value)
+    return {"files": design["files"], "defines": words, "list_size": list_size}
+
+
 def read_script(work, scope):
-    design = json.loads((ROOT / "design.json").read_text())
+    values = {"LIST_SIZE": DESIGN["list_size"]}
+    params = [f"{name}={values[name]}" for name in scope["params"]]
+    defines = "".join(f"-D{word} " for word in DESIGN["defines"])
     lines = [
         f"read_verilog -sv -lib {ROOT}/sim/fakeram7_128x64.sv {ROOT}/sim/fakeregfile_128x64.sv",
-        f"read_slang --top {scope['module']} " + "".join(f"-G {p} " for p in scope["params"]) + "-j 1 --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing"
-        f" --ignore-assertions --unroll-limit 100000 -I{ROOT}/rtl " + " ".join(str(ROOT / f) for f in design["files"]),
+        f"read_slang --top {scope['module']} " + "".join(f"-G {p} " for p in params) + "-j 1 --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing"
+        f" --ignore-assertions --unroll-limit 100000 -I{ROOT}/rtl {defines}" + " ".join(str(ROOT / f) for f in DESIGN["files"]),
         "proc",
         "flatten",
         "delete t:$print t:$scopeinfo",
@@ -413,16 +455,40 @@ def compare_cell(name, signal, bits, value, output):
 
 MONITORS = ROOT / "tests" / "proofs" / "monitors.sv"
 
+# the variant under proof, set from --design
+DESIGN = {}
 
-def monitor_ports(name, direction):
-    # ports of one monitor module in one direction and their widths, from its header
+
+def monitor_header(name):
+    # the parameter list and the port list of one monitor module
     text = MONITORS.read_text()
-    match = re.search(rf"^module {name} (?:#\(.*?\) )?\((.*?)\);", text, re.M | re.S)
+    match = re.search(rf"^module {name} (?:#\((.*?)\) )?\((.*?)\);", text, re.M | re.S)
     if not match:
         fail(f"no monitor {name} in {MONITORS}")
+    return match.group(1) or "", match.group(2)
+
+
+def monitor_parameters(invariant):
+    # The claim's own parameters, and the list size for a monitor that declares LIST_SIZE.
+    declared, _ = monitor_header(invariant["monitor"])
+    parameters = dict(invariant.get("parameters", {}))
+    if re.search(r"\bparameter\s+int\s+LIST_SIZE\b", declared):
+        parameters["LIST_SIZE"] = DESIGN["list_size"]
+    return parameters
+
+
+def monitor_ports(name, direction, parameters):
+    # ports of one monitor module in one direction and their widths, from its header
+    _, ports_text = monitor_header(name)
     ports = {}
-    for port in re.finditer(rf"{direction}\s+logic\s*(?:\[(\d+):0\])?\s*(\w+)", match.group(1)):
-        ports[port.group(2)] = int(port.group(1) or 0) + 1
+    for port in re.finditer(rf"{direction}\s+logic\s*(?:\[([^:\]]+):0\])?\s*(\w+)", ports_text):
+        msb = port.group(1) or "0"
+        if not re.fullmatch(r"[\w\s+*()-]+", msb):
+            fail(f"monitor {name}: cannot size port {port.group(2)} from [{msb}:0]")
+        try:
+            ports[port.group(2)] = eval(msb, {"__builtins__": {}}, dict(parameters)) + 1
+        except NameError as error:
+            fail(f"monitor {name}: port {port.group(2)} needs a parameter that the claim does not set ({error})")
     return ports
 
 
@@ -440,7 +506,8 @@ def insert_monitor(rtlil, module, invariant, scope, outside_free=False):
     next_id = max(int(m) for m in re.findall(r"^  wire (?:width \d+ )?(?:input|output) (\d+) ", body, re.M)) + 1
     lines = []
     connects = [f"    connect \\clk \\{scope['clock']}"]
-    widths = monitor_ports(invariant["monitor"], "input")
+    parameters = monitor_parameters(invariant)
+    widths = monitor_ports(invariant["monitor"], "input", parameters)
     for port, signal in invariant["connect"].items():
         if signal is None:
             lines.append(f"  wire width {widths[port]} input {next_id} \\proof_in.{port}")
@@ -456,12 +523,12 @@ def insert_monitor(rtlil, module, invariant, scope, outside_free=False):
             lines.append(f"  wire width {widths[port]} input {next_id} \\{signal}")
             next_id += 1
         connects.append(f"    connect \\{port} \\{signal}")
-    for port, width in monitor_ports(invariant["monitor"], "output").items():
+    for port, width in monitor_ports(invariant["monitor"], "output", parameters).items():
         lines.append(f"  wire width {width} output {next_id} \\proof.{port}")
         connects.append(f"    connect \\{port} \\proof.{port}")
         next_id += 1
     lines.append(f"  cell \\{invariant['monitor']} \\proof_monitor")
-    lines += [f"    parameter \\{name} {value}" for name, value in invariant.get("parameters", {}).items()]
+    lines += [f"    parameter \\{name} {value}" for name, value in parameters.items()]
     lines += connects
     lines.append("  end")
     return rtlil[:end] + "\n" + "\n".join(lines) + rtlil[end:]
@@ -601,13 +668,23 @@ def cut_registers(rtlil, module, side, relations=(), signal=None):
             fail(f"no register {register} for a {kind} relation")
         return cell
 
+    # NAME[*] stands for every element register NAME[i] of an array, whose count follows the list size
+    def expand(register, kind):
+        if not register.endswith("[*]"):
+            return [find(register, kind)]
+        pattern = re.compile(r"\$driver\$" + re.escape(register[:-3]) + r"\[\d+\]$")
+        found = [cell for cell in registers if pattern.match(cell)]
+        if not found:
+            fail(f"no register {register} for a {kind} relation")
+        return found
+
     by_register = {}
     named = {}
     for relation in relations:
         for register in relation["registers"]:
-            cell = find(register, relation["kind"])
-            by_register[cell] = relation
-            named[cell] = register
+            for cell in expand(register, relation["kind"]):
+                by_register[cell] = relation
+                named[cell] = register
     out = []
     wires = []
     connects = []
@@ -894,7 +971,8 @@ def main_split(args, mutant, work):
         verdict = "refuted"
     else:
         verdict = "undecided"
-    result = {"name": args.name, "scope": SCOPES[mutant["scope"]]["module"], "mutant": mutant["where"],
+    result = {"name": args.name, "design": args.design, "list_size": DESIGN["list_size"],
+              "scope": SCOPES[mutant["scope"]]["module"], "mutant": mutant["where"],
               "invariant": invariant, "steps": steps, "verdict": verdict, "wall_s": round(elapsed, 1)}
     (work / "result.json").write_text(json.dumps(result, indent=2) + "\n")
     print(f"{args.name}: {verdict} in {elapsed:.0f} s ({mutant['where']})")
@@ -909,6 +987,7 @@ def main_split(args, mutant, work):
 def main():
     parser = argparse.ArgumentParser(description="prove one RTL mutant equal to the RTL")
     parser.add_argument("name", choices=sorted(MUTANTS))
+    parser.add_argument("--design", default="design.json", help="the variant's design description")
     parser.add_argument("--out", default=str(ROOT / "build" / "proofs"))
     parser.add_argument("--budget", type=int, default=1800, help="wall-time budget of the engine, seconds")
     parser.add_argument("--engine", default="pdr", choices=["pdr", "dprove", "bmc"],
@@ -918,6 +997,11 @@ def main():
     parser.add_argument("--scope", choices=sorted(SCOPES), help="scope of a whole-copy miter, in place of the claim's")
     args = parser.parse_args()
 
+    path = Path(args.design)
+    path = path if path.is_absolute() else ROOT / path
+    if not path.is_file():
+        fail(f"no design description {args.design}")
+    DESIGN.update(load_design(path))
     mutant = MUTANTS[args.name]
     work = Path(args.out).resolve() / args.name
     work.mkdir(parents=True, exist_ok=True)
@@ -1019,7 +1103,8 @@ def main():
         frames = re.findall(r"No output asserted in (\d+) frames", log)
         depth = int(frames[-1]) if frames else None
 
-    result = {"name": args.name, "scope": scope["module"], "mutant": mutant["where"], "cell": cell, "verdict": verdict, "frame": frame,
+    result = {"name": args.name, "design": args.design, "list_size": DESIGN["list_size"],
+              "scope": scope["module"], "mutant": mutant["where"], "cell": cell, "verdict": verdict, "frame": frame,
               "engine": engine, "bounded_frames": depth, "build_s": round(built, 1), "wall_s": round(elapsed, 1), "exit": status}
     (work / "result.json").write_text(json.dumps(result, indent=2) + "\n")
     bound = f", no difference in {depth} frames from the zero start" if verdict == "bounded" else ""
