@@ -220,6 +220,8 @@ targets:
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= $(dir $(FLOW_OUT))signoff/full
 SIGNOFF_CHECKS := scan-sim reset-sim check-floorplan targets views
+# SIGNOFF_ARGS=--record renews the variant's rows of runs/signoff.csv in the same run.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 
@@ -227,7 +229,7 @@ signoff:
 	rm -rf $(FLOW_OUT)
 	$(MAKE) --no-print-directory route gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	@$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	echo $$? > $(SIGNOFF_OUT).status; tail -n 1 $(SIGNOFF_OUT).log
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
