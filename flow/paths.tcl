@@ -24,8 +24,9 @@ if {[llength [get_cells -quiet -hierarchical *clkbuf*]] || [llength [get_nets -q
 }
 
 set survivor_pins [get_pins -quiet u_list_decoder.u_survivor_select.*/Y]
+set candidates [get_cells -quiet u_list_decoder.u_survivor_select.cand_metric*]
 set bank_cells [get_cells -quiet u_list_decoder.g_bank*.u_bank.u_mem]
-if {[llength $survivor_pins] == 0 || [llength $bank_cells] == 0} {
+if {[llength $survivor_pins] == 0 || [llength $bank_cells] == 0 || [llength $candidates] == 0} {
     error "paths: no survivor-select cells or no path banks in $layout"
 }
 
@@ -35,7 +36,10 @@ close $out
 
 puts [format "Paths: %s, %d survivor-select outputs, %d path banks, wires %s, clocks %s" \
     [file tail $layout] [llength $survivor_pins] [llength $bank_cells] $wires $clocks]
-foreach {name options} [list survivor_select [list -through $survivor_pins] crossbar [list -from $bank_cells]] {
+# The selection loop runs from the registered candidate metrics through the rank counts to the
+# survivors' metric and pointer registers and the one-hot select.
+foreach {name options} [list survivor_select [list -through $survivor_pins] \
+    selection_loop [list -from $candidates] crossbar [list -from $bank_cells]] {
     set paths [find_timing_paths -path_delay max -corner slow {*}$options]
     if {[llength $paths] == 0} {
         error "paths: no timed path for $name"
