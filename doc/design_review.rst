@@ -7,8 +7,9 @@ Every finding was shown with a concrete failing case, and the plan was changed
 as stated. Rows 1 to 9 come from the first review. Rows 10 to 15 were found
 later by a second reading of the plan, rows 16 to 24 by reading the
 signed-off layout and testbench again before hand-off, and rows 25 to 33 by
-reading release 1.0 as verification and integration leads would. The last column names
-the testbench run or flow run that covers each row.
+reading release 1.0 as verification and integration leads would. Rows 34 to 38
+come from a review of the list-size-8 derivative's plan before work on it. The
+last column names the testbench run or flow run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +325,54 @@ the testbench run or flow run that covers each row.
      - No repair inside the block. The shift models carry its arcs, and the
        integration notes give its setup and hold at the pin for chip timing.
      - ``make views``, run 28
+   * - 34
+     - List size 8 had no route into the bench, synthesis or equivalence. The
+       locked testbench instantiates ``lienz_scd`` with no parameter and the
+       RTL default is 7, so with only the case folder changed the bench runs
+       seven paths against eight-path cases, and the ``drops`` run fails on
+       candidate 1 (metric 345 against 296).
+     - serious
+     - The define ``SCD_LIST_SIZE``, set by the derivative's own design
+       description for design and bench, selects the list size, and the
+       default stays 7. The release's synthesized netlist is byte for byte
+       the same before and after the edit, and the release's sign-off is
+       repeated.
+     - derivative bench (runs 33 and 35), equivalence of the derivative's
+       placed netlist, release ``make signoff`` (run 34)
+   * - 35
+     - The derivative's outline had no home. The flow settings and the
+       floorplan check held the release's 210.06 x 105.03 um, at which the
+       derivative starts at 50.4% utilization, and the plan's estimate gave
+       an aspect of 1.97.
+     - serious
+     - A settings file for each variant, chosen by ``VARIANT``. The floorplan
+       check keeps a fixed table of both outlines and bank groups. The
+       derivative's outline, 221.40 x 110.70 um, comes from its own first
+       synthesis.
+     - ``make check-floorplan`` on both variants, seen failing on the other
+       variant's DEF (run 31)
+   * - 36
+     - The own checks and kept faults would run on the release. The reset
+       simulation read the release's design description and cases, the bank
+       fault moved bank 3 to a fixed x that bank 7 takes at L = 8, and the
+       targets script read the release's database.
+     - moderate
+     - Every own check and kept fault takes its configuration and build folder
+       from ``VARIANT``, and the bank fault takes its target column from the
+       placed DEF.
+     - derivative release run (run 36)
+   * - 37
+     - The mutant proofs were fixed at seven paths, with the list size set in
+       the proof script and monitors of seven paths and 14-bit fields.
+     - moderate
+     - The proofs take the list size from the variant's design description,
+       and the monitors derive their widths from it.
+     - ``make proofs VARIANT=lienz_scd_l8``, all five claims proved
+   * - 38
+     - The case generator wrote over the release's cases at L = 8, and the
+       cases check never compared a derivative folder.
+     - moderate
+     - The generator takes the list size and an output folder, refuses a
+       list size other than 7 in the release's folder, and the check runs on
+       both folders in CI.
+     - ``make cases-check`` in CI, seen failing on a stale derivative case

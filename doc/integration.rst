@@ -420,3 +420,49 @@ The kit's SRAM views are typical only, so every timing figure that runs
 through an SRAM, in the Liberty models too, is an estimate with a 10% derate on
 the SRAMs, and their power is an estimate of 3 mW each. The GDS holds no SRAM
 layout, so DRC and LVS see the SRAMs only as their LEF pins and blockages.
+
+List-size-8 derivative
+======================
+
+The derivative ``lienz_scd_l8`` is a second hard macro of the same RTL with
+eight paths, for a modem that wants that list size. Its top module and LEF
+macro are named ``lienz_scd`` like the release's, and the pins, clocks, modes,
+port budgets, pin edges and layers are the same, so it drops into the same
+place in the chip with a larger outline. Its views are built by
+``make views VARIANT=lienz_scd_l8`` into ``build/lienz_scd_l8/flow/views``,
+beside its GDS, and must never be mixed with the release's, whose files carry
+the same names. The ID register reads the same in both variants, so software
+that must tell them apart has to know which macro the chip was built with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative ``lienz_scd_l8``
+   * - die, core
+     - 221.40 x 110.70 um, core 219.24 x 108.54 um
+   * - SRAM macros
+     - ten: two ``fakeram7_128x64`` channel buffers and eight
+       ``fakeregfile_128x64`` path banks
+   * - pins
+     - 653 signal pins on the release's edges and layers, and the M9 supply
+       straps
+   * - static IR drop, 3 mW per SRAM
+     - 1.80% ``VDD``, 1.72% ``VSS`` (estimate)
+   * - power, workload run at TT
+     - 84.2 mW (estimate)
+   * - core_clk insertion and skew at the registers
+     - 247 ps mean, 19.9 ps skew at SS; 141 ps, 13.2 ps at FF
+
+The hold times that its fast functional model asks at the worst pin of each
+input interface are 84.8 ps on the LLR stream (``llr_data[18]``), 77.2 ps on
+the bus entry (``bus_in_data[20]``), 70.9 ps on ``rpt_ready`` and 50.1 ps on
+AXI4-Lite (``axi_wdata[0]``, to ``reg_clk``). In shift mode the fast model asks
+78.9 ps at ``scan_in[10]`` and 93.5 ps at ``scan_en``.
+
+The view check of the derivative passes everywhere but at ``scan_en`` in the
+shift models, where the models read its setup up to 4.7 ps short of the
+layout's, above the check's 3.5 ps. The worst endpoints are clock-gate
+test enables, whose setup the model reads low. Chip timing should add 5 ps to
+the setup of ``scan_en`` in the derivative's shift models. The figures above come from
+the derivative's runs in the run records.

@@ -21,6 +21,10 @@ synthesized count (57,578 from 53,575, run 7 in runs/), which puts L = 6 at
 about 44,600 and L = 7 at about 52,000. The placement at L = 7 then gave
 51,255 cells without taps or fill (run 13 in runs/).
 
+A second hard macro, the list-size-8 derivative ``lienz_scd_l8``, is built
+from the same RTL with ``LIST_SIZE`` = 8 and ten SRAM macros. Its own section
+near the end of this plan gives what differs.
+
 This plan is the specification of the block. What is seen at the ports and
 registers is given in full in the interface specification, and the chip-level
 view in the integration notes.
@@ -1105,6 +1109,72 @@ Each SRAM is counted at 3 mW, 27 mW for the nine, which is about 4.8 mA a
 macro at 0.63 V. The two bank groups (12 mW west and 9 mW east, each in about
 17 x 70 um) are the densest loads, so the strap pitch is set over them first.
 Cell power comes from the activity of the workload run.
+
+Derivative: list size 8
+=======================
+
+The derivative ``lienz_scd_l8`` is the release's RTL with eight paths, for a
+handset that wants the list size that our requirements plan. The top module
+stays ``lienz_scd``, so the testbench and every netlist simulation bind it as
+they are. The list size reaches the RTL through the define ``SCD_LIST_SIZE``,
+which the derivative's design description sets for the design and the bench
+alike. Without the define the list size is 7, and the release's synthesized
+netlist is the same byte for byte before and after the define was added.
+
+What is seen at the ports does not change: names, clocks, modes, budgets, pin
+edges, layers, the IR-drop and SLVT limits and both decode-latency limits,
+which have no list-size term. The ID register reads the same in both
+variants, so software tells them apart only by the macro it was built with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release ``lienz_scd``
+     - Derivative ``lienz_scd_l8``
+   * - paths, SRAM macros
+     - 7, nine (two channel buffers, seven banks)
+     - 8, ten (two channel buffers, eight banks)
+   * - survivor selection
+     - 14 candidates, 91 comparators, 13-input rank counts
+     - 16 candidates, 120 comparators, 15-input rank counts
+   * - synthesized cells
+     - 48,122
+     - 54,596
+   * - cells and macros (floorplan stage)
+     - 7,096 + 2,689 um2
+     - 7,961 + 2,969 um2
+   * - die
+     - 210.06 x 105.03 um
+     - 221.40 x 110.70 um
+   * - core
+     - 207.90 x 102.87 um (381 rows)
+     - 219.24 x 108.54 um (402 rows)
+   * - sign-off configuration
+     - ``signoff/lienz_scd.toml``
+     - ``signoff/lienz_scd_l8.toml``
+
+The outline follows the release's rule from the derivative's first synthesis
+(run 31 in runs/). At 46% the core needs 10,930 / 0.46 = 23,762 um2, and
+(2H - 2.16)(H - 2.16) = 23,762 gives H = 110.62 um and a core height of
+108.46 um, or 401.7 rows. Rounded up to 402 rows (108.54 um), the die is
+110.70 um high and 221.40 um wide, the core 219.24 x 108.54 um (23,796 um2),
+and the starting utilization 45.9%. The outline was then fixed in the
+derivative's settings file and in the floorplan check's table.
+
+The floorplan is the release's with both bank groups full. Banks 0 to 3 stand
+west of the PE region and 4 to 7 east, each group two columns of two, with
+their pin edges toward the PE region. The channel buffers stay west of the
+west group, the bus corridor runs along the north edge, and control, reports
+and registers along the south edge. The pins keep the release's edges. The
+ten SRAMs count 30 mW toward IR drop, 12 mW in each bank group.
+
+Survivor selection still closes in one cycle, with no multicycle path, and its
+cone is again built in SLVT. Before timing repair, the placement's worst
+paths were not in it but in the PE step, from the schedule flops ``x_top``
+and ``x_stage`` through the channel-buffer select to the stage 1 and stage 2
+LLR flops and the bank inputs (run 32). The clock tree stage's repair closed them, and
+the routed layout meets setup at SS with +57.1 ps (run 35).
 
 Verification plan
 =================

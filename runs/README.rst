@@ -44,6 +44,12 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 28   ``57716b5``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `17_release_1_0_1.rst`_
 29   ``57716b5``  release run         +77.3     0         +9.7       n/a       0      8,876     `17_release_1_0_1.rst`_
 30   ``12e9985``  release run         +77.3     0         +9.7       n/a       0      8,876     `17_release_1_0_1.rst`_
+31   ``f1cec0e``  L8 floorplan        n/a       n/a       n/a        n/a       n/a    n/a       `18_list_size_8.rst`_
+32   ``f2d5740``  sign-off timing     +57.1     0         +10.5      0         0      9,851     `18_list_size_8.rst`_
+33   ``82c40e4``  L8 make signoff     +57.1     0         +10.5      n/a       0      9,851     `18_list_size_8.rst`_
+34   ``a34abd3``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `18_list_size_8.rst`_
+35   ``61c128b``  L8 make signoff     +57.1     0         +10.5      n/a       0      9,851     `18_list_size_8.rst`_
+36   ``d7d9495``  L8 release run      +57.1     0         +10.5      n/a       0      9,851     `18_list_size_8.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
@@ -66,3 +72,4 @@ SRAMs) went through every stage once. That run only proved the plumbing and is n
 .. _15_counter_preset.rst: 15_counter_preset.rst
 .. _16_release.rst: 16_release.rst
 .. _17_release_1_0_1.rst: 17_release_1_0_1.rst
+.. _18_list_size_8.rst: 18_list_size_8.rst

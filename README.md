@@ -6,7 +6,9 @@ successive-cancellation list decoder of seven paths, four min-sum processing ele
 lazy path copy. The first-stage SCI is found by blind search over the candidates of a slot, its
 fields set up the second-stage decode, and every decoded codeword leaves as a two-word report. The
 block also carries a neighbour's 192-bit soft-bit bus through exactly two pipeline registers. It
-is one flat ASAP7 hard macro at 850 MHz with nine SRAM macros.
+is one flat ASAP7 hard macro at 850 MHz with nine SRAM macros. A second macro of the same RTL,
+the list-size-8 derivative `lienz_scd_l8`, decodes with eight paths and ten SRAM macros, for a
+modem that wants the list size of the original plan ([below](#list-size-8-derivative)).
 
 ![Routed layout](doc/layout.png)
 
@@ -96,7 +98,82 @@ written down. None is a miss of the sign-off command.
 - The Liberty models read setup up to 2.2 ps optimistic at the long bus-entry wires once the
   input transition is above zero ([doc/integration.rst](doc/integration.rst)).
 
+## List-size-8 derivative
+
+![Derivative, placement by unit](doc/floorplan_l8.png)
+
+The derivative is the same RTL with `SCD_LIST_SIZE=8`, which its own design description
+([designs/lienz_scd_l8.json](designs/lienz_scd_l8.json)) sets for design and testbench. Its
+sign-off configuration is [signoff/lienz_scd_l8.toml](signoff/lienz_scd_l8.toml), its cases are
+in `tests/cases/lienz_scd_l8`, and every make target takes it with `VARIANT=lienz_scd_l8`, building
+into `build/lienz_scd_l8`. The picture is its final layout by unit (run 35): the channel buffers
+west, four path banks in each group, two high, on both sides of the processing elements, and the
+bus corridor along the north edge. The derivative is judged by the release's testbench unchanged,
+and the ID register reads the same in both macros.
+
+![Derivative, routed layout](doc/layout_l8.png)
+
+`make signoff VARIANT=lienz_scd_l8` from an emptied flow folder at commit `61c128b` (run 35,
+with `SIGNOFF_ARGS=--record` to write the derivative's first rows of `runs/signoff.csv`) ended in
+SIGNOFF PASS with 29 checks passed, and every own script passed but the view check. The
+release run on the same build (run 36) passed every check but the kept faults: five of seven
+were caught, and the two faults of the view check could not be judged, because that check
+already fails without them. The derivative is therefore not signed off: the sign-off command
+passed on its layout, but one of the project's own scripts fails.
+The view check stands in the pending list (`views_l8`): the derivative's shift models read the
+setup of `scan_en` up to 4.7 ps short of the layout's, above the check's 3.5 ps. The shortfall
+sits at the clock gates' test-enable setup, and the integration notes ask chip timing to add 5 ps
+there. The excerpts are
+in [runs/18_list_size_8.rst](runs/18_list_size_8.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +57.1 ps, TNS 0 | run 35 |
+| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 35 |
+| hold at FF | 8 ps uncertainty | +10.5 ps | run 35 |
+| scan shift | 5.0 ns (200 MHz) | +336 ps setup, +10.5 ps hold | run 35 |
+| survivor selection, eight of sixteen in one cycle | no second cycle, no multicycle path | selection loop +81.7 ps, worst path through selection +52.6 ps (sign-off extraction); +49.8 and +19.9 ps at placement | `make paths`, run 35 |
+| crossbar from eight banks | one cycle | +71.1 ps (sign-off extraction), -2.5 ps at placement before repair | `make paths`, run 35 |
+| decode latency, N = 512 | at most 1,900 cycles | 1,778 worst over the bench's runs, 1,765 in the workload run | run 35 |
+| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 worst over the bench's runs, 3,688 in the workload run | run 35 |
+| placed cells | near 57,600, at most 100,000 | 54,596 synthesized, 58,721 placed, 67,398 final with hold buffers | run 35 |
+| outline | twice as wide as tall, 46% starting utilization, fixed from the first synthesis | 221.40 x 110.70 um (24,509 um2), 45.9% | run 31 |
+| SLVT share | at most 28% of cells | 6.3% | `make targets`, run 35 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.80% VDD, 1.72% VSS (estimate) | run 35 |
+| power, workload at TT | | 84.2 mW (estimate) | run 35 |
+| clock skew and insertion, core_clk registers | | 19.9 ps skew, 247 ps mean at SS; 13.2 ps, 141 ps at FF | `make targets`, run 35 |
+| routing layers | signals M1 to M7, power M8 and M9 | routing check passed, 0 router violations | run 35 |
+| DRC and LVS | no error beyond a stock block's | passed (DRC on 56 of 276 windows, LVS by metal trace) | run 35 |
+| coverage | 90% of lines and branches | 98.8% and 98.2% | run 35 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the five survivors are proved by `make proofs VARIANT=lienz_scd_l8` | run 35 |
+| scan chains | every chain shifts intact | 16 chains of 597 to 632 flops | `make scan-sim`, run 35 |
+| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 35 |
+| hand-off views | agree with each other and with the layout | functional models within bounds; shift models 4.7 ps optimistic at `scan_en` setup against 3.5 ps | `make views`, run 35 |
+
+The derivative's register-by-register comparison with the RTL lists eight arrays as retimed,
+because the sign-off command names them differently at eight paths, and what they feed rests on
+random cycles in that check. 1,849 registers behind them, upper pointer fields among them, never
+changed in those cycles. The placed netlist's own sequential proof (`make equiv
+VARIANT=lienz_scd_l8`) covers them in full.
+
 ## Releases
+
+Release 1.1 adds the list-size-8 derivative beside release 1.0.1. Its sources are those of commit
+`d7d9495`: `make signoff VARIANT=lienz_scd_l8` built and signed off the derivative at `61c128b`
+(run 35), whose RTL, constraints and layout scripts `d7d9495` leaves unchanged, and the release
+run at `d7d9495` (run 36) failed only on the two kept faults of the view check, which fails on
+the derivative as listed in `signoff/pending`. For the release `lienz_scd`, `make signoff` from a new
+clone at `a34abd3` (run 34) ended in SIGNOFF PASS with every own script passing, the record check
+passing against the release's rows unchanged, and the same final DEF as release 1.0.1, so release
+1.0.1 keeps rebuilding with its figures. What 1.1 changed:
+
+- A define, `SCD_LIST_SIZE`, sets the list size. Without it the release's synthesized netlist is
+  the same byte for byte.
+- `VARIANT` selects the configuration, design description, flow settings, cases and build folder
+  of either macro, and every own check and kept fault follows it.
+- The case generator writes the derivative's cases into their own folder, and CI checks both.
+- The mutant proofs take the list size from the variant.
+- `make paths` reports the worst paths through survivor selection and the crossbar.
 
 Release 1.0.1 is the tag `v1.0.1`. Its RTL, constraints, flow, testbench and sign-off
 configuration are those of commit `57716b5`, which `make signoff` from a clean checkout (run 28)
@@ -161,11 +238,14 @@ It runs the model's own tests, checks the committed cases and ROMs against their
 the unit benches and the sign-off command on the sources (lock, design, bench, mutants and
 coverage), builds the layout through
 detailed placement, checks it against the floorplan and scan targets, proves the placed netlist
-equal to the RTL and runs the early sign-off on the placed design. Other targets:
+equal to the RTL and runs the early sign-off on the placed design. For the derivative it then runs
+the bench, placement, the floorplan check, equivalence and the early sign-off. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place`, `make route`, `make eco`, `make gds` | the layout to that stage, in `build/flow`; `eco` is the post-route repair on extracted wires |
+| `VARIANT=lienz_scd_l8` on any target | the same for the list-size-8 derivative, in `build/lienz_scd_l8` |
+| `make paths` | the worst paths through survivor selection and the crossbar, at placement and on the final layout with the sign-off extraction |
 | `make views` | the hand-off views: abstract LEF, routed netlist, Liberty models of both modes and SPEF for each corner, SDC of both modes, beside the GDS |
 | `make floorplan-picture` | the placement picture by unit, `doc/floorplan.png` |
 | `make signoff` | every stage to GDS from an emptied `build/flow`, the whole sign-off run, and the project's own scripts, the view check included |
