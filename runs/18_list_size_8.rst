@@ -219,7 +219,13 @@ test-enable setup. The layout times it with the ``ICGx1`` library setup (48.7 ps
 transition to 4.7 ps. We did not find out why the release, whose view check passes, is not
 affected the same way. Writing the model without the 5% net derate moved its values by 5.6
 ps, so the model writer does apply that derate, and the tree-sizing ECO of run 33 changed the
-arrival but not the difference. Neither an ECO nor a flow change was made for this in release 1.1.
-A branch of ``scan_en`` of its own for the clock gates, arriving earlier than the flops' branches,
-would take them off the worst arc, and is the fix we would try next. Until then the miss stays in
-``signoff/pending`` and the derivative's release run cannot judge the two view faults.
+arrival but not the difference.
+
+A second trial gave the clock gates a branch of ``scan_en`` of their own, a ``BUFx4`` placed at
+the scan swap, so that placement built a separate tree for their 1,402 test enables. The layout
+of that trial met setup at SS with +63.2 ps and hold at FF with +10.3 ps, but the flops' tree
+came out deeper, the ``scan_en`` setup rose to 677 ps at SS, and the model still read it short
+by up to 4.0 ps at eight points. The bus entry also came to within 3.42 ps of the bound in the
+functional models. The trial was not kept, so we have not found a layout change that removes
+the difference. The miss stays in ``signoff/pending`` and the derivative's release run cannot
+judge the two view faults.
