@@ -229,3 +229,14 @@ by up to 4.0 ps at eight points. The bus entry also came to within 3.42 ps of th
 functional models. The trial was not kept, so we have not found a layout change that removes
 the difference. The miss stays in ``signoff/pending`` and the derivative's release run cannot
 judge the two view faults.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a new clone at ``d7d9495`` with an empty ``HOME`` passed in 13.6 minutes. For the
+derivative it ran the bench (lock, design and bench passed), the layout through detailed
+placement, the floorplan check, the equivalence of the placed netlist and the early sign-off::
+
+    Verdict: EQUIVALENT (exit 0)
+    SIGNOFF PARTIAL lienz_scd_l8 (not signed off): 5 passed
+    real    13m34.741s

@@ -196,7 +196,10 @@ Release 1.0 is the tag `v1.0` at the layout and sources of commit `fc84db1` (run
 `build/flow/views`, and [doc/integration.rst](doc/integration.rst) tells chip integration how to
 use them. In a new clone with an empty `HOME`, following this README alone, `make ci` took
 6 minutes, `make signoff` 18 and `make views` under 2 (run 24). At release 1.0.1 `make signoff`
-takes 24.5 minutes (run 28), and `make ci` took 8 minutes in a new clone at `57716b5`.
+takes 24.5 minutes (run 28), and `make ci` took 8 minutes in a new clone at `57716b5`. With the
+derivative's bench, placement, floorplan check, equivalence and early sign-off added, `.ci/run`
+took 13.6 minutes in a new clone at `d7d9495` with an empty `HOME`, and `make signoff
+VARIANT=lienz_scd_l8` takes about 32 minutes (run 35).
 
 ## Documents
 
