@@ -462,7 +462,7 @@ AXI4-Lite (``axi_wdata[0]``, to ``reg_clk``). In shift mode the fast model asks
 
 The view check of the derivative passes everywhere but at ``scan_en`` in the
 shift models, where the models read its setup up to 4.7 ps short of the
-layout's, above the check's 3.5 ps. The worst endpoints are clock-gate
-test enables, whose setup the model reads low. Chip timing should add 5 ps to
+layout's, above the check's 3.5 ps. The worst endpoints in the layout are
+clock-gate test enables. Chip timing should add 5 ps to
 the setup of ``scan_en`` in the derivative's shift models. The figures above come from
 the derivative's runs in the run records.

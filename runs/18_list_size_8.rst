@@ -213,8 +213,10 @@ Endpoint (core_clk)                        Layout (ps)
 worst scan flop, ``ps_ptr[7][8]/SE``        512.31
 =========================================  ==============
 
-The model lies between the clock gates and the flops, so its shortfall sits at the clock gates'
-test-enable setup. The layout times it with the ``ICGx1`` library setup (48.7 ps at
+The model lies between the clock gates and the flops, so its shortfall is most likely at the
+clock gates' test-enable setup, which we have not proved: a model written with false paths to
+either kind of endpoint came out unchanged, so the model writer could not be made to show it.
+The layout times that setup with the ``ICGx1`` library setup (48.7 ps at
 ``clockgate$_1135``), and the model comes out about 3.6 ps lower, growing with the input
 transition to 4.7 ps. We did not find out why the release, whose view check passes, is not
 affected the same way. Writing the model without the 5% net derate moved its values by 5.6

@@ -121,9 +121,9 @@ were caught, and the two faults of the view check could not be judged, because t
 already fails without them. The derivative is therefore not signed off: the sign-off command
 passed on its layout, but one of the project's own scripts fails.
 The view check stands in the pending list (`views_l8`): the derivative's shift models read the
-setup of `scan_en` up to 4.7 ps short of the layout's, above the check's 3.5 ps. The shortfall
-sits at the clock gates' test-enable setup, and the integration notes ask chip timing to add 5 ps
-there. The excerpts are
+setup of `scan_en` up to 4.7 ps short of the layout's, above the check's 3.5 ps. The worst
+endpoints are clock-gate test enables, where the shortfall most likely lies, and the integration
+notes ask chip timing to add 5 ps there. The excerpts are
 in [runs/18_list_size_8.rst](runs/18_list_size_8.rst).
 
 | Target | Specification | Measured | Run |
