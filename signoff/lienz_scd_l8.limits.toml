@@ -1,6 +1,5 @@
 # Lienz-SCD, list-size-8 derivative: the specification's sign-off limits for the hard macro lienz_scd_l8.
-# The same limits as the release at list size 7. Its outline (2:1, 46% starting utilization)
-# is fixed from its own first synthesis and held by the project's floorplan check.
+# The same limits as the release at list size 7, with the derivative's own outline.
 kind = "block"
 kit = "asap7"
 cells = 100000                    # ceiling: twice the 50,000 placed cells estimated for list size 8
@@ -78,3 +77,10 @@ max = 1900
 [[goal]]
 figure = "bench_max_decode_cycles_1024"
 max = 3900
+
+# Outline fixed from the derivative's first synthesis: 221.40 x 110.70 um, twice as wide as tall,
+# 46% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 24508.4
+max = 24509.6
