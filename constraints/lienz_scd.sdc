@@ -55,12 +55,12 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # scan enable
+# Functional timing never sees the scan path, because scan_en is low outside test. In shift it is
+# left free: its switch between shift and capture is timed to every scan flop and clock gate from
+# the tester's budget below, and both the scan and the functional data of each scan flop are timed
+# at the shift clock.
 if {$mode eq "func"} {
-    # Functional timing never sees the scan path, because scan_en is low outside test.
     set_case_analysis 0 [get_ports scan_en]
-} else {
-    # Shift holds scan_en high, so only the chains and the clock gates' test enables are live.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -132,6 +132,12 @@ for {set chain 0} {$chain < 14} {incr chain} {
 }
 port_budget $core_outside $scan_core $scan_in_core $scan_out_core
 port_budget $reg_outside $scan_reg [get_ports {scan_in[14] scan_in[15]}] [get_ports {scan_out[14] scan_out[15]}]
+
+# scan_en comes from the tester with the core chains' budget. Its paths into the register-domain
+# flops and clock gates are timed as crossings from core_clk.
+if {$mode eq "shift"} {
+    port_budget $core_outside $scan_core [get_ports scan_en] {}
+}
 
 # raw resets
 # Both reset pins are asserted asynchronously and feed only the first stage of their two-flop

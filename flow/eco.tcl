@@ -86,6 +86,32 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# scan_en's port buffer
+# Placement buffers every data input at its pin but scan_en, which the functional constraints hold
+# by case analysis. Where repair left the first stage of its tree far from the pin, the port drives
+# a long wire, and the hand-off model writer keeps that wire's delay at its value for an ideal edge,
+# so the shift model's scan_en setup reads short by the change of that delay with the input
+# transition. A buffer at the pin takes the wire inside the tree, whose stages the model follows.
+set port_buffer_reach 20.0
+set scan_en_port [$block findBTerm scan_en]
+set scan_en_box [lindex [[lindex [$scan_en_port getBPins] 0] getBoxes] 0]
+set dbu [$block getDbUnitsPerMicron]
+set pin_x [expr {([$scan_en_box xMin] + [$scan_en_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$scan_en_box yMin] + [$scan_en_box yMax]) / 2.0 / $dbu}]
+set reach 0.0
+foreach iterm [[$scan_en_port getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x / double($dbu) - $pin_x) + abs($y / double($dbu) - $pin_y))}]
+}
+if {$reach > $port_buffer_reach} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets scan_en] -location [list $pin_x $pin_y] \
+        -buffer_name scan_en_port_buffer -net_name scan_en_tree
+    puts [format "ECO scan_en: a load %.1f um from the pin, port buffer inserted" $reach]
+} else {
+    puts [format "ECO scan_en: every load within %.1f um of the pin, no port buffer" $reach]
+}
+
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -setup_margin 0

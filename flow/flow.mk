@@ -219,7 +219,7 @@ targets:
 # never starts it.
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= $(dir $(FLOW_OUT))signoff/full
-SIGNOFF_CHECKS := scan-sim reset-sim check-floorplan targets views
+SIGNOFF_CHECKS := scan-sim reset-sim check-floorplan targets views scan-enable
 # SIGNOFF_ARGS=--record renews the variant's rows of runs/signoff.csv in the same run.
 SIGNOFF_ARGS ?=
 
@@ -294,6 +294,24 @@ $(VIEWS_WORK)/ports_%.txt: $(VIEWS_WORK)/points_%.tcl $(VIEWS_OUT)/lienz_scd_%.l
 # At placement with estimated wires and ideal clocks, and on the final layout with the sign-off
 # command's slow extraction once a sign-off run has written it.
 PATHS_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+
+# scan_en in shift: worst setup at SS and worst hold at FF on the final layout, with the sign-off
+# command's extraction of each corner, one corner a session
+SCAN_ENABLE_OUT ?= $(FLOW_OUT)/scan_enable
+
+.PHONY: scan-enable
+
+scan-enable:
+	@mkdir -p $(SCAN_ENABLE_OUT)
+	@status=0; \
+	for corner in slow fast; do \
+	    spef=$(abspath $(SIGNOFF_OUT))/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	    (cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) CORNER=$$corner SCAN_ENABLE_SPEF=$$spef \
+	        SCAN_ENABLE_REPORT=$(abspath $(SCAN_ENABLE_OUT))/$$corner.rpt $(RUN_LAYOUT) flow/scan_enable.tcl \
+	        > $(abspath $(SCAN_ENABLE_OUT))/$$corner.log 2>&1) || status=1; \
+	    grep -h '^scan-enable' $(abspath $(SCAN_ENABLE_OUT))/$$corner.log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "scan-enable: pass"; else echo "scan-enable: FAIL (see $(SCAN_ENABLE_OUT))"; exit 1; fi
 
 .PHONY: paths
 

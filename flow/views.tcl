@@ -76,15 +76,6 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# Shift holds scan_en at 1 by case analysis, which leaves the pin with no arc at all. The case is
-# lifted here, so that the shift model carries the setup and hold of scan_en at every scan flop
-# and clock gate, which the chip needs for the switch between shift and capture. On the release
-# layout's fast corner this moved 12 other tables by 0.17 ps at most, all to the pessimistic side,
-# because the clock gates' enable checks come back.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
-
 # parasitics
 # The kit has one RC model, so the three corners' SPEF hold the same wires. The functional model's
 # session extracts them, and the shift model and both port sessions read that file.
@@ -114,11 +105,6 @@ if {$step ne "ports"} {
 # The points file comes from the model's own tables. Each point gives the clock ports and the
 # compared inputs a transition and the compared outputs a load outside the pin.
 source $work/points_$tag.tcl
-
-# scan_en has no input delay in shift, so it gets one here to start paths at the port.
-if {$mode eq "shift"} {
-    set_input_delay 0 -clock core_clk [get_ports scan_en]
-}
 
 # Times of one path of a full_clock report, in the report's own order: the clock edges, the
 # input port's arrival, the data arrival, the capture clock at the register and the check.
