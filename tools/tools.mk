@@ -45,7 +45,12 @@ equiv: $(FLOW_OUT)/6_detail_place_noscan.v
 	    $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings \
 	    $$(for define in $$($(RTL_DEFINES)); do echo -D $$define; done) \
 	    $$($(RTL_LIST)) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	cp $(FLOW_OUT)/6_detail_place_noscan.v $(EQUIV_DIR)/in/net.v
+	@# The derivative's array flops get back the names that synthesis gave them, which its stages'
+	@# hints carry. A new name changes no function.
+	if [ -n "$(ARRAY_NAMES)" ]; then \
+	    $(PYTHON) $(FLOW_SRC)/flow/array_names.py --list-size $(ARRAY_NAMES) --back \
+	        $(FLOW_OUT)/6_detail_place_noscan.v $(EQUIV_DIR)/in/net.v; \
+	else cp $(FLOW_OUT)/6_detail_place_noscan.v $(EQUIV_DIR)/in/net.v; fi
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
