@@ -76,8 +76,8 @@ output_pct = [0, 40]
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "each reset pin is asserted asynchronously and feeds only its two-flop synchronizer"
+modes = ["func", "shift"]
+reason = "each reset pin is asserted asynchronously and feeds only its two-flop synchronizer; shift leaves scan_en free, so the synchronizer's functional input is live there too"
 
 # structure
 [[allow]]
