@@ -61,11 +61,21 @@ RTL_DEFINES = $(PYTHON) -c 'import json; defines = json.load(open("$(DESIGN)")).
     print(" ".join(f"{name}={value}" for name, value in defines.items()))'
 
 # synthesis
-$(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $(FLOW_SRC)/$(SYNTH_SCRIPT)
+# The derivative's path-state array flops take the names of the sign-off command's reading of the
+# RTL (flow/array_names.py); the release's netlist is taken as synthesis writes it.
+ARRAY_NAMES_lienz_scd :=
+ARRAY_NAMES_lienz_scd_l8 := 8
+ARRAY_NAMES := $(ARRAY_NAMES_$(VARIANT))
+
+$(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $(FLOW_SRC)/$(SYNTH_SCRIPT) \
+    $(FLOW_SRC)/flow/array_names.py
 	@mkdir -p $(FLOW_OUT)/synth
 	cd $(FLOW_SRC) && SYNTH_DEFINES="$$($(RTL_DEFINES))" $(RUN_SYNTH) $(FLOW_ABS)/synth constraints/lienz_scd.sdc $$($(RTL_LIST)) \
 	    > $(FLOW_ABS)/synth.log 2>&1 || { tail -30 $(FLOW_ABS)/synth.log; exit 1; }
-	@cmp -s $(FLOW_OUT)/synth/synth.v $@ || cp $(FLOW_OUT)/synth/synth.v $@
+	@if [ -n "$(ARRAY_NAMES)" ]; then \
+	    $(PYTHON) $(FLOW_SRC)/flow/array_names.py --list-size $(ARRAY_NAMES) $(FLOW_OUT)/synth/synth.v $(FLOW_OUT)/synth/synth_named.v; \
+	else cp $(FLOW_OUT)/synth/synth.v $(FLOW_OUT)/synth/synth_named.v; fi
+	@cmp -s $(FLOW_OUT)/synth/synth_named.v $@ || cp $(FLOW_OUT)/synth/synth_named.v $@
 	@cat $(FLOW_OUT)/synth/synth_summary.txt
 
 # layout stages

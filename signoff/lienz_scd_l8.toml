@@ -95,11 +95,6 @@ reason = "the registers are 32-bit words, so the byte offset inside a word is no
 registers = ["u_sequencer.param_valid", "u_sequencer.param_format", "u_sequencer.param_e2", "u_sequencer.u_descriptor.entry_valid_q", "u_sequencer.u_descriptor.entry_format_q", "u_sequencer.u_descriptor.entry_e2_q"]
 reason = "synthesis simplifies the next state of the per-candidate table and its lookup where no output depends on it, which a register-by-register comparison cannot follow; the sequential proof of the placed netlist against the RTL passes"
 
-# arrays of eight paths and sixteen candidates
-[[retimed]]
-registers = ["u_list_decoder.llr1", "u_list_decoder.llr2", "u_list_decoder.pe_hold", "u_list_decoder.ps_ptr", "u_list_decoder.ps_select_issued", "u_list_decoder.row_select_issued", "u_list_decoder.u_crc.syndrome", "u_list_decoder.u_survivor_select.cand_metric"]
-reason = "at eight paths the sign-off command's reading of the RTL names these arrays by entry and flattened bit (llr1[7][12]), while synthesis keeps the element names that it keeps at seven paths (llr1[7][1][5]), so none of their 1,708 bits finds a partner by name; the sequential proof of the placed netlist against the RTL passes"
-
 # kept faults of the own checks
 # Each damages a copy of the routed build or the sources and runs the check from make. The layout
 # databases are held with -o, so make reads them but never rebuilds them in the copy.
