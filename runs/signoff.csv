@@ -16,16 +16,16 @@ lienz_scd,timed_endpoints,52158
 lienz_scd,wire_length_um,455818
 lienz_scd_l8,bench_decode_cycles_1024,3688
 lienz_scd_l8,bench_decode_cycles_512,1765
-lienz_scd_l8,cell_area_um2,9850.58
+lienz_scd_l8,cell_area_um2,9777.2
 lienz_scd_l8,core_area_um2,23796.3
 lienz_scd_l8,die_area_um2,24509
 lienz_scd_l8,excepted_endpoints,8
-lienz_scd_l8,exceptions,4
-lienz_scd_l8,hold_slack_ns,0.010472
+lienz_scd_l8,exceptions,3
+lienz_scd_l8,hold_slack_ns,0.010315
 lienz_scd_l8,max_delays_ns,0.4
 lienz_scd_l8,period_ns,1.176
-lienz_scd_l8,power_mw,84.2415
-lienz_scd_l8,setup_slack_ns,0.05705
+lienz_scd_l8,power_mw,83.9705
+lienz_scd_l8,setup_slack_ns,0.055791
 lienz_scd_l8,synth_cells,54586
-lienz_scd_l8,timed_endpoints,44510
-lienz_scd_l8,wire_length_um,537316
+lienz_scd_l8,timed_endpoints,55544
+lienz_scd_l8,wire_length_um,522284
