@@ -25,7 +25,8 @@ UNITS = [
 NEUTRAL = [
     ("filler, tap and row-end cells", ("FILLER_", "TAP_", "PHY_EDGE_"), 0xE6E6E6),
     ("clock tree, reset synchronizers", ("clkbuf_", "clkload", "u_core_rst_sync.", "u_reg_rst_sync."), 0x666666),
-    ("repair buffers", ("hold", "rebuffer", "load_slew", "input", "output", "split", "wire"), 0xAAAAAA),
+    ("repair buffers", ("hold", "rebuffer", "load_slew", "input", "output", "split", "wire", "scan_en_port_buffer"),
+     0xAAAAAA),
 ]
 REPAIR = 2
 
