@@ -8,8 +8,8 @@ as stated. Rows 1 to 9 come from the first review. Rows 10 to 15 were found
 later by a second reading of the plan, rows 16 to 24 by reading the
 signed-off layout and testbench again before hand-off, and rows 25 to 33 by
 reading release 1.0 as verification and integration leads would. Rows 34 to 38
-come from a review of the list-size-8 derivative's plan before work on it. The
-last column names the testbench run or flow run that covers each row.
+come from a review of the list-size-8 derivative's plan before work on it, and
+rows 39 to 42 from reading release 1.1 and its open items. The last column names the testbench run or flow run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +324,7 @@ last column names the testbench run or flow run that covers each row.
      - minor
      - No repair inside the block. The shift models carry its arcs, and the
        integration notes give its setup and hold at the pin for chip timing.
+       Superseded by row 42, which times it.
      - ``make views``, run 28
    * - 34
      - List size 8 had no route into the bench, synthesis or equivalence. The
@@ -376,3 +377,51 @@ last column names the testbench run or flow run that covers each row.
        list size other than 7 in the release's folder, and the check runs on
        both folders in CI.
      - ``make cases-check`` in CI, seen failing on a stale derivative case
+   * - 39
+     - The derivative's register-by-register comparison with the RTL listed
+       eight path-state arrays as retimed, so 1,849 registers behind them
+       rested on random cycles in which they never changed. Synthesis names
+       an array's flop by element (``llr1[7][0][5]``), the sign-off reading
+       by memory word and bit (``llr1[7][12]``) or by a count over the whole
+       array (``ps_ptr[190]``); the check pairs them at seven paths and pairs
+       none at eight, with or without the define.
+     - serious
+     - The derivative's netlist takes the reading's names right after
+       synthesis, by a script that renames each array's flops from its
+       declaration and fails unless it renames them all. The entry is gone.
+       The release's netlist stays as synthesis writes it.
+     - run 38 (the check passes on renamed flops, fails without the entry
+       and without the define), derivative ``make signoff`` (run 40)
+   * - 40
+     - The derivative's shift models read the setup of ``scan_en`` up to
+       4.7 ps short of the layout's. Taken apart at the three worst clock
+       gates and the worst scan flop, clock arrival, check value, derates and
+       reconvergence credit agree; the model keeps the delay of the 93 um
+       wire from the pin to the first stage of the tree at its value for an
+       ideal edge (10.3 ps, against 13.9 ps at a 40 ps input transition).
+     - moderate
+     - The post-route ECO stage puts a buffer at the pin of ``scan_en`` when
+       a load of the port lies more than 20 um away. The derivative's model
+       then agrees with its layout at ``scan_en`` to 0.02 ps, and the added
+       5 ps in the integration notes is gone.
+     - run 37, view check in derivative ``make signoff`` (run 40)
+   * - 41
+     - The derivative's release run could not judge the two kept faults of
+       the view check, because that check failed on the clean copy.
+     - moderate
+     - Closed with finding 40.
+     - derivative release run (run 43)
+   * - 42
+     - The shift mode held ``scan_en`` at 1 by case analysis, so nothing
+       inside either block timed its switch between shift and capture (row
+       33). Timed, it missed hold at FF by 11.6 ps (release) and 6.3 ps
+       (derivative) at the register-domain reset synchronizer next to the
+       pin.
+     - serious
+     - The shift constraints leave ``scan_en`` free with the core chains'
+       40% budget, and the post-route ECO stage repairs its hold. Reset
+       crossings are listed in shift too, where the synchronizers'
+       functional inputs are now live. ``make scan-enable`` reports its worst
+       setup and hold on the final layout.
+     - run 37, ``make signoff`` of both macros (runs 40 and 41), release
+       runs 42 and 43

@@ -228,13 +228,37 @@ shift models.
      - as in shift or capture
      - ``scan_en`` arcs of ``lienz_scd_shift_*.lib``
 
+``scan_en`` is timed inside the block in shift. The shift constraints give it
+the core chains' budget: it may change from 0 to 2,000 ps (40% of the 5 ns
+shift period) after the ``core_clk`` edge, counted from the mean clock arrival
+at the block's registers, in either direction. Sign-off times both edges of
+``scan_en`` from that window to every scan flop and clock gate of both
+domains, and the post-route ECO stage repairs it with the other shift paths.
+On the final layouts (``make scan-enable``, with the sign-off extraction) its
+worst slacks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Setup at SS
+     - Hold at FF
+   * - ``lienz_scd``
+     - +2,223.7 ps at ``u_list_decoder.u_survivor_select.clockgate$_25/SE``
+     - +17.6 ps at ``u_reg_rst_sync.stage1_q$_DFF_P_/SE`` (``reg_clk``)
+   * - ``lienz_scd_l8``
+     - +2,034.2 ps at ``clockgate$_102/SE`` (``reg_clk``)
+     - +23.1 ps at ``u_reg_rst_sync.stage1_q$_DFF_P_/SE`` (``reg_clk``)
+
+A chip that keeps ``scan_en`` inside that window at the block's pin needs no
+further check of it. Chip timing that reads the shift models instead sees the
+same requirement as the ``scan_en`` arcs below.
+
 In shift the chip must hold every scan input for the time below after the
 clock edge at the block's clock pin. The figures are the hold arcs of the
 fast-corner shift model at zero transition on clock and data, worst of the
-rising and falling edge, from ``make views`` on the layout of run 25. The
-falling edge sets every one of them. ``scan_en`` was never timed inside the
-block, so its hold rests on the chip's own ``scan_en`` distribution, and its
-setup in the same model is 292 ps to ``core_clk`` and 237 ps to ``reg_clk``.
+rising and falling edge, from ``make views`` on the release's layout of run 41.
+The falling edge sets every one of them.
 
 .. list-table::
    :header-rows: 1
@@ -277,25 +301,25 @@ setup in the same model is 292 ps to ``core_clk`` and 237 ps to ``reg_clk``.
      - 74.6 ps
    * - ``scan_in[11]``
      - ``core_clk``
-     - 74.7 ps
+     - 73.4 ps
    * - ``scan_in[12]``
      - ``core_clk``
      - 74.7 ps
    * - ``scan_in[13]``
      - ``core_clk``
-     - 75.8 ps
+     - 75.9 ps
    * - ``scan_in[14]``
      - ``reg_clk``
      - 52.0 ps
    * - ``scan_in[15]``
      - ``reg_clk``
-     - 42.2 ps
+     - 41.6 ps
    * - ``scan_en``
      - ``core_clk``
-     - 51.2 ps
+     - 51.4 ps
    * - ``scan_en``
      - ``reg_clk``
-     - 91.6 ps
+     - 64.4 ps
 
 Hand-off views
 ==============
@@ -328,10 +352,12 @@ of the release commit rebuilds the same views with ``make views`` alone.
 Each Liberty model is written in a session of its own, one mode at one
 corner, from that mode's constraints without their ``set_driving_cell``
 lines, and the model writer leaves out the port delays and loads. The shift
-constraints hold ``scan_en`` at 1 by case analysis, which would leave it with
-no arc, so the shift models are written with that case lifted. On the fast
-corner this moved 12 other tables of the shift model by 0.17 ps at most, each
-to the pessimistic side, because the clock gates' enable checks come back.
+constraints leave ``scan_en`` free, so the shift models carry its setup and
+hold at every scan flop and clock gate. The model writer keeps the delay of the
+wire from an input pin to its first cell at its value for an ideal edge, and
+follows every later stage with the input transition; so each data input, and
+``scan_en`` where its tree starts far from the pin, has a buffer at its pin
+(run 37 of the run records).
 Setup and hold arcs include the block's 5% derates and leave out clock
 uncertainty, which the chip adds. Clock-to-output arcs carry no derate, so the
 chip derates them as any cell arc. Tables start at zero slew on clock and data
@@ -354,8 +380,8 @@ and scan ports is compared, and the tolerance is a tenth of the clock
 uncertainty that the chip adds on each side: 3.5 ps for setup and late
 clock-to-output, 0.8 ps for hold and early clock-to-output. The reset and clock
 ports, the clock-tree and pulse-width arcs and the output transition tables are
-not compared. The run on the layout of run 25 gave these worst differences,
-layout minus model.
+not compared. The run on the release's layout of run 41 gave these worst
+differences, layout minus model.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +425,7 @@ layout minus model.
      - 2,568
      - 12,840
      - +2.17 ps
-     - -0.01 ps
+     - +0.01 ps
      - -0.55 ps
      - +0.31 ps
    * - shift, FF
@@ -448,21 +474,20 @@ that must tell them apart has to know which macro the chip was built with.
      - 653 signal pins on the release's edges and layers, and the M9 supply
        straps
    * - static IR drop, 3 mW per SRAM
-     - 1.80% ``VDD``, 1.72% ``VSS`` (estimate)
+     - 1.79% ``VDD``, 1.71% ``VSS`` (estimate)
    * - power, workload run at TT
-     - 84.2 mW (estimate)
+     - 84.0 mW (estimate)
    * - core_clk insertion and skew at the registers
-     - 247 ps mean, 19.9 ps skew at SS; 141 ps, 13.2 ps at FF
+     - 252 ps mean, 24.2 ps skew at SS; 143 ps, 15.8 ps at FF
 
 The hold times that its fast functional model asks at the worst pin of each
-input interface are 84.8 ps on the LLR stream (``llr_data[18]``), 77.2 ps on
-the bus entry (``bus_in_data[20]``), 70.9 ps on ``rpt_ready`` and 50.1 ps on
-AXI4-Lite (``axi_wdata[0]``, to ``reg_clk``). In shift mode the fast model asks
-78.9 ps at ``scan_in[10]`` and 93.5 ps at ``scan_en``.
+input interface are 86.5 ps on the LLR stream (``llr_data[22]``), 87.2 ps on
+the bus entry (``bus_in_data[9]``), 80.9 ps on ``rpt_ready`` and 63.3 ps on
+AXI4-Lite (``axi_araddr[7]``, to ``reg_clk``). In shift mode the fast model asks
+83.4 ps at ``scan_in[12]`` and 59.2 ps at ``scan_en``.
 
-The view check of the derivative passes everywhere but at ``scan_en`` in the
-shift models, where the models read its setup up to 4.7 ps short of the
-layout's, above the check's 3.5 ps. The worst endpoints in the layout are
-clock-gate test enables. Chip timing should add 5 ps to
-the setup of ``scan_en`` in the derivative's shift models. The figures above come from
-the derivative's runs in the run records.
+The derivative's view check passes at every compared point, ``scan_en``
+included: the ECO stage puts a buffer at the pin of ``scan_en``, so the shift
+models follow its whole tree. No margin needs adding to its models. The
+figures above come from the derivative's ``make signoff`` (run 40) in the run
+records.

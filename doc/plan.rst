@@ -111,7 +111,7 @@ There are two modes.
      - normal operation, ``scan_en`` = 0
    * - ``shift``
      - 5.0 ns (200 MHz) on both clock ports
-     - scan shift, ``scan_en`` = 1
+     - scan shift, and the switch of ``scan_en`` between shift and capture
 
 Every flop is a scan flop, and every clock gate is an ICG cell behind the
 ``scd_clock_gate`` wrapper with its test enable tied to ``scan_en``. There are
@@ -120,7 +120,9 @@ clocks and never ends on a synchronizer's first stage. The split of chains
 between the clocks follows the flop counts at stitching, and we plan one chain
 for ``reg_clk`` and fifteen for ``core_clk``. Scan ports are budgeted at
 40% of the shift period each way (2.0 ns), which is the specification's own
-figure.
+figure. ``scan_en`` gets the same budget and is timed in the shift mode, both
+edges, to every scan flop and clock gate, so the shift mode holds it at no
+value.
 
 Resets
 ======

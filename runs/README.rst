@@ -50,6 +50,13 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 34   ``a34abd3``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `18_list_size_8.rst`_
 35   ``61c128b``  L8 make signoff     +57.1     0         +10.5      n/a       0      9,851     `18_list_size_8.rst`_
 36   ``d7d9495``  L8 release run      +57.1     0         +10.5      n/a       0      9,851     `18_list_size_8.rst`_
+37   ``d7d9495``  scan_en timed       +77.3     0         -11.6      n/a       0      8,876     `19_release_1_1_1.rst`_
+38   ``d7d9495``  L8 sign-off, rtl    n/a       n/a       n/a        n/a       n/a    n/a       `19_release_1_1_1.rst`_
+39   ``e1851b7``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `19_release_1_1_1.rst`_
+40   ``7ecf60e``  L8 make signoff     +55.8     0         +10.3      n/a       0      9,777     `19_release_1_1_1.rst`_
+41   ``6fce279``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `19_release_1_1_1.rst`_
+42   ``6fce279``  release run         +77.3     0         +9.7       n/a       0      8,876     `19_release_1_1_1.rst`_
+43   ``61128c2``  L8 release run      +55.8     0         +10.3      n/a       0      9,777     `19_release_1_1_1.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
@@ -73,3 +80,4 @@ SRAMs) went through every stage once. That run only proved the plumbing and is n
 .. _16_release.rst: 16_release.rst
 .. _17_release_1_0_1.rst: 17_release_1_0_1.rst
 .. _18_list_size_8.rst: 18_list_size_8.rst
+.. _19_release_1_1_1.rst: 19_release_1_1_1.rst

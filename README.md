@@ -12,50 +12,53 @@ modem that wants the list size of the original plan ([below](#list-size-8-deriva
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of release 1.0.1 (run 28, the same layout as run 25 of release 1.0), after the
-post-route ECO stage: the two channel buffers at the west edge, four path banks west and three
-east of the processing elements, and the bus corridor along the north edge.
+The routed layout of release 1.1.1 (run 41), after the post-route ECO stage: the two channel
+buffers at the west edge, four path banks west and three east of the processing elements, and the
+bus corridor along the north edge. It is release 1.0.1's layout with two more hold cells, which
+the ECO stage added once the shift mode began to time `scan_en`.
 
 ![Placement by unit](doc/floorplan.png)
 
-The same layout by unit, made by `make floorplan-picture` from the final DEF of run 28. It
+The same layout by unit, made by `make floorplan-picture` from the final DEF of run 41. It
 outlines and labels the nine SRAMs, colours the standard cells by unit from their hierarchical
 names (logic that synthesis left unnamed takes the unit of the cells it connects to, in a paler
 shade), and marks the pins of each interface and the through-bus corridor on the north edge.
 
 ## Targets and results
 
-Release 1.0.1 is signed off. `make signoff` from a clean build folder at commit `57716b5` (run
-28 in [runs/](runs/README.rst)) built the layout to GDS, ended in SIGNOFF PASS with 30 checks
-passed and four not applicable, and every own script passed. The release run of the sign-off
-command on the same build (run 29) ended in SIGNOFF PASS with the seven kept faults of the own
-checks caught, and so did its repeat with the final pending list (run 30). The excerpts are in [runs/17_release_1_0_1.rst](runs/17_release_1_0_1.rst).
+Release 1.1.1 is signed off for `lienz_scd`. `make signoff` from an empty build folder at commit
+`6fce279` (run 41 in [runs/](runs/README.rst)) built the layout to GDS, ended in SIGNOFF PASS
+with 30 checks passed and four not applicable, and every own script passed. The release run of
+the sign-off command on the same build (run 42) ended in SIGNOFF PASS with the seven kept faults
+of the own checks caught. The excerpts are in
+[runs/19_release_1_1_1.rst](runs/19_release_1_1_1.rst).
 [signoff/pending](signoff/pending) holds one row of the project's own, for the surviving mutant
 without a proof, which the sign-off command does not judge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +77.3 ps, TNS 0 | run 28 |
-| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 28 |
-| hold at FF | 8 ps uncertainty | +9.7 ps | run 28 |
-| hold at the input ports, FF, ideal input edge | passes without the BUFx4 driver | +12.8 ps (ECO stage report) | run 28 |
-| scan shift | 5.0 ns (200 MHz) | +343 ps setup, +9.7 ps hold | run 28 |
-| decode latency, N = 512 | at most 1,900 cycles | 1,778 worst over the bench's runs, 1,765 in the workload run, 1,791 worst by the plan's formula | run 28 |
-| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 worst over the bench's runs, 3,688 in the workload run, 3,698 worst by the formula | run 28 |
-| placed cells | about 50,000 | 48,113 synthesized, 51,315 placed, 59,050 final with hold buffers | run 28 |
-| outline | twice as wide as tall, 46% starting utilization, fixed at RTL freeze | 210.06 x 105.03 um (22,063 um2), 45.7% | run 28 |
-| SLVT share | at most 28% of cells | 5.3% | `make targets`, run 28 |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.79% VDD, 1.71% VSS (estimate) | run 28 |
-| power, workload at TT | | 75.3 mW (estimate) | run 28 |
-| clock skew and insertion, core_clk registers | | 22.4 ps skew, 245 ps mean at SS; 18.6 ps, 139 ps at FF | `make targets`, run 28 |
-| routing layers | signals M1 to M7, power M8 and M9 | routing check passed, 0 router violations | run 28 |
-| DRC and LVS | no error beyond a stock block's | passed (DRC on 49 of 242 windows, LVS by metal trace) | run 28 |
-| through-bus | exactly two cycles, through any reset | checked on every cycle of every bench run | run 28 |
-| coverage | 90% of lines and branches | 98.8% and 98.2% | run 28 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | run 28 |
-| scan chains | every chain shifts intact | 16 chains of 557 to 632 flops | `make scan-sim`, run 28 |
-| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 28 |
-| hand-off views | agree with each other and with the layout | functional and shift models at three corners within 3.5 ps (setup, late) and 0.8 ps (hold, early) of the layout's port timing at five table points, worst +2.2 ps | `make views`, run 28 |
+| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +77.3 ps, TNS 0 | run 41 |
+| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 41 |
+| hold at FF | 8 ps uncertainty | +9.7 ps | run 41 |
+| hold at the input ports, FF, ideal input edge | passes without the BUFx4 driver | +12.8 ps (ECO stage report) | run 41 |
+| scan shift | 5.0 ns (200 MHz) | +343 ps setup, +9.7 ps hold | run 41 |
+| `scan_en` in shift, both edges | within 40% of the shift period | +2,224 ps setup at SS, +17.6 ps hold at FF | `make scan-enable`, run 41 |
+| decode latency, N = 512 | at most 1,900 cycles | 1,778 worst over the bench's runs, 1,765 in the workload run, 1,791 worst by the plan's formula | run 41 |
+| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 worst over the bench's runs, 3,688 in the workload run, 3,698 worst by the formula | run 41 |
+| placed cells | about 50,000 | 48,113 synthesized, 51,315 placed, 59,052 final with hold buffers | run 41 |
+| outline | twice as wide as tall, 46% starting utilization, fixed at RTL freeze | 210.06 x 105.03 um (22,063 um2), 45.7% | run 41 |
+| SLVT share | at most 28% of cells | 5.3% | `make targets`, run 41 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.79% VDD, 1.71% VSS (estimate) | run 41 |
+| power, workload at TT | | 75.3 mW (estimate) | run 41 |
+| clock skew and insertion, core_clk registers | | 22.4 ps skew, 245 ps mean at SS; 18.6 ps, 139 ps at FF | `make targets`, run 41 |
+| routing layers | signals M1 to M7, power M8 and M9 | routing check passed, 0 router violations | run 41 |
+| DRC and LVS | no error beyond a stock block's | passed (DRC on 49 of 242 windows, LVS by metal trace) | run 41 |
+| through-bus | exactly two cycles, through any reset | checked on every cycle of every bench run | run 41 |
+| coverage | 90% of lines and branches | 98.8% and 98.2% | run 41 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | run 41 |
+| scan chains | every chain shifts intact | 16 chains of 557 to 632 flops | `make scan-sim`, run 41 |
+| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 41 |
+| hand-off views | agree with each other and with the layout | functional and shift models at three corners within 3.5 ps (setup, late) and 0.8 ps (hold, early) of the layout's port timing at five table points, worst +2.2 ps setup | `make views`, run 41 |
 
 Every figure that touches an SRAM rests on its typical-only timing view, and power and IR drop on
 its Liberty and 3 mW each, so those figures are estimates.
@@ -93,10 +96,10 @@ written down. None is a miss of the sign-off command.
   is counted first, only that no write is lost.
 - The bench's queueing rule leaves out the interleaver walk ahead of `cc_ready`. No run reaches
   it, and nothing proves that none can.
-- `scan_en` is held by case analysis in both modes, so its switch between shift and capture is
-  timed by nothing inside the block. The shift models give its requirement at the pin.
 - The Liberty models read setup up to 2.2 ps optimistic at the long bus-entry wires once the
-  input transition is above zero ([doc/integration.rst](doc/integration.rst)).
+  input transition is above zero ([doc/integration.rst](doc/integration.rst)), within the view
+  check's 3.5 ps. The model writer keeps the delay of the wire from a pin to its first cell at its
+  value for an ideal edge (run 37), which is the likely cause there too; it is not proved.
 
 ## List-size-8 derivative
 
@@ -106,66 +109,74 @@ The derivative is the same RTL with `SCD_LIST_SIZE=8`, which its own design desc
 ([designs/lienz_scd_l8.json](designs/lienz_scd_l8.json)) sets for design and testbench. Its
 sign-off configuration is [signoff/lienz_scd_l8.toml](signoff/lienz_scd_l8.toml), its cases are
 in `tests/cases/lienz_scd_l8`, and every make target takes it with `VARIANT=lienz_scd_l8`, building
-into `build/lienz_scd_l8`. The picture is its final layout by unit (run 35): the channel buffers
+into `build/lienz_scd_l8`. The picture is its final layout by unit (run 40): the channel buffers
 west, four path banks in each group, two high, on both sides of the processing elements, and the
 bus corridor along the north edge. The derivative is judged by the release's testbench unchanged,
 and the ID register reads the same in both macros.
 
 ![Derivative, routed layout](doc/layout_l8.png)
 
-`make signoff VARIANT=lienz_scd_l8` from an emptied flow folder at commit `61c128b` (run 35,
-with `SIGNOFF_ARGS=--record` to write the derivative's first rows of `runs/signoff.csv`) ended in
-SIGNOFF PASS with 29 checks passed, and every own script passed but the view check. The
-release run on the same build (run 36) passed every check but the kept faults: five of seven
-were caught, and the two faults of the view check could not be judged, because that check
-already fails without them. The derivative is therefore not signed off: the sign-off command
-passed on its layout, but one of the project's own scripts fails.
-The view check stands in the pending list (`views_l8`): the derivative's shift models read the
-setup of `scan_en` up to 4.7 ps short of the layout's, above the check's 3.5 ps. The worst
-endpoints are clock-gate test enables, where the shortfall most likely lies, and the integration
-notes ask chip timing to add 5 ps there. The excerpts are
-in [runs/18_list_size_8.rst](runs/18_list_size_8.rst).
+Release 1.1.1 signs the derivative off. `make signoff VARIANT=lienz_scd_l8` from an emptied flow
+folder at commit `7ecf60e` (run 40, with `SIGNOFF_ARGS=--record` to renew the derivative's rows of
+`runs/signoff.csv`) ended in SIGNOFF PASS with 29 checks passed, and every own script passed, the
+view check among them. The release run on the same build (run 43) ended in SIGNOFF PASS with the
+seven kept faults caught and the outline goal met. Its flops of eight path-state arrays take the names of the sign-off
+command's reading of the RTL after synthesis, so the register-by-register comparison pairs them
+and lists no retimed arrays: 777 of 30,513 compare points rest on random cycles, against 3,046 of
+25,389 in release 1.1. That renaming re-placed the derivative, so its figures moved a little from
+release 1.1's. The excerpts are in [runs/19_release_1_1_1.rst](runs/19_release_1_1_1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +57.1 ps, TNS 0 | run 35 |
-| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 35 |
-| hold at FF | 8 ps uncertainty | +10.5 ps | run 35 |
-| scan shift | 5.0 ns (200 MHz) | +336 ps setup, +10.5 ps hold | run 35 |
-| survivor selection, eight of sixteen in one cycle | no second cycle, no multicycle path | selection loop +81.7 ps, worst path through selection +52.6 ps (sign-off extraction); +49.8 and +19.9 ps at placement | `make paths`, run 35 |
-| crossbar from eight banks | one cycle | +71.1 ps (sign-off extraction), -2.5 ps at placement before repair | `make paths`, run 35 |
-| decode latency, N = 512 | at most 1,900 cycles | 1,778 worst over the bench's runs, 1,765 in the workload run | run 35 |
-| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 worst over the bench's runs, 3,688 in the workload run | run 35 |
-| placed cells | near 57,600, at most 100,000 | 54,596 synthesized, 58,721 placed, 67,398 final with hold buffers | run 35 |
-| outline | twice as wide as tall, 46% starting utilization, fixed from the first synthesis | 221.40 x 110.70 um (24,509 um2), 45.9% | run 31 |
-| SLVT share | at most 28% of cells | 6.3% | `make targets`, run 35 |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.80% VDD, 1.72% VSS (estimate) | run 35 |
-| power, workload at TT | | 84.2 mW (estimate) | run 35 |
-| clock skew and insertion, core_clk registers | | 19.9 ps skew, 247 ps mean at SS; 13.2 ps, 141 ps at FF | `make targets`, run 35 |
-| routing layers | signals M1 to M7, power M8 and M9 | routing check passed, 0 router violations | run 35 |
-| DRC and LVS | no error beyond a stock block's | passed (DRC on 56 of 276 windows, LVS by metal trace) | run 35 |
-| coverage | 90% of lines and branches | 98.8% and 98.2% | run 35 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the five survivors are proved by `make proofs VARIANT=lienz_scd_l8` | run 35 |
-| scan chains | every chain shifts intact | 16 chains of 597 to 632 flops | `make scan-sim`, run 35 |
-| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 35 |
-| hand-off views | agree with each other and with the layout | functional models within bounds; shift models 4.7 ps optimistic at `scan_en` setup against 3.5 ps | `make views`, run 35 |
-
-The derivative's register-by-register comparison with the RTL lists eight arrays as retimed,
-because the sign-off command names them differently at eight paths, and what they feed rests on
-random cycles in that check. 1,849 registers behind them, upper pointer fields among them, never
-changed in those cycles. The placed netlist's own sequential proof (`make equiv
-VARIANT=lienz_scd_l8`) covers them in full.
+| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +55.8 ps, TNS 0 | run 40 |
+| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 40 |
+| hold at FF | 8 ps uncertainty | +10.3 ps | run 40 |
+| scan shift | 5.0 ns (200 MHz) | +344 ps setup, +10.3 ps hold | run 40 |
+| `scan_en` in shift, both edges | within 40% of the shift period | +2,034 ps setup at SS, +23.1 ps hold at FF | `make scan-enable`, run 40 |
+| survivor selection, eight of sixteen in one cycle | no second cycle, no multicycle path | selection loop +71.9 ps, worst path through selection +54.7 ps (sign-off extraction); +56.1 and +17.3 ps at placement | `make paths`, run 40 |
+| crossbar from eight banks | one cycle | +67.8 ps (sign-off extraction), +24.2 ps at placement | `make paths`, run 40 |
+| decode latency, N = 512 | at most 1,900 cycles | 1,778 worst over the bench's runs, 1,765 in the workload run | run 40 |
+| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 worst over the bench's runs, 3,688 in the workload run | run 40 |
+| placed cells | near 57,600, at most 100,000 | 54,596 synthesized, 58,517 placed, 67,004 final with hold buffers | run 40 |
+| outline | twice as wide as tall, 46% starting utilization, fixed from the first synthesis | 221.40 x 110.70 um (24,509 um2), 45.9% | run 40 |
+| SLVT share | at most 28% of cells | 6.4% | `make targets`, run 40 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.79% VDD, 1.71% VSS (estimate) | run 40 |
+| power, workload at TT | | 84.0 mW (estimate) | run 40 |
+| clock skew and insertion, core_clk registers | | 24.2 ps skew, 252 ps mean at SS; 15.8 ps, 143 ps at FF | `make targets`, run 40 |
+| routing layers | signals M1 to M7, power M8 and M9 | routing check passed, 0 router violations | run 40 |
+| DRC and LVS | no error beyond a stock block's | passed (DRC on 56 of 276 windows, LVS by metal trace) | run 40 |
+| coverage | 90% of lines and branches | 98.8% and 98.2% | run 40 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved by `make proofs VARIANT=lienz_scd_l8` | run 40 |
+| scan chains | every chain shifts intact | 16 chains of 597 to 632 flops | `make scan-sim`, run 40 |
+| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 40 |
+| hand-off views | agree with each other and with the layout | functional and shift models at three corners within 3.5 ps (setup, late) and 0.8 ps (hold, early), worst +2.7 ps setup at `bus_in_data[190]` | `make views`, run 40 |
 
 ## Releases
+
+Release 1.1.1 is commit `61128c2`. Its RTL, constraints, flow, testbench and sign-off
+configurations are those of `6fce279`, where `make signoff` from an empty build folder signed off
+the release `lienz_scd` (run 41) and the release run on that build caught all seven kept faults
+(run 42). The derivative was signed off by `make signoff VARIANT=lienz_scd_l8` at `7ecf60e` (run
+40), whose sources `6fce279` leaves unchanged, and its release run at `61128c2` caught all seven
+kept faults (run 43). `61128c2` adds only the derivative's pictures and a fix to the picture
+script, and later commits change documents and records. What 1.1.1 changed:
+
+- The shift mode times `scan_en` from the core chains' 40% budget instead of holding it at 1, and
+  the post-route ECO stage repairs its hold. Both layouts change at the ECO stage only: the
+  release gains two hold cells, so its final DEF is no longer release 1.0.1's.
+- The ECO stage puts a buffer at the pin of `scan_en` where its tree starts more than 20 um away,
+  which the derivative needed for its shift models to agree with its layout.
+- The derivative's path-state array flops take the sign-off reading's names after synthesis, so
+  its register-by-register comparison lists no retimed arrays. This re-placed the derivative.
+- Reset crossings are listed in shift too, and `make scan-enable` reports `scan_en`'s worst slacks.
 
 Release 1.1 adds the list-size-8 derivative beside release 1.0.1. Its sources are those of commit
 `d7d9495`: `make signoff VARIANT=lienz_scd_l8` built and signed off the derivative at `61c128b`
 (run 35), whose RTL, constraints and layout scripts `d7d9495` leaves unchanged, and the release
-run at `d7d9495` (run 36) failed only on the two kept faults of the view check, which fails on
-the derivative as listed in `signoff/pending`. For the release `lienz_scd`, `make signoff` from a new
-clone at `a34abd3` (run 34) ended in SIGNOFF PASS with every own script passing, the record check
-passing against the release's rows unchanged, and the same final DEF as release 1.0.1, so release
-1.0.1 keeps rebuilding with its figures. What 1.1 changed:
+run at `d7d9495` (run 36) failed only on the two kept faults of the view check, which failed on
+the derivative then. For the release `lienz_scd`, `make signoff` from a new clone at `a34abd3`
+(run 34) ended in SIGNOFF PASS with every own script passing and the same final DEF as release
+1.0.1. What 1.1 changed:
 
 - A define, `SCD_LIST_SIZE`, sets the list size. Without it the release's synthesized netlist is
   the same byte for byte.
@@ -175,9 +186,9 @@ passing against the release's rows unchanged, and the same final DEF as release 
 - The mutant proofs take the list size from the variant.
 - `make paths` reports the worst paths through survivor selection and the crossbar.
 
-Release 1.0.1 is the tag `v1.0.1`. Its RTL, constraints, flow, testbench and sign-off
+Release 1.0.1 is commit `f8fb619`. Its RTL, constraints, flow, testbench and sign-off
 configuration are those of commit `57716b5`, which `make signoff` from a clean checkout (run 28)
-and the release run on the same build (run 29) signed off. Later commits up to the tag change
+and the release run on the same build (run 29) signed off. Later commits up to `f8fb619` change
 only documents, run records, the mutant proofs and the pending list, and run 30 repeated the
 release run at `12e9985` with the pending list as released. Since 1.0 it changes no
 RTL, constraint or layout script, so the layout is that of release 1.0. What changed:
@@ -190,7 +201,7 @@ RTL, constraint or layout script, so the layout is that of release 1.0. What cha
   every table.
 - `make floorplan-picture` draws the placement by unit.
 
-Release 1.0 is the tag `v1.0` at the layout and sources of commit `fc84db1` (runs 25 to 27).
+Release 1.0 is commit `e7684f8`, with the layout and sources of commit `fc84db1` (runs 25 to 27).
 
 `make views` builds its hand-off views from the database after the post-route ECO stage into
 `build/flow/views`, and [doc/integration.rst](doc/integration.rst) tells chip integration how to
@@ -199,7 +210,8 @@ use them. In a new clone with an empty `HOME`, following this README alone, `mak
 takes 24.5 minutes (run 28), and `make ci` took 8 minutes in a new clone at `57716b5`. With the
 derivative's bench, placement, floorplan check, equivalence and early sign-off added, `.ci/run`
 took 13.6 minutes in a new clone at `d7d9495` with an empty `HOME`, and `make signoff
-VARIANT=lienz_scd_l8` takes about 32 minutes (run 35).
+VARIANT=lienz_scd_l8` took about 32 minutes (run 35). At release 1.1.1 `make signoff` took 27
+minutes for the release (run 39) and 24 for the derivative (run 40).
 
 ## Documents
 
@@ -251,11 +263,12 @@ the bench, placement, the floorplan check, equivalence and the early sign-off. O
 | `make paths` | the worst paths through survivor selection and the crossbar, at placement and on the final layout with the sign-off extraction |
 | `make views` | the hand-off views: abstract LEF, routed netlist, Liberty models of both modes and SPEF for each corner, SDC of both modes, beside the GDS |
 | `make floorplan-picture` | the placement picture by unit, `doc/floorplan.png` |
-| `make signoff` | every stage to GDS from an emptied `build/flow`, the whole sign-off run, and the project's own scripts, the view check included |
+| `make signoff` | every stage to GDS from an emptied `build/flow`, the whole sign-off run, and the project's own scripts, the view check and the `scan_en` report included |
 | `make unit` | the unit benches of the list decoder, the front end and the control units |
 | `make proofs` | the sequential proofs that surviving mutants change no output |
 | `make reset-sim` | the four-state reset simulation of the whole block |
 | `make scan-sim` | the scan shift simulation through every chain of the final netlist |
+| `make scan-enable` | the worst setup at SS and hold at FF of `scan_en` in shift on the final layout, with the sign-off extraction |
 
 `build/` is where every result goes; nothing in it is committed. The level is flat, so there is
 no flat-timing script across a hierarchy.
