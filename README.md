@@ -211,7 +211,8 @@ takes 24.5 minutes (run 28), and `make ci` took 8 minutes in a new clone at `577
 derivative's bench, placement, floorplan check, equivalence and early sign-off added, `.ci/run`
 took 13.6 minutes in a new clone at `d7d9495` with an empty `HOME`, and `make signoff
 VARIANT=lienz_scd_l8` took about 32 minutes (run 35). At release 1.1.1 `make signoff` took 27
-minutes for the release (run 39) and 24 for the derivative (run 40).
+minutes for the release (run 39) and 24 for the derivative (run 40), and `.ci/run` passed in a new
+clone at `54f1866` with an empty `HOME` in 13.2 minutes.
 
 ## Documents
 
