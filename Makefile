@@ -6,27 +6,47 @@ SIGNOFF ?= signoff
 # The release lienz_scd (list size 7) or the list-size-8 derivative lienz_scd_l8. Everything that
 # names the design, its build folder or its outline follows this one variable.
 VARIANT ?= lienz_scd
-VARIANTS := lienz_scd lienz_scd_l8
+RELEASES := lienz_scd lienz_scd_l8
+VARIANTS := $(RELEASES) lienz_scd_eco1 lienz_scd_l8_eco1
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT must be one of $(VARIANTS))
 endif
 CONFIG := signoff/$(VARIANT).toml
 DESIGN_lienz_scd := design.json
 DESIGN_lienz_scd_l8 := designs/lienz_scd_l8.json
+DESIGN_lienz_scd_eco1 := eco/lienz_scd_eco1.json
+DESIGN_lienz_scd_l8_eco1 := eco/lienz_scd_l8_eco1.json
 DESIGN := $(DESIGN_$(VARIANT))
 BUILD_lienz_scd := build
 BUILD_lienz_scd_l8 := build/lienz_scd_l8
+BUILD_lienz_scd_eco1 := build/lienz_scd_eco1
+BUILD_lienz_scd_l8_eco1 := build/lienz_scd_l8_eco1
 VARIANT_BUILD := $(BUILD_$(VARIANT))
 CASES_lienz_scd := tests/cases
 CASES_lienz_scd_l8 := tests/cases/lienz_scd_l8
+CASES_lienz_scd_eco1 := $(CASES_lienz_scd)
+CASES_lienz_scd_l8_eco1 := $(CASES_lienz_scd_l8)
 CASES_ROOT := $(CASES_$(VARIANT))
 LIST_SIZE_lienz_scd := 7
 LIST_SIZE_lienz_scd_l8 := 8
+LIST_SIZE_lienz_scd_eco1 := 7
+LIST_SIZE_lienz_scd_l8_eco1 := 8
+
+# ECOs
+# An ECO variant patches the routed layout of its frozen release. Its RTL and testbench are the
+# release's with the patches of eco/NAME applied to a copy in its build folder.
+BASE_lienz_scd_eco1 := lienz_scd
+BASE_lienz_scd_l8_eco1 := lienz_scd_l8
+BASE_VARIANT := $(BASE_$(VARIANT))
+ECO_NAME := $(if $(BASE_VARIANT),$(lastword $(subst _, ,$(VARIANT))))
+LAYOUT_VARIANT := $(or $(BASE_VARIANT),$(VARIANT))
+RESET_SIM_ARGS := $(if $(BASE_VARIANT),+list_size=$(LIST_SIZE_$(VARIANT)))
+RESET_SIM_DEPS := $(if $(BASE_VARIANT),eco-source)
 FLOW_OUT ?= $(VARIANT_BUILD)/flow
 PROOFS_OUT ?= $(VARIANT_BUILD)/proofs
 RESET_SIM_OUT ?= $(VARIANT_BUILD)/resetsim
 
-.PHONY: all test ci model-test cases cases-check roms-check bench ci-signoff ci-early ci-derivative signoff clean
+.PHONY: all test ci model-test cases cases-check roms-check bench ci-signoff ci-early ci-derivative ci-eco signoff clean
 
 all: test
 
@@ -42,13 +62,13 @@ model-test:
 
 # bench vectors of both variants, regenerated from the model
 cases:
-	$(foreach variant,$(VARIANTS),$(PYTHON) tests/gen_cases.py --list-size $(LIST_SIZE_$(variant)) --out $(CASES_$(variant)) &&) true
+	$(foreach variant,$(RELEASES),$(PYTHON) tests/gen_cases.py --list-size $(LIST_SIZE_$(variant)) --out $(CASES_$(variant)) &&) true
 
 cases-check:
-	$(foreach variant,$(VARIANTS),$(PYTHON) tests/gen_cases.py --check --list-size $(LIST_SIZE_$(variant)) --out $(CASES_$(variant)) &&) true
+	$(foreach variant,$(RELEASES),$(PYTHON) tests/gen_cases.py --check --list-size $(LIST_SIZE_$(variant)) --out $(CASES_$(variant)) &&) true
 
 # the sign-off command on sources only
-bench:
+bench: $(if $(BASE_VARIANT),eco-source)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(VARIANT_BUILD)/signoff/bench
 
 # ROMs, regenerated from the model's tables
@@ -58,7 +78,7 @@ roms-check:
 # what CI runs on every landing
 # The release gets its whole set. The derivative gets its bench, placement, floorplan check,
 # equivalence and early sign-off, while its mutants and coverage run in make signoff.
-ci: model-test cases-check roms-check unit ci-signoff place check-floorplan equiv ci-early reset-sim ci-derivative
+ci: model-test cases-check roms-check unit ci-signoff place check-floorplan equiv ci-early reset-sim ci-derivative ci-eco
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(VARIANT_BUILD)/signoff/ci
@@ -68,6 +88,12 @@ ci-early: place
 
 ci-derivative:
 	$(MAKE) --no-print-directory VARIANT=lienz_scd_l8 bench place check-floorplan equiv ci-early
+
+# The ECOs' patched testbenches on their patched RTL. Their layouts start from the released
+# databases, which only make signoff builds.
+ci-eco:
+	$(MAKE) --no-print-directory VARIANT=lienz_scd_eco1 bench
+	$(MAKE) --no-print-directory VARIANT=lienz_scd_l8_eco1 bench
 
 clean:
 	rm -rf build/*

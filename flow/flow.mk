@@ -12,9 +12,11 @@ FLOW_OUT ?= build/flow
 FLOW_REV ?= HEAD
 FLOW_SRC := $(FLOW_OUT)/src
 FLOW_ABS = $(abspath $(FLOW_OUT))
-FLOW_SOURCES := rtl constraints flow tools design.json designs
+FLOW_SOURCES := rtl tb constraints flow tools design.json designs eco
 
 .PHONY: synth floorplan place cts route eco gds check-floorplan early picture final-picture flow-clean
+
+LAYOUT_VARIANT ?= $(VARIANT)
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/4_scan_swap.odb
@@ -45,12 +47,6 @@ $(FLOW_OUT)/src.stamp: FORCE
 
 $(FLOW_SRC)/%: $(FLOW_OUT)/src.stamp ;
 
-# The RTL is a set of files, so it is tracked by one hash over their content.
-$(FLOW_OUT)/rtl.sha: $(FLOW_OUT)/src.stamp
-	@cd $(FLOW_SRC) && find rtl design.json designs -type f 2>/dev/null | sort | xargs sha256sum > $(FLOW_ABS)/rtl.sha.next
-	@cmp -s $@.next $@ || mv $@.next $@
-	@rm -f $@.next
-
 # Sources in the order of the design description, else the package first and the rest by name.
 RTL_LIST = if [ -f $(DESIGN) ]; then \
     $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'; \
@@ -65,8 +61,28 @@ RTL_DEFINES = $(PYTHON) -c 'import json; defines = json.load(open("$(DESIGN)")).
 # RTL (flow/array_names.py); the release's netlist is taken as synthesis writes it.
 ARRAY_NAMES_lienz_scd :=
 ARRAY_NAMES_lienz_scd_l8 := 8
-ARRAY_NAMES := $(ARRAY_NAMES_$(VARIANT))
+ARRAY_NAMES := $(ARRAY_NAMES_$(LAYOUT_VARIANT))
 
+# layout stages
+# Each stage reads the database of the one before and writes its own database and DEF.
+define run_stage
+	cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) FLOW_VARIANT=$(LAYOUT_VARIANT) ECO_PREFIX=$(ECO_NAME) $(RUN_LAYOUT) flow/$(1).tcl \
+	    > $(FLOW_ABS)/$(1).log 2>&1 \
+	    || { tail -30 $(FLOW_ABS)/$(1).log; exit 1; }
+endef
+
+STAGE_COMMON := $(FLOW_SRC)/flow/settings.tcl $(FLOW_SRC)/flow/settings_$(LAYOUT_VARIANT).tcl \
+    $(FLOW_SRC)/constraints/lienz_scd.sdc
+
+ifeq ($(BASE_VARIANT),)
+
+# The RTL is a set of files, so it is tracked by one hash over their content.
+$(FLOW_OUT)/rtl.sha: $(FLOW_OUT)/src.stamp
+	@cd $(FLOW_SRC) && find rtl design.json designs -type f 2>/dev/null | sort | xargs sha256sum > $(FLOW_ABS)/rtl.sha.next
+	@cmp -s $@.next $@ || mv $@.next $@
+	@rm -f $@.next
+
+# synthesis
 $(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $(FLOW_SRC)/$(SYNTH_SCRIPT) \
     $(FLOW_SRC)/flow/array_names.py
 	@mkdir -p $(FLOW_OUT)/synth
@@ -79,14 +95,6 @@ $(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $
 	@cat $(FLOW_OUT)/synth/synth_summary.txt
 
 # layout stages
-# Each stage reads the database of the one before and writes its own database and DEF.
-define run_stage
-	cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) FLOW_VARIANT=$(VARIANT) $(RUN_LAYOUT) flow/$(1).tcl > $(FLOW_ABS)/$(1).log 2>&1 \
-	    || { tail -30 $(FLOW_ABS)/$(1).log; exit 1; }
-endef
-
-STAGE_COMMON := $(FLOW_SRC)/flow/settings.tcl $(FLOW_SRC)/flow/settings_$(VARIANT).tcl $(FLOW_SRC)/constraints/lienz_scd.sdc
-
 $(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_SRC)/flow/floorplan.tcl $(STAGE_COMMON)
 	$(call run_stage,floorplan)
 	@grep '^Floorplan:' $(FLOW_OUT)/floorplan.log
@@ -129,6 +137,80 @@ $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/8_route.odb $(FLOW_SRC)/flow/eco.tcl $(STAGE_
 
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v: $(FLOW_OUT)/9_eco.odb ;
 
+else
+
+# functional ECO of a frozen release
+# The ECO starts from the release's final database, which the release's own rules build, and its
+# synthesis reads the patched copy of the release's RTL.
+BASE_FLOW_OUT := $(BUILD_$(BASE_VARIANT))/flow
+ECO_PATCHED := $(VARIANT_BUILD)/patched
+ECO_START := final.odb final.def final.v 1_floorplan.odb floorplan.json scan_chains.txt
+ECO_LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
+    INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+    $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_128x64.lib fakeregfile_128x64.lib)
+
+.PHONY: eco-source
+
+# The patched copy comes from the working files, as the testbench and the reset simulation read
+# them, and keeps each file's time stamp until its text changes.
+eco-source:
+	@rm -rf $(ECO_PATCHED).next && mkdir -p $(ECO_PATCHED).next $(ECO_PATCHED)
+	@cp -r rtl tb $(ECO_PATCHED).next/
+	@cd $(ECO_PATCHED).next/rtl && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(ECO_NAME)/rtl.patch
+	@cd $(ECO_PATCHED).next/tb && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(ECO_NAME)/tb.patch
+	@rsync -rc --delete $(ECO_PATCHED).next/ $(ECO_PATCHED)/
+	@rm -rf $(ECO_PATCHED).next
+
+$(FLOW_OUT)/rtl.sha: eco-source
+	@(cd $(FLOW_SRC) && sha256sum $(DESIGN); cd $(CURDIR) && find $(ECO_PATCHED)/rtl -type f | sort | xargs sha256sum) \
+	    > $(FLOW_ABS)/rtl.sha.next
+	@cmp -s $@.next $@ || mv $@.next $@
+	@rm -f $@.next
+
+# RTL files of the design description, from the project's root
+RTL_LIST_ABS = $(PYTHON) -c 'import json, os; \
+    print(" ".join(os.path.join("$(CURDIR)", name) for name in json.load(open("$(DESIGN)"))["files"]))'
+
+$(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $(FLOW_SRC)/$(SYNTH_SCRIPT) \
+    $(FLOW_SRC)/flow/array_names.py
+	@mkdir -p $(FLOW_OUT)/synth
+	cd $(FLOW_SRC) && SYNTH_DEFINES="$$($(RTL_DEFINES))" $(RUN_SYNTH) $(FLOW_ABS)/synth constraints/lienz_scd.sdc $$($(RTL_LIST_ABS)) \
+	    > $(FLOW_ABS)/synth.log 2>&1 || { tail -30 $(FLOW_ABS)/synth.log; exit 1; }
+	@if [ -n "$(ARRAY_NAMES)" ]; then \
+	    $(PYTHON) $(FLOW_SRC)/flow/array_names.py --list-size $(ARRAY_NAMES) $(FLOW_OUT)/synth/synth.v $(FLOW_OUT)/synth/synth_named.v; \
+	else cp $(FLOW_OUT)/synth/synth.v $(FLOW_OUT)/synth/synth_named.v; fi
+	@# A netlist equal to the last one keeps its time, and the RTL hash takes that time, so that
+	@# neither the stages below nor synthesis itself run again.
+	@cmp -s $(FLOW_OUT)/synth/synth_named.v $@ && touch -r $@ $(FLOW_OUT)/rtl.sha || cp $(FLOW_OUT)/synth/synth_named.v $@
+	@cat $(FLOW_OUT)/synth/synth_summary.txt
+
+# the release's database, copied in by content
+$(FLOW_OUT)/start.stamp: FORCE
+	@$(MAKE) --no-print-directory VARIANT=$(BASE_VARIANT) gds
+	@mkdir -p $(FLOW_OUT)
+	@for file in $(ECO_START); do \
+	    copy=$(FLOW_OUT)/$$(echo $$file | sed 's/^final/start/'); \
+	    cmp -s $(BASE_FLOW_OUT)/$$file $$copy || cp $(BASE_FLOW_OUT)/$$file $$copy; \
+	done
+	@touch $@
+
+$(addprefix $(FLOW_OUT)/,$(subst final,start,$(ECO_START))): $(FLOW_OUT)/start.stamp ;
+
+# the patch, then its placement and routing on the released database
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: $(FLOW_OUT)/start.odb $(FLOW_OUT)/start.v \
+    $(FLOW_OUT)/synth.v $(FLOW_SRC)/flow/eco_patch.py $(FLOW_SRC)/flow/functional_eco.tcl $(STAGE_COMMON)
+	@mkdir -p $(FLOW_OUT)/eco
+	$(PYTHON) $(FLOW_SRC)/flow/eco_patch.py --routed $(FLOW_OUT)/start.v --synth $(FLOW_OUT)/synth.v \
+	    $(addprefix --liberty ,$(ECO_LIBERTY)) --hold scan_en=0 --inserted 'scan_out*' --prefix $(ECO_NAME) \
+	    --patch $(FLOW_OUT)/eco/patch.txt --report $(FLOW_OUT)/eco/patch.rpt
+	$(call run_stage,functional_eco)
+	@grep '^ECO' $(FLOW_OUT)/functional_eco.log | cut -c1-160
+
+eco: $(FLOW_OUT)/final.odb
+
+endif
+
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(FLOW_SRC)/flow/gds.py
 	cd $(FLOW_SRC) && $(PYTHON) flow/gds.py $(FLOW_ABS)/final.def $(FLOW_ABS)/final.gds
 
@@ -155,10 +237,13 @@ $(FLOW_OUT)/floorplan.png: $(FLOW_OUT)/final.def scripts/floorplan_picture.py
 	    --record $(FLOW_OUT)/floorplan.json --name $(VARIANT) --out $@
 
 # checks
-check-floorplan: $(FLOW_OUT)/6_detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py --variant $(VARIANT) --def $(FLOW_OUT)/6_detail_place.def \
+# An ECO's placement is held to the targets on its final layout.
+CHECK_FLOORPLAN_STAGE := $(if $(BASE_VARIANT),final,6_detail_place)
+
+check-floorplan: $(FLOW_OUT)/$(CHECK_FLOORPLAN_STAGE).odb
+	$(PYTHON) scripts/check_floorplan.py --variant $(LAYOUT_VARIANT) --def $(FLOW_OUT)/$(CHECK_FLOORPLAN_STAGE).def \
 	    --record $(FLOW_OUT)/floorplan.json --settings $(FLOW_SRC)/flow/settings.tcl \
-	    --settings $(FLOW_SRC)/flow/settings_$(VARIANT).tcl
+	    --settings $(FLOW_SRC)/flow/settings_$(LAYOUT_VARIANT).tcl
 
 early: $(FLOW_OUT)/6_detail_place.odb
 	signoff run $(CONFIG) --early $(FLOW_OUT)/6_detail_place.def
@@ -209,11 +294,11 @@ targets:
 	@rm -f $(TARGETS_OUT)/*.log $(TARGETS_OUT)/targets.rpt
 	@status=0; \
 	for stage in 1_floorplan final; do \
-	    FLOW_VARIANT=$(VARIANT) TARGETS_DB=$(FLOW_OUT)/$$stage.odb $(RUN_LAYOUT) flow/targets.tcl \
+	    FLOW_VARIANT=$(LAYOUT_VARIANT) TARGETS_DB=$(FLOW_OUT)/$$stage.odb $(RUN_LAYOUT) flow/targets.tcl \
 	        > $(TARGETS_OUT)/$$stage.log 2>&1 || status=1; \
 	done; \
 	for corner in $(TARGETS_CORNERS); do \
-	    FLOW_VARIANT=$(VARIANT) CORNER=$$corner FLOW_OUT=$(FLOW_OUT) TARGETS_OUT=$(TARGETS_OUT) FLOW_SDC=$(TARGETS_SDC) \
+	    FLOW_VARIANT=$(LAYOUT_VARIANT) CORNER=$$corner FLOW_OUT=$(FLOW_OUT) TARGETS_OUT=$(TARGETS_OUT) FLOW_SDC=$(TARGETS_SDC) \
 	        $(RUN_LAYOUT) flow/targets.tcl > $(TARGETS_OUT)/$$corner.log 2>&1 || status=1; \
 	done; \
 	grep -h '^Targets:' $(TARGETS_OUT)/1_floorplan.log $(TARGETS_OUT)/final.log \
@@ -226,18 +311,29 @@ targets:
 # full sign-off from a clean build
 # Every own check runs even after a failure. The exit status is the sign-off command's when it
 # fails, else 1 when an own check failed. The command runs on a line of its own, so make -n
-# never starts it.
+# never starts it. Without VARIANT on the command line, every variant is signed off in turn,
+# each ECO after its release.
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= $(dir $(FLOW_OUT))signoff/full
-SIGNOFF_CHECKS := scan-sim reset-sim check-floorplan targets views scan-enable
+SIGNOFF_CHECKS := scan-sim reset-sim check-floorplan targets views scan-enable $(if $(BASE_VARIANT),eco-paths)
+SIGNOFF_LAYOUT := $(if $(BASE_VARIANT),gds,route gds)
 # SIGNOFF_ARGS=--record renews the variant's rows of runs/signoff.csv in the same run.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 
+ifeq ($(filter command line environment,$(origin VARIANT)),)
+signoff:
+	@status=0; \
+	for variant in $(VARIANTS); do \
+	    echo "signoff: $$variant"; \
+	    $(MAKE) --no-print-directory VARIANT=$$variant signoff || { echo "signoff: $$variant FAIL"; status=1; }; \
+	done; \
+	exit $$status
+else
 signoff:
 	rm -rf $(FLOW_OUT)
-	$(MAKE) --no-print-directory route gds
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	echo $$? > $(SIGNOFF_OUT).status; tail -n 1 $(SIGNOFF_OUT).log
@@ -248,6 +344,7 @@ signoff:
 	command_status=$$(cat $(SIGNOFF_OUT).status 2>/dev/null || echo 1); \
 	[ "$$command_status" -eq 0 ] || exit $$command_status; \
 	exit $$status
+endif
 
 # hand-off views of the routed block
 # One session writes the LEF, the netlist and the SDC, and each corner's SPEF and Liberty model of
@@ -255,7 +352,7 @@ signoff:
 # compares from each model, and a port session for each model times the layout's ports at those
 # points with the model's constraints and parasitics. VIEWS_SRC=. takes the scripts and
 # constraints from the working files instead of the flow's copy of the commit.
-VIEWS_DB ?= $(FLOW_OUT)/9_eco.odb
+VIEWS_DB ?= $(FLOW_OUT)/$(if $(BASE_VARIANT),final,9_eco).odb
 VIEWS_OUT ?= $(FLOW_OUT)/views
 VIEWS_WORK ?= $(FLOW_ABS)/views_work
 VIEWS_SRC ?= $(FLOW_SRC)
@@ -267,7 +364,7 @@ VIEWS_INPUTS = $(VIEWS_DB) $(VIEWS_SRC)/flow/views.tcl $(VIEWS_SRC)/constraints/
 define run_views
 	@mkdir -p $(VIEWS_WORK)
 	cd $(VIEWS_SRC) && FLOW_OUT=$(FLOW_ABS) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
-	    VIEWS_WORK=$(abspath $(VIEWS_WORK)) FLOW_VARIANT=$(VARIANT) CORNER=$(1) VIEWS_STEP=$(3) VIEWS_MODE=$(4) \
+	    VIEWS_WORK=$(abspath $(VIEWS_WORK)) FLOW_VARIANT=$(LAYOUT_VARIANT) CORNER=$(1) VIEWS_STEP=$(3) VIEWS_MODE=$(4) \
 	    $(RUN_LAYOUT) flow/views.tcl > $(abspath $(VIEWS_WORK))/$(2).log 2>&1 \
 	    || { tail -30 $(abspath $(VIEWS_WORK))/$(2).log; exit 1; }
 endef
@@ -322,6 +419,24 @@ scan-enable:
 	    grep -h '^scan-enable' $(abspath $(SCAN_ENABLE_OUT))/$$corner.log; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "scan-enable: pass"; else echo "scan-enable: FAIL (see $(SCAN_ENABLE_OUT))"; exit 1; fi
+
+# an ECO's worst paths through its new cells: setup at SS and hold at FF, with the sign-off
+# command's extraction of each corner, one corner a session
+ECO_PATHS_OUT ?= $(FLOW_OUT)/eco_paths
+
+.PHONY: eco-paths
+
+eco-paths:
+	@mkdir -p $(ECO_PATHS_OUT)
+	@status=0; \
+	for corner in slow fast; do \
+	    spef=$(abspath $(SIGNOFF_OUT))/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	    (cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) CORNER=$$corner ECO_PREFIX=$(ECO_NAME) ECO_PATHS_SPEF=$$spef \
+	        ECO_PATHS_REPORT=$(abspath $(ECO_PATHS_OUT))/$$corner.rpt $(RUN_LAYOUT) flow/eco_paths.tcl \
+	        > $(abspath $(ECO_PATHS_OUT))/$$corner.log 2>&1) || status=1; \
+	    grep -h '^eco-paths' $(abspath $(ECO_PATHS_OUT))/$$corner.log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "eco-paths: pass"; else echo "eco-paths: FAIL (see $(ECO_PATHS_OUT))"; exit 1; fi
 
 .PHONY: paths
 

@@ -1,0 +1,67 @@
+# Worst functional paths through an ECO's new cells on the final layout, setup at the slow corner or
+# hold at the fast one, with the sign-off command's extraction of that corner
+# Sign-off judges every path; this report names the patch's own worst paths for the run record. It
+# fails when the layout has no new cell, or when a slack is negative.
+
+set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/lienz_scd.sdc"}]
+set corner $::env(CORNER)
+set prefix $::env(ECO_PREFIX)
+set spef $::env(ECO_PATHS_SPEF)
+set report $::env(ECO_PATHS_REPORT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+if {![file exists $spef]} {
+    error "eco-paths: no extraction $spef"
+}
+set check [dict get {slow setup fast hold} $corner]
+set pvt [dict get {slow SS fast FF} $corner]
+
+read_db $flow_out/final.odb
+define_corners $corner
+foreach vt {LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_128x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_spef $spef
+
+set ::clock_tree_built 1
+set ::sdc_mode func
+sta::with_output_to_variable messages { read_sdc $sdc_file }
+if {[regexp {WARNING} $messages]} {
+    error "eco-paths: $sdc_file gave warnings:\n$messages"
+}
+set_propagated_clock [all_clocks]
+
+set cells [get_cells ${prefix}_cell_*]
+if {[llength $cells] == 0} {
+    error "eco-paths: no cell named ${prefix}_cell_* in $flow_out/final.odb"
+}
+set outputs [get_pins -of_objects $cells -filter "direction == output"]
+set delay [dict get {setup max hold min} $check]
+set paths [find_timing_paths -path_delay $delay -through $outputs -group_path_count 1 -sort_by_slack]
+if {[llength $paths] == 0} {
+    error "eco-paths: no timed path through the new cells"
+}
+set path [lindex $paths 0]
+set slack [get_property $path slack]
+set line [format "eco-paths: func %s %s slack %.1f ps through %d new cells, from %s to %s" $pvt $check $slack \
+    [llength $cells] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+puts $line
+set out [open $report w]
+puts $out "ECO $prefix, func $check at $pvt, layout $flow_out/final.odb, extraction $spef"
+puts $out $line
+sta::with_output_to_variable text {
+    report_checks -path_delay $delay -through $outputs -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+puts $out $text
+close $out
+if {$slack < 0} {
+    error "eco-paths: negative slack through the new cells at $pvt"
+}

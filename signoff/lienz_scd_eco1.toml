@@ -1,0 +1,186 @@
+include = "signoff/lienz_scd_eco1.limits.toml"
+design = "eco/lienz_scd_eco1.json"
+
+# clocks
+# reg_clk is core_clk divided by two outside the block with aligned rising edges, timed as a
+# generated clock, so every path between the two is a synchronous one.
+related_clocks = [["core_clk", "reg_clk"]]
+
+# the layout under judgement; -D flow=DIR points at a frozen copy
+[vars]
+flow = "build/lienz_scd_eco1/flow"
+
+[files]
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lienz_scd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lienz_scd.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after placement; the RTL ties scan_out low"
+
+# shift-mode port budgets
+# Scan ports get the specification's 40% of the shift period each way, and the same share of the
+# core period in func, where the chain ends are ordinary flop outputs. Every other port gets 40%
+# in shift, so that no port of that mode is left without a delay.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "bus_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# raw resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "shift"]
+reason = "each reset pin is asserted asynchronously and feeds only its two-flop synchronizer; shift leaves scan_en free, so the synchronizer's functional input is live there too"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification gives"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset inside a word is not decoded"
+
+# second-stage parameter table
+[[retimed]]
+registers = ["u_sequencer.param_valid", "u_sequencer.param_format", "u_sequencer.param_e2", "u_sequencer.u_descriptor.entry_valid_q", "u_sequencer.u_descriptor.entry_format_q", "u_sequencer.u_descriptor.entry_e2_q"]
+reason = "synthesis simplifies the next state of the per-candidate table and its lookup where no output depends on it, which a register-by-register comparison cannot follow; the sequential proof of the placed netlist against the RTL passes"
+
+
+# ECO 1: the ID register gives the list size
+# The start is the release's routed layout, copied into the ECO's build folder. The patch changes
+# the next state of bits 2:0 of the read data (0x5CD0_0107): 24 cells are added and the 17 gates
+# of the old read-data cones that are left without a load are removed, by name below. Neither
+# moves or resizes a start cell. The router lays the 89 nets that the patch touches again,
+# and may reroute as many of their neighbours.
+[frozen]
+start = "$flow/start.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_52309_", "_52367_", "_52374_", "_53053_", "_58244_", "_58245_", "_58875_", "_58876_", "_59061_", "_59062_", "_63619_", "_68388_", "_68396_", "_68397_", "_71090_", "_71091_", "_71116_"]
+reason = "gates of the old ID read-data cones, left without a load by the patch and removed"
+
+[[goal]]
+figure = "cells_added"
+max = 24
+
+[[goal]]
+figure = "cells_removed"
+max = 17
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 178
+
+# kept faults of the own checks
+# As for the release, on the ECO's build. The layout databases are held with -o, so make reads them
+# but never rebuilds them in the copy.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_chain_cut.py --flow build/lienz_scd_eco1/flow"
+command = "make VARIANT=lienz_scd_eco1 scan-sim TOOL_THREADS=4"
+says = "scan-sim: FAIL"
+needs = ["build/lienz_scd_eco1/flow/final.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/regs_write_held.patch"
+command = "make VARIANT=lienz_scd_eco1 reset-sim"
+says = "reset-sim reset_reg: FAIL"
+release = true
+
+[[fault]]
+name = "bank_across_pe"
+build = "python3 tests/faults/bank_across_pe.py --def build/lienz_scd_eco1/flow/final.def"
+command = "make VARIANT=lienz_scd_eco1 check-floorplan -o build/lienz_scd_eco1/flow/final.odb"
+says = "FAIL  bank groups"
+needs = ["build/lienz_scd_eco1/flow/final.def"]
+release = true
+
+[[fault]]
+name = "slvt_share"
+build = "make --no-print-directory VARIANT=lienz_scd_eco1 --eval 'slvt-fault: ; @FLOW_OUT=$(FLOW_OUT) $(RUN_LAYOUT) tests/faults/slvt_share.tcl' slvt-fault TOOL_THREADS=4"
+command = "make VARIANT=lienz_scd_eco1 targets TOOL_THREADS=4"
+says = "SLVT share"
+needs = ["build/lienz_scd_eco1/flow/1_floorplan.odb", "build/lienz_scd_eco1/flow/final.odb"]
+release = true
+
+[[fault]]
+name = "liberty_arc"
+build = "make VARIANT=lienz_scd_eco1 views TOOL_THREADS=4 -o build/lienz_scd_eco1/flow/final.odb -o build/lienz_scd_eco1/flow/final.gds && python3 tests/faults/liberty_arc.py --views build/lienz_scd_eco1/flow/views"
+command = "make VARIANT=lienz_scd_eco1 views TOOL_THREADS=4 -o build/lienz_scd_eco1/flow/final.odb -o build/lienz_scd_eco1/flow/final.gds"
+says = "fast port timing differs by more than"
+needs = ["build/lienz_scd_eco1/flow/final.odb", "build/lienz_scd_eco1/flow/final.gds", "build/lienz_scd_eco1/flow/views/*"]
+release = true
+
+[[fault]]
+name = "liberty_last_load"
+build = "make VARIANT=lienz_scd_eco1 views TOOL_THREADS=4 -o build/lienz_scd_eco1/flow/final.odb -o build/lienz_scd_eco1/flow/final.gds && python3 tests/faults/liberty_arc.py --views build/lienz_scd_eco1/flow/views --last-load"
+command = "make VARIANT=lienz_scd_eco1 views TOOL_THREADS=4 -o build/lienz_scd_eco1/flow/final.odb -o build/lienz_scd_eco1/flow/final.gds"
+says = "shift fast port timing differs by more than"
+needs = ["build/lienz_scd_eco1/flow/final.odb", "build/lienz_scd_eco1/flow/final.gds", "build/lienz_scd_eco1/flow/views/*"]
+release = true
+
+[[fault]]
+patch = "tests/faults/smoke_report_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lienz_scd_eco1_frozen_id.patch"
+fails = "bench"
