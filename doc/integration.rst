@@ -179,6 +179,14 @@ be analysed at chip level. Power on the workload run of the testbench is 75.3 mW
 Software
 ========
 
+Software reads the list size of the macro from ``ID`` bits [3:0] (offset
+0x000), which hold 7 in ``lienz_scd`` and 8 in ``lienz_scd_l8`` from release
+1.2 on. A macro of an earlier release reads 0 there, and its list size is then
+given by which of the two macros the chip was built with. Bits [31:4] are the
+same in every release, so software that checks the block identifier should mask
+bits [3:0] first. The values of each revision of the register map are in the
+interface specification, section AXI4-Lite registers.
+
 The first stage always uses the 512-bit mother code of TS 38.212 clause 7.3.3.
 The second stage uses it too after reset. To decode the second stage with a
 1,024-bit mother code, software writes 1 to ``POOL_CODING`` (offset 0x030,
@@ -457,8 +465,10 @@ port budgets, pin edges and layers are the same, so it drops into the same
 place in the chip with a larger outline. Its views are built by
 ``make views VARIANT=lienz_scd_l8`` into ``build/lienz_scd_l8/flow/views``,
 beside its GDS, and must never be mixed with the release's, whose files carry
-the same names. The ID register reads the same in both variants, so software
-that must tell them apart has to know which macro the chip was built with.
+the same names. From release 1.2 on, ``ID`` bits [3:0] read the list size and
+tell the two apart (see Software). In earlier releases the ID register reads the
+same in both variants, so software has to know which macro the chip was built
+with.
 
 .. list-table::
    :header-rows: 1

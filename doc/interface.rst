@@ -393,8 +393,8 @@ later edge returns the new one.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CD0_0100
-     - block identifier
+     - see below
+     - block identifier and list size
    * - 0x004
      - ``CTRL``
      - RW
@@ -462,6 +462,44 @@ later edge returns the new one.
      - candidate list entry
 
 Bits that no table below names read 0 and ignore writes.
+
+.. list-table:: ID (0x000)
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Bits
+     - Field
+     - Access
+     - Meaning
+   * - [31:4]
+     - identifier
+     - RO
+     - 0x5CD0_010 in every revision
+   * - [3:0]
+     - list_size
+     - RO
+     - list size of the macro in revision 1, and 0 in revision 0
+
+The register map has two revisions, and they differ in ``ID`` alone. Revision 0
+is that of releases 1.0 to 1.1.1, and revision 1 came with release 1.2, the
+first ECO. The derivative ``lienz_scd_l8`` exists from release 1.1 on.
+
+.. list-table:: ID value
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Revision
+     - Releases
+     - ``lienz_scd`` (list size 7)
+     - ``lienz_scd_l8`` (list size 8)
+   * - 0
+     - 1.0 to 1.1.1
+     - 0x5CD0_0100
+     - 0x5CD0_0100
+   * - 1
+     - 1.2
+     - 0x5CD0_0107
+     - 0x5CD0_0108
 
 .. list-table:: CTRL (0x004)
    :header-rows: 1

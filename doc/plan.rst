@@ -1125,8 +1125,9 @@ netlist is the same byte for byte before and after the define was added.
 
 What is seen at the ports does not change: names, clocks, modes, budgets, pin
 edges, layers, the IR-drop and SLVT limits and both decode-latency limits,
-which have no list-size term. The ID register reads the same in both
-variants, so software tells them apart only by the macro it was built with.
+which have no list-size term. In releases 1.0 to 1.1.1 the ID register reads
+the same in both variants. ECO 1 (release 1.2, next section) puts the list size
+into its bits 3:0.
 
 .. list-table::
    :header-rows: 1
@@ -1177,6 +1178,30 @@ paths were not in it but in the PE step, from the schedule flops ``x_top``
 and ``x_stage`` through the channel-buffer select to the stage 1 and stage 2
 LLR flops and the bank inputs (run 32). The clock tree stage's repair closed them, and
 the routed layout meets setup at SS with +57.1 ps (run 35).
+
+ECO 1: list size in ID
+======================
+
+Software in the chip has to tell the two macros apart, and in the frozen
+releases both read ``ID`` = 0x5CD0_0100. Release 1.2 therefore changes ``ID``
+bits 3:0 to read the list size, 0x5CD0_0107 in ``lienz_scd`` and 0x5CD0_0108
+in ``lienz_scd_l8``, as an ECO on each frozen layout. Nothing else changes at
+the ports or in the registers.
+
+The RTL change is one parameter. ``scd_regs`` gets ``LIST_SIZE`` from
+``lienz_scd`` and builds ``ID`` from it, so the only registers whose next state
+changes are the read-data flops ``axi_rdata`` of the set ``ID`` bits: bits 2:0
+in the release and bit 3 in the derivative. Their cones run from the read
+address flops and the register contents through the read multiplexer, on
+``reg_clk``, which has a full 2.35 ns period.
+
+The ECO keeps the layout of its release. Registers, macros, ports, pins, the
+clock tree and every placed cell stay, a few gates of the read multiplexer are
+added and the gates of the old cones that lose their last load are removed.
+The new cells go into the nearest free sites, and only the nets that they touch
+are routed again. eco/README.rst gives the flow and the limits on the size of
+the change, and each ECO has a sign-off configuration of its own with the
+macro's limits.
 
 Verification plan
 =================

@@ -655,6 +655,14 @@ COUNTER_NAMES = {REG_CNT_DECODED: "decoded", REG_CNT_CRC_FAIL: "crc_fail",
                  REG_CNT_DROPPED: "dropped", REG_CNT_LEN_ERR: "len_err"}
 
 
+def id_value(list_size, revision=0):
+    """ID register of a block. Revision 1 reads the list size in bits 3:0."""
+    assert revision in (0, 1), revision
+    if revision == 0:
+        return ID_VALUE
+    return (ID_VALUE & ~0xF) | list_size
+
+
 def second_stage_coding(pool_coding):
     coding = STAGE_CODING[SECOND_STAGE]
     if pool_coding & 1:
@@ -731,8 +739,9 @@ class Report:
 class ScdModel:
     """The block at codeword level, driven by register writes and LLR beats."""
 
-    def __init__(self, list_size=8):
+    def __init__(self, list_size=8, revision=0):
         self.list_size = list_size
+        self.revision = revision
         self.shadow = {address: 0 for address in SHADOW_MASKS}
         self.active = dict(self.shadow)
         self.enable = False
@@ -754,7 +763,7 @@ class ScdModel:
 
     def read(self, address):
         if address == REG_ID:
-            return ID_VALUE
+            return id_value(self.list_size, self.revision)
         if address == REG_CTRL:
             return int(self.enable)
         if address in COUNTER_NAMES:

@@ -330,6 +330,19 @@ def test_pool_coding():
     assert sizes == [9, 10]
 
 
+def test_id():
+    for list_size in (7, 8):
+        assert model.ScdModel(list_size=list_size).read(model.REG_ID) == 0x5CD0_0100
+        assert model.ScdModel(list_size=list_size, revision=0).read(model.REG_ID) == 0x5CD0_0100
+    assert model.ScdModel(list_size=7, revision=1).read(model.REG_ID) == 0x5CD0_0107
+    assert model.ScdModel(list_size=8, revision=1).read(model.REG_ID) == 0x5CD0_0108
+
+    # only bits 3:0 move between revisions
+    for list_size in range(4, 9):
+        changed = model.id_value(list_size, 0) ^ model.id_value(list_size, 1)
+        assert changed == list_size and changed & ~0xF == 0
+
+
 TESTS = [
     test_tables,
     test_public_vectors,
@@ -341,6 +354,7 @@ TESTS = [
     test_queue_rule,
     test_sequencer,
     test_pool_coding,
+    test_id,
     test_round_trip,
     test_lazy_matches_plain,
 ]
