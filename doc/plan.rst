@@ -1191,17 +1191,19 @@ the ports or in the registers.
 The RTL change is one parameter. ``scd_regs`` gets ``LIST_SIZE`` from
 ``lienz_scd`` and builds ``ID`` from it, so the only registers whose next state
 changes are the read-data flops ``axi_rdata`` of the set ``ID`` bits: bits 2:0
-in the release and bit 3 in the derivative. Their cones run from the read
-address flops and the register contents through the read multiplexer, on
-``reg_clk``, which has a full 2.35 ns period.
+in the release and bit 3 in the derivative. For each of them the new input is
+the old one OR the decode of the ID address (``ar_word_q`` = 0), which the
+layout already has because other ``ID`` bits were 1 before. The read
+multiplexer also takes counters and status from ``core_clk`` flops, so the
+paths into ``axi_rdata`` have the one core period of 1.176 ns, not the register
+clock's 2.352 ns.
 
 The ECO keeps the layout of its release. Registers, macros, ports, pins, the
-clock tree and every placed cell stay, a few gates of the read multiplexer are
-added and the gates of the old cones that lose their last load are removed.
-The new cells go into the nearest free sites, and only the nets that they touch
-are routed again. eco/README.rst gives the flow and the limits on the size of
-the change, and each ECO has a sign-off configuration of its own with the
-macro's limits.
+clock tree and every placed cell stay, and one OR2 gate is added for each
+changed flop. The new cells go into the nearest free sites, and only the nets
+that they touch are routed again. eco/README.rst gives the flow and the limits
+on the size of the change, and each ECO has a sign-off configuration of its own
+with the macro's limits.
 
 Verification plan
 =================

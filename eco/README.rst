@@ -46,12 +46,16 @@ Building
 3. Synthesis reads the patched RTL with the release's script and defines.
 4. ``flow/eco_patch.py`` compares the routed netlist with the new one and writes the patch.
    Registers, SRAMs and ports keep their names from synthesis to layout, while gates and nets do
-   not, so both netlists are simulated on the same random values at those sources (scan_en held
-   low). Every register, SRAM input or output port whose next state differs is a changed
-   endpoint. Its cone in the new netlist is copied down to the first nets whose function the
-   layout already has, and the gates that the old cone leaves without a load are listed for
-   removal. A changed clock enable, a new register or a changed output port stops the script,
-   since this patch style does not cover them.
+   not, so both netlists are simulated on the same 12,288 random patterns at those sources
+   (``scan_en`` held low, a third of the patterns mostly 0 and a third mostly 1, so that decodes
+   of a whole address are hit). Every register, SRAM input or output port whose next state
+   differs is a changed endpoint. Where one OR, AND or XOR gate of the endpoint's old input and a
+   net the layout already has gives the new function, that gate is the patch. Otherwise the
+   endpoint's cone in the new netlist is copied down to the first nets whose function the layout
+   already has, and the gates that the old cone leaves without a load are removed. A net is reused
+   only if it is 1 and 0 in at least 64 patterns each. A changed clock enable, a new register, a
+   changed output port or a netlist with ``assign`` statements stops the script, since this
+   patch style does not cover them.
 5. ``flow/functional_eco.tcl`` applies the patch to the start database, places the new cells
    with every other cell locked, puts the start's fillers back wherever no new cell stands,
    reroutes the touched nets incrementally, checks antennas and writes the final database, DEF
@@ -70,8 +74,15 @@ Targets
 
 Each configuration includes the locked limits file of its name, which holds the macro's own
 limits and outline. Its ``[frozen]`` table compares the final layout with ``start.def`` and
-keeps ports, pins, pin order, outline, clock tree and placement. The gates that the patch removes
-are listed by name under ``except``. The goals hold the ECO to the size of its patch.
+keeps ports, pins, pin order, outline, clock tree and placement. A gate that a patch removes
+would be listed by name under ``except``, and ECO 1 removes none. The goals hold the ECO to the
+size of its patch.
+
+In ECO 1 the only changed endpoints are the D inputs of the ``axi_rdata`` flops of the set ID
+bits, three in ``lienz_scd`` and one in ``lienz_scd_l8``. Their new function is the old one OR
+the decode of the ID address, which the layout already has for the ID bits that were set before,
+so each gets one OR2 gate. Copying the whole cones instead (``--no-correct``) gave 24 added and 17
+removed cells with 89 nets to reroute in ``lienz_scd``, and 7, 5 and 33 in ``lienz_scd_l8``.
 
 .. list-table::
    :header-rows: 1
@@ -82,18 +93,18 @@ are listed by name under ``except``. The goals hold the ECO to the size of its p
      - ``lienz_scd_l8_eco1``
      - Basis
    * - cells added
-     - at most 24
-     - at most 7
-     - the patch's new cells
+     - at most 3
+     - at most 1
+     - the patch's OR2 gates
    * - cells removed
-     - at most 17
-     - at most 5
-     - the patch's dead gates
+     - 0
+     - 0
+     - no gate is left without a load
    * - cells resized, cells moved
      - 0
      - 0
      - every start cell is locked
    * - nets rerouted
-     - at most 178
-     - at most 66
-     - twice the nets the patch touches (89 and 33), since the router also moves neighbouring wires
+     - at most 10
+     - at most 6
+     - the nets the patch touches (7 and 3) and three neighbours that the router may move

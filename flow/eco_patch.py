@@ -94,6 +94,9 @@ class Netlist:
         text = re.sub(r"//[^\n]*", "", text)
         for statement in self._statements(text):
             self._statement(statement)
+        if self.assigns:
+            # Drivers and loads are kept by net name, which an assign would split in two.
+            raise SystemExit(f"eco_patch: {path} has assign statements, which this script does not follow")
         for name, pins in list(self.instances.items()):
             cell = cells.get(pins["cell"])
             if cell is None and not pins["pins"]:
@@ -322,6 +325,10 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=0 or PORT=1 in both netlists")
     parser.add_argument("--inserted", action="append", default=[], help="output ports that scan rewires")
+    parser.add_argument("--min-count", type=int, default=64,
+                        help="ones and zeros a reused net needs over the patterns")
+    parser.add_argument("--no-correct", dest="correct", action="store_false",
+                        help="always copy the whole cone")
     parser.add_argument("--prefix", default="eco1", help="name prefix of new cells and nets")
     parser.add_argument("--patch", required=True, help="patch file for the layout stage")
     parser.add_argument("--report", required=True)
@@ -380,9 +387,7 @@ def main():
         routed_net = routed_pin_net(name, pin, bit)
         new_value = synth_simulation.value(net)
         old_value = routed_simulation.value(routed_net)
-        if new_value == old_value:
-            continue
-        if cell.flop:
+        if cell.flop and pin == "D":
             new_root, new_enable = enable(synth, synth_simulation, name)
             old_root, old_enable = enable(routed, routed_simulation, name)
             if new_root != old_root:
@@ -397,6 +402,8 @@ def main():
                 continue
             if new_enable != old_enable:
                 raise SystemExit(f"eco_patch: the clock enable of {name} changed, which this stage cannot patch")
+        elif new_value == old_value:
+            continue
         changed.append(((name, pin, bit), net, routed_net))
     report.append(f"endpoints compared: {compared}")
     report.append(f"endpoints changed: {len(changed)}")
@@ -430,6 +437,12 @@ def main():
         buffered = len(cell.inputs) == 1
         return (1 + buffered, net)
 
+    # A net is reused only where the patterns set it both ways often enough to tell it from a
+    # rarer function, such as f from f & g with g nearly always 1.
+    def decided(value):
+        ones = bin(value).count("1")
+        return ones >= arguments.min_count and Simulation.WIDTH - ones >= arguments.min_count
+
     # copy of each changed cone down to known functions
     lines = []
     made = {}
@@ -443,7 +456,7 @@ def main():
         if net in ("const0", "const1"):
             raise SystemExit("eco_patch: a changed cone needs a constant, which this stage does not place")
         value = synth_simulation.value(net)
-        if value in by_value:
+        if value in by_value and decided(value):
             best = min(by_value[value], key=preference)
             made[net] = reference(best)
             return made[net]
@@ -465,11 +478,42 @@ def main():
         made[net] = f"net {new_net}"
         return made[net]
 
+    # A change that one two-input gate makes from the endpoint's old function and a function the
+    # layout already has needs no cone: OR where only ones were added, AND where only ones were
+    # taken away, XOR otherwise.
+    def correction(old_net, new_value):
+        old_value = routed_simulation.value(old_net)
+        mask = synth_simulation.mask
+        options = []
+        if old_value & ~new_value & mask == 0:
+            options.append(("OR2x2_ASAP7_75t_L", new_value & ~old_value & mask))
+        if new_value & ~old_value & mask == 0:
+            options.append(("AND2x2_ASAP7_75t_L", new_value | (~old_value & mask)))
+        options.append(("XOR2x2_ASAP7_75t_L", new_value ^ old_value))
+        for master, wanted in options:
+            if wanted in by_value and decided(wanted):
+                side = min(by_value[wanted], key=preference)
+                count[0] += 1
+                new_name = f"{arguments.prefix}_cell_{count[0]}"
+                new_net = f"{arguments.prefix}_net_{count[0]}"
+                lines.append(f"cell {new_name} {master}")
+                lines.append(f"net {new_net}")
+                lines.append(f"connect {new_name} Y net {new_net}")
+                lines.append(f"connect {new_name} A {reference(routed.resolve(old_net))}")
+                lines.append(f"connect {new_name} B {reference(side)}")
+                new_cells.append((new_name, master, f"correction of {old_net} by {side}"))
+                corrected.update((routed.resolve(old_net), side))
+                return f"net {new_net}"
+        return None
+
+    corrected = set()
     rewired = []
     for (name, pin, bit), net, routed_net in sorted(changed):
         if name == "port":
             raise SystemExit(f"eco_patch: output port {pin} changed, which this stage does not patch")
-        source = bring(net)
+        source = correction(routed_net, synth_simulation.value(net)) if arguments.correct else None
+        if source is None:
+            source = bring(net)
         target = f"{name} {pin}" if bit is None else f"{name} {pin} {bit}"
         lines.append(f"rewire {target} {source}")
         rewired.append((name, pin, bit, routed_net))
@@ -479,7 +523,7 @@ def main():
     removed_loads = defaultdict(int)
     for name, pin, bit, routed_net in rewired:
         removed_loads[routed.resolve(routed_net)] += 1
-    used = set()
+    used = set(corrected)
     for source in made.values():
         if source.startswith("pin "):
             parts = source.split()

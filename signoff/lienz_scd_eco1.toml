@@ -98,23 +98,22 @@ reason = "synthesis simplifies the next state of the per-candidate table and its
 
 # ECO 1: the ID register gives the list size
 # The start is the release's routed layout, copied into the ECO's build folder. The patch changes
-# the next state of bits 2:0 of the read data (0x5CD0_0107): 24 cells are added and the 17 gates
-# of the old read-data cones that are left without a load are removed, by name below. Neither
-# moves or resizes a start cell. The router lays the 89 nets that the patch touches again,
-# and may reroute as many of their neighbours.
+# the next state of bits 2:0 of the read data (0x5CD0_0107) with three OR2 gates, each the old
+# read data OR the layout's own decode of the ID address, so no gate is left without a load and
+# none is removed.
+# No start cell moves or changes size. The router lays the 7 nets that the patch touches
+# again, and the bound leaves room for three neighbours that it may move as well.
 [frozen]
 start = "$flow/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_52309_", "_52367_", "_52374_", "_53053_", "_58244_", "_58245_", "_58875_", "_58876_", "_59061_", "_59062_", "_63619_", "_68388_", "_68396_", "_68397_", "_71090_", "_71091_", "_71116_"]
-reason = "gates of the old ID read-data cones, left without a load by the patch and removed"
 
 [[goal]]
 figure = "cells_added"
-max = 24
+max = 3
 
 [[goal]]
 figure = "cells_removed"
-max = 17
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -126,7 +125,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 178
+max = 10
 
 # kept faults of the own checks
 # As for the release, on the ECO's build. The layout databases are held with -o, so make reads them
