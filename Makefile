@@ -46,7 +46,7 @@ FLOW_OUT ?= $(VARIANT_BUILD)/flow
 PROOFS_OUT ?= $(VARIANT_BUILD)/proofs
 RESET_SIM_OUT ?= $(VARIANT_BUILD)/resetsim
 
-.PHONY: all test ci model-test cases cases-check roms-check bench ci-signoff ci-early ci-derivative ci-eco signoff clean
+.PHONY: all test ci model-test eco-patch-test cases cases-check roms-check bench ci-signoff ci-early ci-derivative ci-eco signoff clean
 
 all: test
 
@@ -59,6 +59,10 @@ all: test
 # reference model and its own tests
 model-test:
 	$(PYTHON) model/test_model.py
+
+# small cases of the ECO patch script
+eco-patch-test:
+	$(PYTHON) tests/eco/test_eco_patch.py
 
 # bench vectors of both variants, regenerated from the model
 cases:
@@ -78,7 +82,8 @@ roms-check:
 # what CI runs on every landing
 # The release gets its whole set. The derivative gets its bench, placement, floorplan check,
 # equivalence and early sign-off, while its mutants and coverage run in make signoff.
-ci: model-test cases-check roms-check unit ci-signoff place check-floorplan equiv ci-early reset-sim ci-derivative ci-eco
+ci: model-test cases-check roms-check unit eco-patch-test ci-signoff place check-floorplan equiv ci-early reset-sim \
+    ci-derivative ci-eco
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(VARIANT_BUILD)/signoff/ci
@@ -90,7 +95,8 @@ ci-derivative:
 	$(MAKE) --no-print-directory VARIANT=lienz_scd_l8 bench place check-floorplan equiv ci-early
 
 # The ECOs' patched testbenches on their patched RTL. Their layouts start from the released
-# databases, which only make signoff builds.
+# databases, which only make signoff builds, and their mutants and coverage run there too, since
+# their RTL differs from the releases' in one parameter.
 ci-eco:
 	$(MAKE) --no-print-directory VARIANT=lienz_scd_eco1 bench
 	$(MAKE) --no-print-directory VARIANT=lienz_scd_l8_eco1 bench
