@@ -9,7 +9,10 @@ later by a second reading of the plan, rows 16 to 24 by reading the
 signed-off layout and testbench again before hand-off, and rows 25 to 33 by
 reading release 1.0 as verification and integration leads would. Rows 34 to 38
 come from a review of the list-size-8 derivative's plan before work on it, and
-rows 39 to 42 from reading release 1.1 and its open items. The last column names the testbench run or flow run that covers each row.
+rows 39 to 42 from reading release 1.1 and its open items. Rows 43 to 48 come
+from a review of ECO 1's plan, patches, configurations and scripts, with a trial
+run of its flow. The last column names the testbench run or flow run that
+covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +428,55 @@ rows 39 to 42 from reading release 1.1 and its open items. The last column names
        setup and hold on the final layout.
      - run 37, ``make signoff`` of both macros (runs 40 and 41), release
        runs 42 and 43
+   * - 43
+     - The first ECO 1 patch copied the changed read-data flops' whole cones:
+       24 cells added, 17 removed and 89 nets rerouted on the release (7, 5
+       and 33 on the derivative), although both layouts already hold the
+       decode of the ID address, and the new input of each changed flop is
+       the old one OR that decode. The goals repeated the patch's size, so
+       they bounded nothing.
+     - moderate
+     - The patch script first tries one OR, AND or XOR gate of the old
+       input and a net the layout has. ECO 1 is now three OR2 gates and 7
+       nets on the release and one gate and 3 nets on the derivative, and
+       the goals allow three more rerouted nets than the patch touches.
+     - ECO make signoff of both macros (run 45), ``[frozen]`` figures
+   * - 44
+     - A net was reused on a signature with only 2 to 8 ones in 12,288
+       patterns, where f and f AND g agree whenever g is 1 on those few.
+     - minor
+     - A net is reused only if the patterns set it to 1 and to 0 at least
+       64 times each; otherwise its gate is copied. The sign-off
+       equivalence check against the patched synthesis covers any wrong
+       match.
+     - equiv in ECO make signoff (run 45)
+   * - 45
+     - A change of a clock-gate enable alone was taken for no change,
+       because flops were compared only where D differed.
+     - minor
+     - Every flop is compared by its next state, and a changed enable stops
+       the script.
+     - ``make eco-patch-test`` in CI (case "enable only"), seen failing on
+       the first version of the script
+   * - 46
+     - The dead-gate sweep kept loads by net name, so a port behind an
+       ``assign`` did not keep its driver.
+     - minor
+     - The script refuses netlists with ``assign`` statements. Neither the
+       layout's nor synthesis's netlist has any.
+     - ``make eco-patch-test`` (case "assign")
+   * - 47
+     - The plan gave the ECO's read-data paths the register clock's
+       2.352 ns, but counters and status come from ``core_clk`` flops, so
+       those paths have 1.176 ns.
+     - minor
+     - The plan states the core-clock budget. The worst path through the
+       new gates has over 700 ps of setup slack at SS.
+     - ``make eco-paths`` in ECO make signoff (run 45)
+   * - 48
+     - CI runs only the ECOs' benches, not their mutants or coverage.
+     - minor
+     - Their RTL differs from the releases' in one parameter, and CI's
+       time goal is 20 minutes, so mutants and coverage of the ECOs run in
+       ``make signoff``, as the derivative's do.
+     - ECO make signoff (run 45)
