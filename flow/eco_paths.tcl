@@ -33,9 +33,12 @@ read_spef $spef
 
 set ::clock_tree_built 1
 set ::sdc_mode func
+# reg_clk is divided from core_clk outside the block, so no path joins the two ports, and the timer
+# says so on a layout with a clock tree (STA-1062). Any other warning stops the report.
 sta::with_output_to_variable messages { read_sdc $sdc_file }
-if {[regexp {WARNING} $messages]} {
-    error "eco-paths: $sdc_file gave warnings:\n$messages"
+set other [lsearch -all -inline -regexp [split $messages \n] {WARNING (?!STA-1062\] generated clock reg_clk )}]
+if {[llength $other]} {
+    error "eco-paths: $sdc_file gave warnings:\n[join $other \n]"
 }
 set_propagated_clock [all_clocks]
 
