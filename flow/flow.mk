@@ -426,7 +426,7 @@ ECO_PATHS_OUT ?= $(FLOW_OUT)/eco_paths
 
 .PHONY: eco-paths
 
-eco-paths:
+eco-paths: $(FLOW_SRC)/flow/eco_paths.tcl
 	@mkdir -p $(ECO_PATHS_OUT)
 	@status=0; \
 	for corner in slow fast; do \
