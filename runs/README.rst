@@ -57,6 +57,11 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 41   ``6fce279``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `19_release_1_1_1.rst`_
 42   ``6fce279``  release run         +77.3     0         +9.7       n/a       0      8,876     `19_release_1_1_1.rst`_
 43   ``61128c2``  L8 release run      +55.8     0         +10.3      n/a       0      9,777     `19_release_1_1_1.rst`_
+44   ``26b52f9``  make signoff        +77.3     0         +9.7       n/a       0      8,876     `20_release_1_2.rst`_
+45   ``94a2252``  make signoff, all   +77.3     0         +9.7       n/a       0      8,876     `20_release_1_2.rst`_
+46   ``4b653c0``  frozen netlists     n/a       n/a       n/a        n/a       n/a    n/a       `20_release_1_2.rst`_
+47   ``169cac4``  ECO release run     +77.3     0         +9.7       n/a       0      8,876     `20_release_1_2.rst`_
+48   ``169cac4``  L8 ECO release run  +55.8     0         +10.3      n/a       0      9,777     `20_release_1_2.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
@@ -81,3 +86,4 @@ SRAMs) went through every stage once. That run only proved the plumbing and is n
 .. _17_release_1_0_1.rst: 17_release_1_0_1.rst
 .. _18_list_size_8.rst: 18_list_size_8.rst
 .. _19_release_1_1_1.rst: 19_release_1_1_1.rst
+.. _20_release_1_2.rst: 20_release_1_2.rst

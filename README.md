@@ -8,7 +8,9 @@ fields set up the second-stage decode, and every decoded codeword leaves as a tw
 block also carries a neighbour's 192-bit soft-bit bus through exactly two pipeline registers. It
 is one flat ASAP7 hard macro at 850 MHz with nine SRAM macros. A second macro of the same RTL,
 the list-size-8 derivative `lienz_scd_l8`, decodes with eight paths and ten SRAM macros, for a
-modem that wants the list size of the original plan ([below](#list-size-8-derivative)).
+modem that wants the list size of the original plan ([below](#list-size-8-derivative)). Release
+1.2 is a functional ECO on both frozen layouts that makes the ID register give the list size
+([below](#release-12-eco-1-the-list-size-in-id)).
 
 ![Routed layout](doc/layout.png)
 
@@ -151,6 +153,50 @@ release 1.1's. The excerpts are in [runs/19_release_1_1_1.rst](runs/19_release_1
 | reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 40 |
 | hand-off views | agree with each other and with the layout | functional and shift models at three corners within 3.5 ps (setup, late) and 0.8 ps (hold, early), worst +2.7 ps setup at `bus_in_data[190]` | `make views`, run 40 |
 
+## Release 1.2: ECO 1, the list size in ID
+
+Release 1.2 changes one register on both frozen layouts: `ID` bits 3:0 read the list size, so
+software can tell `lienz_scd` (0x5CD0_0107) from `lienz_scd_l8` (0x5CD0_0108), where releases
+1.0 to 1.1.1 read 0x5CD0_0100 in both ([doc/interface.rst](doc/interface.rst)). It is a
+functional ECO: the RTL and testbench changes are patches in [eco/](eco/README.rst) that make
+applies to a copy, the layout change is a scripted stage on a copy of each release's final
+database, and the releases' own sources are unchanged, so `make` still builds their databases byte
+for byte. Each ECO is a variant of its own, `lienz_scd_eco1` and `lienz_scd_l8_eco1`, with its
+build folder, design description and sign-off configuration, whose `[frozen]` table and goals hold
+the layout to its patch. In both macros the patch is one OR2 gate for each changed read-data flop
+(three in `lienz_scd`, one in `lienz_scd_l8`), taking the old read data and the layout's own
+decode of the ID address. The record is [runs/20_release_1_2.rst](runs/20_release_1_2.rst).
+
+`make signoff` from a new clone (run 45) built all four variants and signed each off: SIGNOFF PASS
+for both releases and both ECOs, with the releases' final DEFs the same as release 1.1.1's. Every
+own script passed on both ECO layouts but `make eco-paths`, whose first version stopped on a
+known constraint warning; mended, it passed on the same layouts. The release runs on the ECO
+builds (runs 47 and 48) caught every kept fault.
+
+| Target | Specification | `lienz_scd_eco1` | `lienz_scd_l8_eco1` |
+|---|---|---|---|
+| `ID` | list size in bits 3:0 | 0x5CD0_0107 in every `ID` read of the bench's eleven runs, RTL and netlists | 0x5CD0_0108, likewise |
+| change against the release | `[frozen]`: ports, pins, pin order, outline, clock tree, placement kept | 3 cells added, 0 removed, resized or moved, 7 nets rerouted | 1 cell added, 0 removed, resized or moved, 3 nets rerouted |
+| core_clk, setup at SS, 5% OCV | 1.176 ns (850 MHz) | +77.3 ps, as the release | +55.8 ps, as the release |
+| hold at FF | 8 ps uncertainty | +9.7 ps, as the release | +10.3 ps, as the release |
+| paths through the new gates | | +754.1 ps setup at SS, +67.2 ps hold at FF (`make eco-paths`) | +752.3 ps and +67.6 ps |
+| scan shift and `scan_en` | 5.0 ns, 40% budget | +343.5 ps setup, +9.7 ps hold; `scan_en` +2,225.9 ps and +17.7 ps | +343.9 ps, +10.3 ps; `scan_en` +2,033.5 ps and +23.2 ps |
+| static IR drop | at most 3% per rail | 1.79% (estimate) | 1.79% (estimate) |
+| power, workload at TT | | 75.3 mW (estimate) | 84.0 mW (estimate) |
+| equivalence | to the patched synthesis and the patched RTL | `equiv` and `rtl` passed | `equiv` and `rtl` passed |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.8% and 98.2%; 26 of 30, 19 of 20 | 98.8% and 98.2%; 27 of 30, 18 of 20 |
+| own scripts | scan shift, reset, floorplan, targets, views | all passed; views in `build/lienz_scd_eco1/flow/views` | all passed; views in `build/lienz_scd_l8_eco1/flow/views` |
+
+Chip integration takes release 1.2's views from the ECO builds: `make views VARIANT=lienz_scd_eco1`
+and `make views VARIANT=lienz_scd_l8_eco1` write the LEF, netlist, Liberty models, SPEF and SDC
+beside each ECO's GDS in `build/lienz_scd_eco1/flow` and `build/lienz_scd_l8_eco1/flow`. Pins,
+outline and port timing are those of the releases (the view check holds each model to its own
+layout), so only the netlist, SPEF and GDS differ from release 1.1.1's.
+
+CI runs the ECOs' patched benches on their patched RTL and the patch script's own cases. It
+leaves the ECO layouts to `make signoff`, which builds them from the releases' databases, and with
+them the ECOs' mutants, coverage, equivalence and own scripts.
+
 ## Releases
 
 Release 1.1.1 is commit `61128c2`. Its RTL, constraints, flow, testbench and sign-off
@@ -245,26 +291,31 @@ clone at `54f1866` with an empty `HOME` in 13.2 minutes.
 The project needs the sign-off command `signoff` on the `PATH`, the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME`, Python 3 with NumPy, Verilator, Yosys and ABC, and the
 tools listed in [tools/README.rst](tools/README.rst). Results go to `build/`, which may be a plain
-folder or a link to a larger disk; a whole `make signoff` needs about 10 GB of memory and 6 GB
-of disk there. The test command, which CI runs, is
+folder or a link to a larger disk. `make signoff` of all four variants filled 19 GB of disk there
+in run 45 (6 GB of it for one macro), and runs its sign-off runs one at a time: two side by side
+ran out of the machine's 47 GB of memory. The test command, which CI runs, is
 
     make ci
 
 It runs the model's own tests, checks the committed cases and ROMs against their generators, runs
-the unit benches and the sign-off command on the sources (lock, design, bench, mutants and
-coverage), builds the layout through
-detailed placement, checks it against the floorplan and scan targets, proves the placed netlist
-equal to the RTL and runs the early sign-off on the placed design. For the derivative it then runs
-the bench, placement, the floorplan check, equivalence and the early sign-off. Other targets:
+the unit benches, the ECO patch script's cases and the sign-off command on the sources (lock,
+design, bench, mutants and coverage), builds the layout through detailed placement, checks it
+against the floorplan and scan targets, proves the placed netlist equal to the RTL and runs the
+early sign-off on the placed design. For the derivative it then runs the bench, placement, the
+floorplan check, equivalence and the early sign-off, and for both ECOs the patched bench on the
+patched RTL. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place`, `make route`, `make eco`, `make gds` | the layout to that stage, in `build/flow`; `eco` is the post-route repair on extracted wires |
 | `VARIANT=lienz_scd_l8` on any target | the same for the list-size-8 derivative, in `build/lienz_scd_l8` |
+| `VARIANT=lienz_scd_eco1`, `VARIANT=lienz_scd_l8_eco1` | ECO 1 of either macro in `build/lienz_scd_eco1` or `build/lienz_scd_l8_eco1`; `make gds` builds the release first, then the patched copy (`make eco-source`), its synthesis, the patch and the ECO stage |
+| `make eco-paths` | an ECO's worst setup at SS and hold at FF through its new gates, with the sign-off extraction |
+| `make eco-patch-test` | small netlist cases of the ECO patch script |
 | `make paths` | the worst paths through survivor selection and the crossbar, at placement and on the final layout with the sign-off extraction |
 | `make views` | the hand-off views: abstract LEF, routed netlist, Liberty models of both modes and SPEF for each corner, SDC of both modes, beside the GDS |
 | `make floorplan-picture` | the placement picture by unit, `doc/floorplan.png` |
-| `make signoff` | every stage to GDS from an emptied `build/flow`, the whole sign-off run, and the project's own scripts, the view check and the `scan_en` report included |
+| `make signoff` | for each of the four variants in turn, releases first: every stage to GDS from an emptied flow folder, the whole sign-off run, and the project's own scripts, the view check, the `scan_en` report and an ECO's path report included; `VARIANT=...` signs off one |
 | `make unit` | the unit benches of the list decoder, the front end and the control units |
 | `make proofs` | the sequential proofs that surviving mutants change no output |
 | `make reset-sim` | the four-state reset simulation of the whole block |
