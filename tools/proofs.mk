@@ -10,11 +10,14 @@ PROOF_BUDGET ?= 1800
 # the command line overrides it.
 PROOFS_lienz_scd ?= crc_column divider_overflow prefrozen_index leaf_low_limit bank_wen
 PROOFS_lienz_scd_l8 ?= crc_column divider_overflow prefrozen_index leaf_low_limit select_load
+# An ECO's draw leaves its release's survivors, in files the ECO does not change.
+PROOFS_lienz_scd_eco1 ?= $(PROOFS_lienz_scd)
+PROOFS_lienz_scd_l8_eco1 ?= $(PROOFS_lienz_scd_l8)
 PROOFS ?= $(PROOFS_$(or $(VARIANT),lienz_scd))
 
 .PHONY: proofs
 
-proofs:
+proofs: $(if $(BASE_VARIANT),eco-source)
 	@test -n "$(strip $(PROOFS))" || { echo "proofs: no proof list for variant $(VARIANT)"; exit 1; }
 	@mkdir -p $(PROOFS_OUT)
 	@status=0; for proof in $(PROOFS); do \
