@@ -368,7 +368,9 @@ def locate(rtlil, spec, prefix):
     elif kind == "output":
         chosen = [c for c in all_cells if c["connect"].get("Y") == "\\" + spec[1]]
     else:
-        chosen = [c for c in all_cells if c["src"] and c["src"].startswith(spec[1])]
+        # An ECO's patched copy of the RTL sits below the build folder, so a path may lead up to rtl/.
+        chosen = [c for c in all_cells if c["src"] and any(
+            part.startswith(spec[1]) or "/" + spec[1] in part for part in c["src"].split("|"))]
         if spec[2]:
             names = aliases(rtlil, spec[2])
             chosen = [c for c in chosen if c["connect"].get("A") in names]
