@@ -135,3 +135,47 @@ and the OR2 adds 47 ps to it::
 The register-by-register comparison with the patched RTL rests on random cycles at 1,140 of
 28,672 points in the release's ECO (1,139 in the release) and 783 of 30,513 in the derivative's (777
 in the release), and the equivalence check against the patched synthesis is complete.
+
+Release runs on the ECO builds (runs 47 and 48)
+-----------------------------------------------
+
+``signoff run ... --release`` on each ECO build of run 45, in the same clone at ``169cac4``, with
+the ECO rows of ``runs/signoff.csv`` that run 45 recorded. Each plants the eight kept faults of its
+configuration: the six of the own checks on the ECO build (scan chain cut, register write held,
+bank across the PE region, SLVT share, two Liberty arcs), the bench's smoke report bit and the
+ECO's own, a patched register file that keeps the frozen ``ID``::
+
+    lienz_scd_eco1     PASS  faults  8 of 8 items passed, 231 s
+                       PASS  record  17 of 17 items passed
+                       SIGNOFF PASS lienz_scd_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    lienz_scd_l8_eco1  RUN48_LINES
+
+A first attempt at run 47 was started beside the derivative's ECO sign-off of run 45, and the
+kernel ended it when the two runs together had used the machine's 47 GB of memory. Run 45's
+derivative ECO went on unharmed. The runs were then made one at a time.
+
+Surviving mutants
+-----------------
+
+Each ECO's mutant draw left the same survivors as its release's draw in run 45, all in files the
+ECO does not change: CRC column bit 19, the divider's overflow flag, lane 7's index bit 3, the
+control survivor ``leaf_low_limit`` and, in the release, bank 1's write enable stuck at 1; in the
+derivative ``select_load`` instead of the write enable. ``make proofs`` now runs on an ECO's
+patched copy with its release's proof list (the proof script had to match source paths below the
+build folder). For the derivative's ECO all five claims are proved
+(``make proofs VARIANT=lienz_scd_l8_eco1``, 18 minutes)::
+
+    crc_column: proved in 85 s         prefrozen_index: proved in 92 s    select_load: proved in 822 s
+    divider_overflow: proved in 10 s   leaf_low_limit: proved in 60 s
+ The release's ECO carries the
+release's undecided ``bank_wen`` claim, and the pending row ``proofs`` names it.
+
+Not checked, and open
+---------------------
+
+- The patch script finds changed endpoints and reusable nets by simulation, not by proof. The
+  sign-off command's equivalence check of each ECO layout against its patched synthesis, and its
+  register-by-register comparison with the patched RTL, are what show the patch right.
+- ``bank_wen`` stays undecided in the release and its ECO (pending row ``proofs``).
+- SRAM timing, power and IR drop rest on typical-only views (estimates), DRC is sampled and LVS is
+  a metal trace, as for the releases.

@@ -33,9 +33,13 @@ Release 1.1.1 is signed off for `lienz_scd`. `make signoff` from an empty build 
 with 30 checks passed and four not applicable, and every own script passed. The release run of
 the sign-off command on the same build (run 42) ended in SIGNOFF PASS with the seven kept faults
 of the own checks caught. The excerpts are in
-[runs/19_release_1_1_1.rst](runs/19_release_1_1_1.rst).
+[runs/19_release_1_1_1.rst](runs/19_release_1_1_1.rst). Release 1.2 keeps this layout as the
+start of its ECO, and `make signoff` of all four variants in a new clone (run 45) rebuilt it with
+the same final DEF and signed it off again with the same figures. The ECO macro's own figures are
+in [Release 1.2](#release-12-eco-1-the-list-size-in-id).
 [signoff/pending](signoff/pending) holds one row of the project's own, for the surviving mutant
-without a proof, which the sign-off command does not judge.
+without a proof, which the sign-off command does not judge. The release's ECO carries the same
+survivor.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
