@@ -336,6 +336,15 @@ Hand-off views
 stage into ``build/flow/views``, beside the GDS in ``build/flow``. A checkout
 of the release commit rebuilds the same views with ``make views`` alone.
 
+From release 1.2 on, the chip takes the views of the ECO builds:
+``make views VARIANT=lienz_scd_eco1`` writes them into
+``build/lienz_scd_eco1/flow/views``, beside that ECO's GDS, and
+``VARIANT=lienz_scd_l8_eco1`` does the same for the derivative. ``make`` first
+rebuilds the frozen release's layout and then applies the ECO to it. The LEF,
+pins, port timing and SDC are the release's, and the view check holds each
+Liberty model to the ECO layout's own port timing. The netlist, SPEF and GDS
+carry the ECO's added gates.
+
 .. list-table::
    :header-rows: 1
 

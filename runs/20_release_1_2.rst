@@ -148,7 +148,9 @@ ECO's own, a patched register file that keeps the frozen ``ID``::
     lienz_scd_eco1     PASS  faults  8 of 8 items passed, 231 s
                        PASS  record  17 of 17 items passed
                        SIGNOFF PASS lienz_scd_eco1: 31 passed; not applicable: antenna, rebuilt, levels
-    lienz_scd_l8_eco1  RUN48_LINES
+    lienz_scd_l8_eco1  PASS  faults  8 of 8 items passed, 263 s
+                       PASS  record  17 of 17 items passed
+                       SIGNOFF PASS lienz_scd_l8_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
 A first attempt at run 47 was started beside the derivative's ECO sign-off of run 45, and the
 kernel ended it when the two runs together had used the machine's 47 GB of memory. Run 45's
