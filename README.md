@@ -203,6 +203,22 @@ them the ECOs' mutants, coverage, equivalence and own scripts.
 
 ## Releases
 
+Release 1.2 is commit `35de0e6`. It adds ECO 1 of both macros beside the frozen releases, whose
+RTL, testbench, constraints and layout scripts it leaves unchanged. `make signoff` in a new clone
+(run 45) signed off all four variants, the ECOs at `94a2252`; `33cea7a` and `169cac4` mend the
+ECO's path report, which then passed on the same layouts, and the release runs on both ECO builds
+at `169cac4` (runs 47 and 48) caught every kept fault. Later commits change the mutant proofs'
+path matching and proof lists, documents and records. What 1.2 changed:
+
+- `ID` bits 3:0 read the list size (0x5CD0_0107, 0x5CD0_0108), by the patches in `eco/eco1` and a
+  scripted ECO stage on each release's routed database: one OR2 gate per changed read-data flop.
+- The variants `lienz_scd_eco1` and `lienz_scd_l8_eco1`, their sign-off configurations with the
+  locked limits, `[frozen]` tables and goals, and their kept faults.
+- `make signoff` without a variant signs off all four; `make eco-paths`, `make eco-source` and
+  `make eco-patch-test` are new.
+- The model returns each register-map revision's `ID`, and the interface specification and
+  integration notes give both values.
+
 Release 1.1.1 is commit `61128c2`. Its RTL, constraints, flow, testbench and sign-off
 configurations are those of `6fce279`, where `make signoff` from an empty build folder signed off
 the release `lienz_scd` (run 41) and the release run on that build caught all seven kept faults
@@ -262,7 +278,10 @@ derivative's bench, placement, floorplan check, equivalence and early sign-off a
 took 13.6 minutes in a new clone at `d7d9495` with an empty `HOME`, and `make signoff
 VARIANT=lienz_scd_l8` took about 32 minutes (run 35). At release 1.1.1 `make signoff` took 27
 minutes for the release (run 39) and 24 for the derivative (run 40), and `.ci/run` passed in a new
-clone at `54f1866` with an empty `HOME` in 13.2 minutes.
+clone at `54f1866` with an empty `HOME` in 13.2 minutes. At release 1.2 `make signoff` of all four
+variants took 123 minutes in a new clone (run 45), and `.ci/run`, with the ECOs' benches and the
+patch script's cases added, passed in a new clone at `c907194` with an empty `HOME` in 15.7
+minutes.
 
 ## Documents
 
