@@ -38,7 +38,11 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 # clock gates
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+# One gate for each enable, however many registers share it: the tree stage builds the branch
+# behind a gate. Split into gates of seven registers or fewer, as the default drive estimate had
+# it in release 1.2, the enables took 1,311 gates where 642 served, and their clock pins were most
+# of the ungated tree's load.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 512 -free_trees
 
 # The survivor-select cone keeps its module name in the flat netlist, so the layout can find it.
 set_keep_hierarchy -in_place scd_survivor_select*

@@ -8,7 +8,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 RUN_SYNTH = gatesyn $(SYNTH_SCRIPT)
 
 # place and route, which runs the OpenROAD scripts in flow/
-RUN_LAYOUT = laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS)
+# tools/layout.tcl holds the options of its own that the layout stages take (flow/settings.tcl).
+RUN_LAYOUT = LAYOUT_HOOKS=tools/layout.tcl laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS)
 
 # gate-level simulation: $(call netlist_sim,FILE_LIST,TOP,PLUSARGS)
 # The netlist starts from X, with the cells' specify blocks off.
@@ -24,7 +25,7 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 # written from the committed RTL with the variant's defines, with synthesis's stages as hints. eqcheck refuses paths through
 # a link and inputs in its own folder, so it runs in the real build folder with inputs one below.
 FLOW_OUT ?= build/flow
-EQUIV_LIBS = $(foreach vt,LVT SLVT,\
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,\
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
