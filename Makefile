@@ -46,7 +46,7 @@ FLOW_OUT ?= $(VARIANT_BUILD)/flow
 PROOFS_OUT ?= $(VARIANT_BUILD)/proofs
 RESET_SIM_OUT ?= $(VARIANT_BUILD)/resetsim
 
-.PHONY: all test ci model-test eco-patch-test cases cases-check roms-check bench ci-signoff ci-early ci-derivative ci-eco signoff clean
+.PHONY: all test ci model-test eco-patch-test hold-count-test cases cases-check roms-check bench ci-signoff ci-early ci-derivative ci-eco signoff clean
 
 all: test
 
@@ -63,6 +63,10 @@ model-test:
 # small cases of the ECO patch script
 eco-patch-test:
 	$(PYTHON) tests/eco/test_eco_patch.py
+
+# small cases of the hold-repair count of make targets
+hold-count-test:
+	$(PYTHON) tests/targets/test_hold_count.py
 
 # bench vectors of both variants, regenerated from the model
 cases:
@@ -82,7 +86,7 @@ roms-check:
 # what CI runs on every landing
 # The release gets its whole set. The derivative gets its bench, placement, floorplan check,
 # equivalence and early sign-off, while its mutants and coverage run in make signoff.
-ci: model-test cases-check roms-check unit eco-patch-test ci-signoff place check-floorplan equiv ci-early reset-sim \
+ci: model-test cases-check roms-check unit eco-patch-test hold-count-test ci-signoff place check-floorplan equiv ci-early reset-sim \
     ci-derivative ci-eco
 
 ci-signoff:

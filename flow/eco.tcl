@@ -24,7 +24,7 @@ close $sink
 proc corner_libraries {pvt} {
     global lib_dir
     set files {}
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT RVT SLVT} {
         lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz \
             $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz \
             $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz \
@@ -114,7 +114,7 @@ if {$reach > $port_buffer_reach} {
 
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -setup_margin 0
+repair_hold 0
 
 set changed {}
 foreach inst [$block getInsts] {

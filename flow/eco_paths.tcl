@@ -20,7 +20,7 @@ set pvt [dict get {slow SS fast FF} $corner]
 
 read_db $flow_out/final.odb
 define_corners $corner
-foreach vt {LVT SLVT} {
+foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz

@@ -72,7 +72,7 @@ define run_stage
 endef
 
 STAGE_COMMON := $(FLOW_SRC)/flow/settings.tcl $(FLOW_SRC)/flow/settings_$(LAYOUT_VARIANT).tcl \
-    $(FLOW_SRC)/constraints/lienz_scd.sdc
+    $(FLOW_SRC)/constraints/lienz_scd.sdc $(FLOW_SRC)/tools/layout.tcl
 
 ifeq ($(BASE_VARIANT),)
 
@@ -145,7 +145,7 @@ else
 BASE_FLOW_OUT := $(BUILD_$(BASE_VARIANT))/flow
 ECO_PATCHED := $(VARIANT_BUILD)/patched
 ECO_START := final.odb final.def final.v 1_floorplan.odb floorplan.json scan_chains.txt
-ECO_LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
+ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
     INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
     OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
     $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_128x64.lib fakeregfile_128x64.lib)
@@ -226,7 +226,7 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def $(FLOW_SRC)/flow/picture.tcl
 
 # placement picture by unit, committed as doc/floorplan.png
 FLOORPLAN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-    asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
+    asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
 
 .PHONY: floorplan-picture
 
@@ -287,12 +287,22 @@ TARGETS_OUT ?= $(FLOW_OUT)/targets
 TARGETS_CORNERS := slow typical fast
 TARGETS_SDC ?= $(FLOW_SRC)/constraints/lienz_scd.sdc
 
+# Hold-repair cells may be at most half of release 1.2's (7,055 in the release, 7,060 in the
+# derivative). An ECO counts its release's stages and its own patch.
+HOLD_CELLS_LIMIT_lienz_scd := 3527
+HOLD_CELLS_LIMIT_lienz_scd_l8 := 3530
+HOLD_STAGES_FROM := $(if $(BASE_VARIANT),$(BASE_FLOW_OUT),$(FLOW_OUT))
+HOLD_STAGES := tree=$(HOLD_STAGES_FROM)/7_clock_tree.def routing=$(HOLD_STAGES_FROM)/8_route.def \
+    eco=$(HOLD_STAGES_FROM)/9_eco.def $(if $(BASE_VARIANT),functional_eco=$(FLOW_OUT)/final.def)
+
 .PHONY: targets
 
 targets:
 	@mkdir -p $(TARGETS_OUT)
 	@rm -f $(TARGETS_OUT)/*.log $(TARGETS_OUT)/targets.rpt
 	@status=0; \
+	$(PYTHON) scripts/hold_count.py --final $(FLOW_OUT)/final.def $(addprefix --stage ,$(HOLD_STAGES)) \
+	    --limit $(HOLD_CELLS_LIMIT_$(LAYOUT_VARIANT)) > $(TARGETS_OUT)/hold_cells.log 2>&1 || status=1; \
 	for stage in 1_floorplan final; do \
 	    FLOW_VARIANT=$(LAYOUT_VARIANT) TARGETS_DB=$(FLOW_OUT)/$$stage.odb $(RUN_LAYOUT) flow/targets.tcl \
 	        > $(TARGETS_OUT)/$$stage.log 2>&1 || status=1; \
@@ -302,10 +312,10 @@ targets:
 	        $(RUN_LAYOUT) flow/targets.tcl > $(TARGETS_OUT)/$$corner.log 2>&1 || status=1; \
 	done; \
 	grep -h '^Targets:' $(TARGETS_OUT)/1_floorplan.log $(TARGETS_OUT)/final.log \
-	    $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_OUT)/$(corner).log) > $(TARGETS_OUT)/targets.rpt; \
-	cat $(TARGETS_OUT)/targets.rpt; grep -h 'targets:' $(TARGETS_OUT)/*.log; \
+	    $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_OUT)/$(corner).log) $(TARGETS_OUT)/hold_cells.log > $(TARGETS_OUT)/targets.rpt; \
+	cat $(TARGETS_OUT)/targets.rpt; grep -h 'targets:\|hold count:' $(TARGETS_OUT)/*.log; \
 	lines=$$(wc -l < $(TARGETS_OUT)/targets.rpt); \
-	if [ $$status -eq 0 ] && [ $$lines -eq $$((2 + 2 * $(words $(TARGETS_CORNERS)))) ]; then echo "targets: pass"; \
+	if [ $$status -eq 0 ] && [ $$lines -eq $$((3 + 2 * $(words $(TARGETS_CORNERS)))) ]; then echo "targets: pass"; \
 	else echo "targets: FAIL (see $(TARGETS_OUT))"; exit 1; fi
 
 # full sign-off from a clean build

@@ -21,6 +21,7 @@ def main(def_file, gds_file):
     lefdef.lef_files = [os.path.join(lef, name) for name in (
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram7_128x64.lef",
         "fakeregfile_128x64.lef",
@@ -31,6 +32,7 @@ def main(def_file, gds_file):
     gds = os.path.join(PLATFORM, "gds")
     lefdef.macro_layout_files = [os.path.join(gds, name) for name in (
         "asap7sc7p5t_28_L_220121a.gds",
+        "asap7sc7p5t_28_R_220121a.gds",
         "asap7sc7p5t_28_SL_220121a.gds",
     )]
     options.lefdef_config = lefdef

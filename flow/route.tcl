@@ -13,7 +13,14 @@ global_route -congestion_report_file $flow_out/8_route.congestion.rpt
 
 # repair on global routes
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $setup_margin
+
+# power recovery
+# Cells on paths with slack beyond the setup margin are made smaller or moved to RVT. Both
+# change delays, so hold is repaired again after it.
+repair_timing -recover_power 100 -setup_margin $setup_margin
+repair_hold $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $flow_out/8_route.congestion.rpt

@@ -22,7 +22,7 @@ read_db $layout
 set library_corner [expr {$corner eq "" ? "slow" : $corner}]
 set pvt [dict get {slow SS typical TT fast FF} $library_corner]
 define_corners $library_corner
-foreach vt {LVT SLVT} {
+foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz

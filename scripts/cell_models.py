@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gate-level simulation models of the LVT and SLVT cells, made from the kit's RVT models."""
+"""Gate-level simulation models of the LVT, RVT and SLVT cells, made from the kit's RVT models."""
 
 import argparse
 import pathlib
@@ -37,10 +37,10 @@ def main():
     with open(args.out, "w") as out:
         out.write("`timescale 1ns/10ps\n")
         out.writelines(primitives.values())
-        for suffix in ("_L", "_SL"):
+        for suffix in ("_L", "_R", "_SL"):
             for name, text in modules:
                 out.write(re.sub(rf"\b{name}\b", name[:-2] + suffix, text))
-    print(f"cell models: {len(modules)} cells in LVT and SLVT, {len(primitives)} primitives, in {args.out}")
+    print(f"cell models: {len(modules)} cells in LVT, RVT and SLVT, {len(primitives)} primitives, in {args.out}")
 
 
 if __name__ == "__main__":

@@ -13,7 +13,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     incr cells
     set name [$master getName]
-    if {$cells % 5 > 1 || ![string match *_L $name]} {
+    if {$cells % 5 > 1 || ![regexp {_[LR]$} $name]} {
         continue
     }
     set twin [$db findMaster [string range $name 0 end-2]_SL]
