@@ -95,6 +95,17 @@ reason = "the registers are 32-bit words, so the byte offset inside a word is no
 registers = ["u_sequencer.param_valid", "u_sequencer.param_format", "u_sequencer.param_e2", "u_sequencer.u_descriptor.entry_valid_q", "u_sequencer.u_descriptor.entry_format_q", "u_sequencer.u_descriptor.entry_e2_q"]
 reason = "synthesis simplifies the next state of the per-candidate table and its lookup where no output depends on it, which a register-by-register comparison cannot follow; the sequential proof of the placed netlist against the RTL passes"
 
+# power and area recovery
+# Release 1.3 holds power on the sign-off workload at least 3% under release 1.2's, and cell area
+# at or under it (83.97 mW and 9,777 um2 in release 1.2).
+[[goal]]
+figure = "power_mw"
+max = 81.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9777.2
+
 # kept faults of the own checks
 # Each damages a copy of the routed build or the sources and runs the check from make. The layout
 # databases are held with -o, so make reads them but never rebuilds them in the copy.
