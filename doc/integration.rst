@@ -345,6 +345,13 @@ pins, port timing and SDC are the release's, and the view check holds each
 Liberty model to the ECO layout's own port timing. The netlist, SPEF and GDS
 carry the ECO's added gates.
 
+From release 1.3 the layout also uses the kit's RVT cells: most flops and
+clock gates, the hold-repair delay cells and much of the logic are RVT, and
+SLVT stays in the survivor-select cone. Every view was timed with the LVT, RVT
+and SLVT libraries of its corner, and a chip timer that reads the netlist with
+the SPEF needs all three as well. The GDS and LEF are drawn from the kit's
+cell layouts of all three.
+
 .. list-table::
    :header-rows: 1
 
@@ -504,6 +511,57 @@ input interface are 86.5 ps on the LLR stream (``llr_data[22]``), 87.2 ps on
 the bus entry (``bus_in_data[9]``), 80.9 ps on ``rpt_ready`` and 63.3 ps on
 AXI4-Lite (``axi_araddr[7]``, to ``reg_clk``). In shift mode the fast model asks
 83.4 ps at ``scan_in[12]`` and 59.2 ps at ``scan_en``.
+
+Register names in the derivative's netlist
+------------------------------------------
+
+Eight path-state arrays of the derivative carry other flop names in its
+netlist than in the release's. Synthesis names a flop of an unpacked array by
+element and bit. The derivative's netlist instead names these flops as our
+sign-off command reads the RTL, so that its register check pairs them, and
+``flow/array_names.py`` renames them after synthesis. A chip team's
+equivalence or ECO tool that pairs registers by name must map them the same
+way. The rule takes the array's declared shape at eight paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array (in ``u_list_decoder``)
+     - Element shape
+     - Netlist name of element ``[k][i]`` bit ``b``
+     - Example
+   * - ``llr1``
+     - 8 x 2 x 7 bits
+     - ``llr1[k][(1 - i) * 7 + b]``
+     - ``llr1[7][0][5]`` is ``llr1[7][12]``
+   * - ``llr2``
+     - 8 x 4 x 7 bits
+     - ``llr2[k][(3 - i) * 7 + b]``
+     - ``llr2[0][3][2]`` is ``llr2[0][2]``
+   * - ``pe_hold``
+     - 8 x 4 x 7 bits
+     - ``pe_hold[((7 - k) * 4 + 3 - i) * 7 + b]``
+     - ``pe_hold[0][0][0]`` is ``pe_hold[217]``
+   * - ``ps_ptr``
+     - 8 x 27 bits
+     - ``ps_ptr[(7 - k) * 27 + j]`` for bit ``j``
+     - ``ps_ptr[0][1]`` is ``ps_ptr[190]``
+   * - ``ps_select_issued``, ``row_select_issued``
+     - 8 x 8 bits
+     - ``NAME[(7 - k) * 8 + j]``
+     - ``ps_select_issued[1][0]`` is ``ps_select_issued[48]``
+   * - ``u_crc.syndrome``
+     - 8 x 24 bits
+     - ``syndrome[(7 - k) * 24 + j]``
+     - ``syndrome[7][0]`` is ``syndrome[0]``
+   * - ``u_survivor_select.cand_metric``
+     - 16 x 12 bits
+     - ``cand_metric[(15 - k) * 12 + j]``
+     - ``cand_metric[0][11]`` is ``cand_metric[191]``
+
+Each name keeps the cell kind that synthesis appends after a ``$``, as in
+``u_list_decoder.llr1[7][12]$_DFFE_PP_``. ``array_names.py --back`` turns a
+netlist's names back into synthesis's. The release keeps synthesis's names.
 
 The derivative's view check passes at every compared point, ``scan_en``
 included: the ECO stage puts a buffer at the pin of ``scan_en``, so the shift

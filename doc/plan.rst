@@ -1112,6 +1112,88 @@ macro at 0.63 V. The two bank groups (12 mW west and 9 mW east, each in about
 17 x 70 um) are the densest loads, so the strap pitch is set over them first.
 Cell power comes from the activity of the workload run.
 
+Clock trees
+===========
+
+Both clocks come in on ports of their own. ``reg_clk`` is ``core_clk`` divided
+by two outside the block with aligned rising edges, so the two trees share no
+branch, and a path between them gets no clock reconvergence pessimism removal
+and the constraints' 33 ps of hold uncertainty instead of 8 ps. Built alone,
+the ``reg_clk`` tree is much smaller and reaches its registers early. In
+release 1.2 it arrived about 60 ps before ``core_clk`` at the fast corner and
+100 ps before it at the slow one. The configuration flops of ``u_regs`` feed
+the ``record_*`` registers of ``u_sequencer`` through a single inverter, so
+896 of those paths failed hold by up to 72 ps before repair and took 2,800
+hold cells.
+
+From release 1.3 the tree stage balances the two trees. After the trees are
+built, a chain of ``BUFx4`` cells at the root of ``reg_clk`` brings its mean
+arrival at the registers within 5 ps of ``core_clk``'s at the fast corner. It
+took three buffers in the release and two in the derivative.
+
+The tree is built to a clock slew at the registers of about 65 ps at the
+slow corner (``set_max_transition`` of 85 ps on clock paths, which the tree
+builder aims at four fifths of). That is about 41 ps at the typical corner,
+against the 60 ps limit. Sharper edges took more and larger buffers. The tree
+uses ``BUFx4`` and ``BUFx8``, with a ``BUFx12`` at each root.
+
+Synthesis gives every enable one clock gate, and the tree stage builds the
+branch behind each gate. In release 1.2 synthesis had split the enables into
+gates of seven registers or fewer, 1,311 gates for 642 enables, and the clock
+pins of the gates (2.27 fF each, against 0.49 fF for a flop) were most of the
+load on the ungated tree. Sets of two and three bits are gated as well. Gates
+stay at ``ICGx1`` to ``ICGx3``, since ``ICGx8DC`` has a 6.17 fF clock pin.
+
+Hold repair
+===========
+
+Hold is closed at the fast corner with the constraints' uncertainty and
+derate and one margin of 3 ps on top, set once in the flow's settings. The
+post-route ECO stage repairs last, on extracted wires, and in release 1.2 its
+worst fast-corner hold was within 0.4 ps of the sign-off command's, so 3 ps
+covers the difference with room. The tree stage and the repair on global
+routes use the same margin. Each repair fixes only the ends under the margin.
+The ECO stage still times the ideal mode, where inputs have no driving cell,
+so hold at the input ports holds against any neighbour.
+
+Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in LVT
+and RVT, which the platform's list of unused cells bars along with the other
+fractional-drive cells. One of them gives the delay of several ``BUFx2`` in
+less area, and the router took them without violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold-repair cells
+     - Release 1.2
+     - Release 1.3
+   * - ``lienz_scd``
+     - 7,055 (5,195 tree, 824 routing, 1,036 ECO)
+     - see the run record Release 1.3
+   * - ``lienz_scd_l8``
+     - 7,060 (4,995 tree, 947 routing, 1,118 ECO)
+     - see the run record Release 1.3
+
+``make targets`` counts the hold-repair cells of the final layout by stage
+and fails above half of release 1.2's count (3,527 and 3,530).
+
+Threshold voltages and power
+============================
+
+The layout reads the LVT, RVT and SLVT libraries of the kit in every stage,
+and so do the hand-off views, the targets and the timing scripts. SLVT stays
+in the survivor-select cone. Elsewhere repair sizes cells and moves them to
+RVT where slack allows, and keeps 25 ps of setup in hand at its own estimates,
+since the sign-off command read about 10 ps more setup than the post-route
+estimate. The worst setup at SS must stay at +25 ps or more.
+
+The SRAMs take most of the power. Of 75.3 mW on the sign-off workload in
+release 1.2, 38.1 mW is the SRAMs' Liberty power and 27.0 mW the 3 mW a macro
+that the specification adds, so the standard cells spent 10.2 mW. The clock
+network (tree buffers and clock gates) was 4.1 mW of that and the registers
+2.6 mW. Release 1.3 aims at 3% less power on each macro and no more cell area
+than release 1.2, as goals in each macro's sign-off configuration.
+
 Derivative: list size 8
 =======================
 

@@ -28,6 +28,10 @@ shade), and marks the pins of each interface and the through-bus corridor on the
 
 ## Targets and results
 
+Release 1.2 (commit `35de0e6`) is the signed-off release of both macros and their ECOs, and the
+figures below are its own. Main is working towards release 1.3, which recovers power and area
+with the same RTL, constraints, outlines and pins: its layouts are in progress and not signed off.
+
 Release 1.1.1 is signed off for `lienz_scd`. `make signoff` from an empty build folder at commit
 `6fce279` (run 41 in [runs/](runs/README.rst)) built the layout to GDS, ended in SIGNOFF PASS
 with 30 checks passed and four not applicable, and every own script passed. The release run of
