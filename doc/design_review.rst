@@ -480,3 +480,63 @@ covers each row.
        time goal is 20 minutes, so mutants and coverage of the ECOs run in
        ``make signoff``, as the derivative's do.
      - ECO make signoff (run 45)
+   * - 49
+     - Hold was repaired three times with margins of 10, 5 and 10 ps, and no
+       document gave a reason for any of them.
+     - major
+     - One margin of 3 ps over the constraints' uncertainty and derate, set
+       once in the flow's settings and derived in the plan's Hold repair.
+     - release 1.3 make signoff (run 52), hold at every corner
+   * - 50
+     - ``reg_clk``'s tree reached its registers 60 ps (FF) to 100 ps (SS)
+       before ``core_clk``'s, and 896 crossing paths took 2,800 hold cells.
+     - major
+     - The tree stage balances the mean arrivals with buffers at
+       ``reg_clk``'s root.
+     - analysis (run 49), ``make targets`` latencies in run 52
+   * - 51
+     - Hold repair padded ends that already met the margin: 824 cells for 15
+       ends at global routing, 1,036 for 109 in the ECO stage.
+     - major
+     - Hold repair fixes only the ends under the margin (the router's own
+       option, in tools/).
+     - hold-cell count of ``make targets`` in run 52
+   * - 52
+     - The platform's list of unused cells barred the kit's delay cells, so
+       hold repair chained ``BUFx2``; with them free everywhere, repair took
+       them as port buffers.
+     - minor
+     - The delay cells are free in hold repair alone.
+     - trials rm2 and n (run 51), view check in run 52
+   * - 53
+     - No RVT library was read, though the specification bars only SLVT.
+     - major
+     - Every layout stage, the views and the timing scripts read RVT.
+     - run 52, views of all four builds
+   * - 54
+     - Synthesis split 642 enables into 1,311 clock gates of seven registers
+       or fewer, and repair sized 239 of them up to ``ICGx8DC``. Their clock
+       pins were most of the ungated tree's load.
+     - major
+     - One gate per enable, sets of two bits gated, and gates kept at
+       ``ICGx1`` to ``ICGx3``.
+     - power in run 52
+   * - 55
+     - Power was recorded without a breakdown.
+     - minor
+     - ``scripts/analysis/power_groups.py`` splits the sign-off run's
+       per-instance power, and the run record gives it for both releases.
+     - runs 49 and 52
+   * - 56
+     - Input port buffers stood up to 75 um from their pins, where the model
+       writer's pin-wire term made the bus entry's setup models read 4.4 ps
+       optimistic.
+     - major
+     - Input buffers are held at their pins through global placement.
+     - view check (``make views``) in run 52
+   * - 57
+     - The integration notes did not say how the derivative's renamed
+       path-state arrays name their flops.
+     - minor
+     - The integration notes give the rule and an example for each array.
+     - the notes' section Register names in the derivative's netlist

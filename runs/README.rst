@@ -62,6 +62,9 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 46   ``4b653c0``  frozen netlists     n/a       n/a       n/a        n/a       n/a    n/a       `20_release_1_2.rst`_
 47   ``169cac4``  ECO release run     +77.3     0         +9.7       n/a       0      8,876     `20_release_1_2.rst`_
 48   ``169cac4``  L8 ECO release run  +55.8     0         +10.3      n/a       0      9,777     `20_release_1_2.rst`_
+49   ``35de0e6``  analysis of 1.2     +77.3     0         +9.7       n/a       0      8,876     `21_release_1_3.rst`_
+50   ``35de0e6``  trials, release     +44.0     0         +2.1       n/a       0      n/a       `21_release_1_3.rst`_
+51   ``35de0e6``  trials, L8          +47.0     0         +2.2       n/a       0      n/a       `21_release_1_3.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
@@ -87,3 +90,4 @@ SRAMs) went through every stage once. That run only proved the plumbing and is n
 .. _18_list_size_8.rst: 18_list_size_8.rst
 .. _19_release_1_1_1.rst: 19_release_1_1_1.rst
 .. _20_release_1_2.rst: 20_release_1_2.rst
+.. _21_release_1_3.rst: 21_release_1_3.rst
