@@ -24,7 +24,7 @@ UNITS = [
 # cells of no unit, by instance prefix
 NEUTRAL = [
     ("filler, tap and row-end cells", ("FILLER_", "TAP_", "PHY_EDGE_"), 0xE6E6E6),
-    ("clock tree, reset synchronizers", ("clkbuf_", "clkload", "u_core_rst_sync.", "u_reg_rst_sync."), 0x666666),
+    ("clock tree, reset synchronizers", ("clkbuf_", "clkload", "clkbal_", "u_core_rst_sync.", "u_reg_rst_sync."), 0x666666),
     ("repair buffers", ("hold", "rebuffer", "load_slew", "input", "output", "split", "wire", "scan_en_port_buffer"),
      0xAAAAAA),
 ]
@@ -455,7 +455,7 @@ def main():
     for index, (title, prefix, color) in enumerate(UNITS):
         detail = prefix + (", the rest" if prefix == "u_list_decoder" else "")
         entries.append(([named_shapes[index], traced_shapes[index]], title, detail))
-    details = ["FILLER, TAP, PHY_EDGE", "clkbuf, u_*_rst_sync",
+    details = ["FILLER, TAP, PHY_EDGE", "clkbuf, clkbal, u_*_rst_sync",
                f"hold, rebuffer, input, output ({counts['untraced']} untraced)"]
     for index, (title, _, _) in enumerate(NEUTRAL):
         entries.append(([neutral_shapes[index]], title, details[index]))
