@@ -136,7 +136,7 @@ name = "slvt_share"
 build = "make --no-print-directory --eval 'slvt-fault: ; @$(RUN_LAYOUT) tests/faults/slvt_share.tcl' slvt-fault TOOL_THREADS=4"
 command = "make targets TOOL_THREADS=4"
 says = "SLVT share"
-needs = ["build/flow/1_floorplan.odb", "build/flow/final.odb"]
+needs = ["build/flow/1_floorplan.odb", "build/flow/final.odb", "build/flow/final.def", "build/flow/7_clock_tree.def", "build/flow/8_route.def", "build/flow/9_eco.def"]
 release = true
 
 [[fault]]

@@ -157,7 +157,7 @@ name = "slvt_share"
 build = "make --no-print-directory VARIANT=lienz_scd_l8_eco1 --eval 'slvt-fault: ; @FLOW_OUT=$(FLOW_OUT) $(RUN_LAYOUT) tests/faults/slvt_share.tcl' slvt-fault TOOL_THREADS=4"
 command = "make VARIANT=lienz_scd_l8_eco1 targets TOOL_THREADS=4"
 says = "SLVT share"
-needs = ["build/lienz_scd_l8_eco1/flow/1_floorplan.odb", "build/lienz_scd_l8_eco1/flow/final.odb"]
+needs = ["build/lienz_scd_l8_eco1/flow/1_floorplan.odb", "build/lienz_scd_l8_eco1/flow/final.odb", "build/lienz_scd_l8_eco1/flow/final.def", "build/lienz_scd_l8/flow/7_clock_tree.def", "build/lienz_scd_l8/flow/8_route.def", "build/lienz_scd_l8/flow/9_eco.def"]
 release = true
 
 [[fault]]
