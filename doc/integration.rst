@@ -118,11 +118,14 @@ mode, counted from the mean clock arrival at the block's registers. The block
 meets them with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load on every port.
 The hold column is the hold time that the fast-corner Liberty model asks at
 the worst pin of each input interface, counted from the clock edge at the
-block's clock pin (run 25). The model is built with no driving cell on
+block's clock pin (run 52, release 1.3). The model is built with no driving cell on
 any port, so it also holds for a neighbour stronger than BUFx4, and a chip
 clock tree balanced to the block's insertion delay covers it. Inside the block,
 hold at every input register passes at FF with the BUFx4 driver and with an
 ideal input edge alike, because the post-route ECO stage repairs both.
+From release 1.3 these hold times are 9 to 50 ps above release 1.2's,
+because hold repair no longer pads input paths beyond its single 3 ps margin.
+They stay below the mean insertion delay of the block's tree at FF (151 ps).
 
 .. list-table::
    :header-rows: 1
@@ -136,12 +139,12 @@ ideal input edge alike, because the post-route ECO stage repairs both.
      - ``core_clk``
      - 530 ps
      - 530 ps
-     - 78.5 ps (``llr_cand[0]``)
+     - 99.0 ps (``llr_cand[4]``)
    * - Bus entry
      - ``core_clk``
      - 640 ps
      -
-     - 76.5 ps (``bus_in_data[63]``)
+     - 85.9 ps (``bus_in_data[103]``)
    * - Bus exit
      - ``core_clk``
      -
@@ -151,12 +154,12 @@ ideal input edge alike, because the post-route ECO stage repairs both.
      - ``core_clk``
      - 590 ps
      - 590 ps
-     - 74.4 ps (``rpt_ready``)
+     - 89.7 ps (``rpt_ready``)
    * - AXI4-Lite
      - ``reg_clk``
      - 1,180 ps
      - 1,180 ps
-     - 56.2 ps (``axi_wdata[1]``, to ``reg_clk``)
+     - 105.7 ps (``axi_awaddr[6]``, to ``reg_clk``)
    * - Scan, shift mode
      - both
      - 40% of the period
@@ -169,12 +172,12 @@ Power
 The supply pins are the block's M9 straps, 1.6 um wide, ``VDD`` and ``VSS``
 alternating at a pitch of 21.6 um over the whole die. The chip connects its
 grid to every strap from above. The static IR drop inside the block, from the
-M9 straps to the cells and SRAMs, is 1.79% on ``VDD`` and 1.71% on ``VSS`` with every strap held
-at the ideal supply and every SRAM counted at 3 mW (run 25). The budget is 3%
+M9 straps to the cells and SRAMs, is 1.78% on ``VDD`` and 1.71% on ``VSS`` with every strap held
+at the ideal supply and every SRAM counted at 3 mW (run 52). The budget is 3%
 per rail. That figure is the block's alone, and the chip's own drop down to
 the M9 straps comes on top, so a bump map that feeds the straps unevenly must
-be analysed at chip level. Power on the workload run of the testbench is 75.3 mW at the typical corner
-(run 25).
+be analysed at chip level. Power on the workload run of the testbench is 72.97 mW at the typical corner
+(run 52), 65.1 mW of it in the SRAMs.
 
 Software
 ========
@@ -252,11 +255,11 @@ worst slacks are:
      - Setup at SS
      - Hold at FF
    * - ``lienz_scd``
-     - +2,223.7 ps at ``u_list_decoder.u_survivor_select.clockgate$_25/SE``
-     - +17.6 ps at ``u_reg_rst_sync.stage1_q$_DFF_P_/SE`` (``reg_clk``)
+     - +1,819.1 ps at ``clockgate$_290/SE``
+     - +5.5 ps at ``clockgate$_107/SE`` (``reg_clk``)
    * - ``lienz_scd_l8``
-     - +2,034.2 ps at ``clockgate$_102/SE`` (``reg_clk``)
-     - +23.1 ps at ``u_reg_rst_sync.stage1_q$_DFF_P_/SE`` (``reg_clk``)
+     - +1,468.0 ps at ``clockgate$_160/SE``
+     - +7.3 ps at ``u_rate_recovery.skid[1][45]$_DFFE_PP_/SE``
 
 A chip that keeps ``scan_en`` inside that window at the block's pin needs no
 further check of it. Chip timing that reads the shift models instead sees the
@@ -265,7 +268,7 @@ same requirement as the ``scan_en`` arcs below.
 In shift the chip must hold every scan input for the time below after the
 clock edge at the block's clock pin. The figures are the hold arcs of the
 fast-corner shift model at zero transition on clock and data, worst of the
-rising and falling edge, from ``make views`` on the release's layout of run 41.
+rising and falling edge, from ``make views`` on the release's layout of run 52.
 The falling edge sets every one of them.
 
 .. list-table::
@@ -276,58 +279,58 @@ The falling edge sets every one of them.
      - Hold, FF
    * - ``scan_in[0]``
      - ``core_clk``
-     - 77.1 ps
+     - 96.9 ps
    * - ``scan_in[1]``
      - ``core_clk``
-     - 71.6 ps
+     - 97.2 ps
    * - ``scan_in[2]``
      - ``core_clk``
-     - 76.7 ps
+     - 96.4 ps
    * - ``scan_in[3]``
      - ``core_clk``
-     - 83.4 ps
+     - 95.0 ps
    * - ``scan_in[4]``
      - ``core_clk``
-     - 69.2 ps
+     - 90.5 ps
    * - ``scan_in[5]``
      - ``core_clk``
-     - 82.2 ps
+     - 94.3 ps
    * - ``scan_in[6]``
      - ``core_clk``
-     - 70.5 ps
+     - 81.9 ps
    * - ``scan_in[7]``
      - ``core_clk``
-     - 78.6 ps
+     - 81.5 ps
    * - ``scan_in[8]``
      - ``core_clk``
-     - 74.1 ps
+     - 86.4 ps
    * - ``scan_in[9]``
      - ``core_clk``
-     - 80.2 ps
+     - 101.1 ps
    * - ``scan_in[10]``
      - ``core_clk``
-     - 74.6 ps
+     - 81.9 ps
    * - ``scan_in[11]``
      - ``core_clk``
-     - 73.4 ps
+     - 95.2 ps
    * - ``scan_in[12]``
      - ``core_clk``
-     - 74.7 ps
+     - 94.4 ps
    * - ``scan_in[13]``
      - ``core_clk``
-     - 75.9 ps
+     - 91.4 ps
    * - ``scan_in[14]``
      - ``reg_clk``
-     - 52.0 ps
+     - 93.5 ps
    * - ``scan_in[15]``
      - ``reg_clk``
-     - 41.6 ps
+     - 79.2 ps
    * - ``scan_en``
      - ``core_clk``
-     - 51.4 ps
+     - 66.8 ps
    * - ``scan_en``
      - ``reg_clk``
-     - 64.4 ps
+     - 83.5 ps
 
 Hand-off views
 ==============
@@ -404,7 +407,7 @@ and scan ports is compared, and the tolerance is a tenth of the clock
 uncertainty that the chip adds on each side: 3.5 ps for setup and late
 clock-to-output, 0.8 ps for hold and early clock-to-output. The reset and clock
 ports, the clock-tree and pulse-width arcs and the output transition tables are
-not compared. The run on the release's layout of run 41 gave these worst
+not compared. The run on the release's layout of run 52 gave these worst
 differences, layout minus model.
 
 .. list-table::
@@ -420,51 +423,53 @@ differences, layout minus model.
    * - functional, SS
      - 2,560
      - 12,800
-     - +2.15 ps
+     - +0.10 ps
      - -0.01 ps
-     - -0.82 ps
-     - +0.32 ps
+     - -0.90 ps
+     - +0.40 ps
    * - functional, TT
      - 2,560
      - 12,800
-     - +2.17 ps
+     - +0.10 ps
      - +0.01 ps
-     - -0.55 ps
-     - +0.31 ps
+     - -0.56 ps
+     - +0.32 ps
    * - functional, FF
      - 2,560
      - 12,800
-     - +2.18 ps
-     - -0.01 ps
-     - -0.45 ps
-     - +0.19 ps
+     - +0.10 ps
+     - +0.01 ps
+     - -0.51 ps
+     - +0.26 ps
    * - shift, SS
      - 2,568
      - 12,840
-     - +2.15 ps
+     - +0.10 ps
      - -0.01 ps
-     - -0.82 ps
-     - +0.32 ps
+     - -0.90 ps
+     - +0.40 ps
    * - shift, TT
      - 2,568
      - 12,840
-     - +2.17 ps
+     - +0.10 ps
      - +0.01 ps
-     - -0.55 ps
-     - +0.31 ps
+     - -0.56 ps
+     - +0.32 ps
    * - shift, FF
      - 2,568
      - 12,840
-     - +2.18 ps
+     - +0.10 ps
      - -0.01 ps
-     - -0.45 ps
-     - +0.19 ps
+     - -0.51 ps
+     - +0.26 ps
 
-The worst setup difference is at ``bus_in_data[117]``, whose wire inside the
-block carries 9.3 fF. At such long input wires the model writer's setup falls
-short of the layout's once the input transition is above zero. At FF that is
-more than 1 ps at nine bus entry pins and 2.2 ps at most, so chip timing reads
-their setup that much optimistic.
+Until release 1.2 the worst setup difference was 2.2 ps at the long bus
+entry wires, because the model writer keeps the delay of the wire from a pin
+to its first cell at its value for an ideal edge. From release 1.3 the input
+port buffers are held at their pins through placement, and setup agrees within
+0.1 ps. The derivative's models agree as closely, except ``scan_en`` in its
+shift models (+0.3 ps of setup), whose tree starts 19 um from the pin with no
+port buffer.
 
 The kit's SRAM views are typical only, so every timing figure that runs
 through an SRAM, in the Liberty models too, is an estimate with a 10% derate on
@@ -500,17 +505,18 @@ with.
      - 653 signal pins on the release's edges and layers, and the M9 supply
        straps
    * - static IR drop, 3 mW per SRAM
-     - 1.79% ``VDD``, 1.71% ``VSS`` (estimate)
+     - 1.78% ``VDD``, 1.71% ``VSS`` (estimate, run 52)
    * - power, workload run at TT
-     - 84.0 mW (estimate)
+     - 81.73 mW (estimate, run 52)
    * - core_clk insertion and skew at the registers
-     - 252 ps mean, 24.2 ps skew at SS; 143 ps, 15.8 ps at FF
+     - 261 ps mean, 35.3 ps skew at SS; 147 ps, 23.6 ps at FF (run 52)
 
 The hold times that its fast functional model asks at the worst pin of each
-input interface are 86.5 ps on the LLR stream (``llr_data[22]``), 87.2 ps on
-the bus entry (``bus_in_data[9]``), 80.9 ps on ``rpt_ready`` and 63.3 ps on
-AXI4-Lite (``axi_araddr[7]``, to ``reg_clk``). In shift mode the fast model asks
-83.4 ps at ``scan_in[12]`` and 59.2 ps at ``scan_en``.
+input interface are 103.3 ps on the LLR stream (``llr_data[33]``), 98.5 ps on
+the bus entry (``bus_in_data[148]``), 93.0 ps on ``rpt_ready`` and 100.3 ps on
+AXI4-Lite (``axi_wdata[31]``, to ``reg_clk``), from ``make views`` on run 52's
+layout. In shift mode the fast model asks 101.8 ps at ``scan_in[10]`` and
+107.0 ps at ``scan_en`` (to ``core_clk``).
 
 Register names in the derivative's netlist
 ------------------------------------------

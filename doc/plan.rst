@@ -1165,14 +1165,14 @@ less area, and the router took them without violations.
    :header-rows: 1
 
    * - Hold-repair cells
-     - Release 1.2
-     - Release 1.3
+     - Release 1.2 (run 45)
+     - Release 1.3 (run 52)
    * - ``lienz_scd``
      - 7,055 (5,195 tree, 824 routing, 1,036 ECO)
-     - see the run record Release 1.3
+     - 800 (609 tree, 172 routing, 19 ECO)
    * - ``lienz_scd_l8``
      - 7,060 (4,995 tree, 947 routing, 1,118 ECO)
-     - see the run record Release 1.3
+     - 746 (640 tree, 67 routing, 39 ECO)
 
 ``make targets`` counts the hold-repair cells of the final layout by stage
 and fails above half of release 1.2's count (3,527 and 3,530).
@@ -1192,7 +1192,11 @@ release 1.2, 38.1 mW is the SRAMs' Liberty power and 27.0 mW the 3 mW a macro
 that the specification adds, so the standard cells spent 10.2 mW. The clock
 network (tree buffers and clock gates) was 4.1 mW of that and the registers
 2.6 mW. Release 1.3 aims at 3% less power on each macro and no more cell area
-than release 1.2, as goals in each macro's sign-off configuration.
+than release 1.2, as goals in each macro's sign-off configuration. It spends
+72.97 mW on the release and 81.73 mW on the derivative (run 52), with the clock network
+at 2.4 and 2.7 mW. The derivative misses its goal of 81.5 mW by 0.23 mW. Its
+SRAMs take 72.9 mW, so the goal asks the standard cells for 8.6 mW, and they
+spend 8.9 mW.
 
 Derivative: list size 8
 =======================

@@ -1,5 +1,5 @@
 Release 1.3: hold repair at its cause, and power and area recovery
-=================================================================
+==================================================================
 
 Release 1.3 keeps the RTL, the testbench, the constraints, both outlines, the
 floorplans and the pins of release 1.2, and rebuilds both layouts with fewer
@@ -348,4 +348,218 @@ buffers up to 49 um from their pins. The miss is in ``signoff/pending``.
 Sign-off of release 1.3 (run 52)
 --------------------------------
 
-To be filled from run 52.
+``make signoff SIGNOFF_ARGS=--record`` ran in a new clone at ``ef94b99`` with an
+empty build folder, through all four builds in 102 minutes. An earlier
+attempt at ``ee6e755`` had given the same figures for both macros when the
+machine was shut down, before the ECOs. Beside it, ``make floorplan-picture``,
+which is not part of the run, stopped on the new ``clkbal_*`` buffers (mended in
+``ef94b99``). The final DEF of the release is the same as trial build o's
+(``052dcf8780ed`` in its first 12 digits of md5)::
+
+    SIGNOFF PASS lienz_scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF OPEN lienz_scd_l8 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail power_mw: 81.73 (at most 81.5) [open: 81.73 mW on the sign-off workload ...
+    SIGNOFF PASS lienz_scd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS lienz_scd_l8_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every own script passed on all four builds: scan-sim (16 chains), reset-sim
+(three runs), check-floorplan, targets, views, scan-enable, and eco-paths on
+both ECOs. The derivative is open on its power goal alone, which stands in
+``signoff/pending``. Its ECO build carries no power goal and passed. The hold
+count of ``make targets``::
+
+    Targets: hold-repair cells 800 (limit 3527); by stage tree 609, routing 172, eco 19
+    Targets: hold-repair cells 746 (limit 3530); by stage tree 640, routing 67, eco 39
+    Targets: hold-repair cells 800 (limit 3527); by stage tree 609, routing 172, eco 19, functional_eco 0
+
+The view check now finds setup within 0.1 ps of the layout's port timing in the
+release's models and within 0.3 ps in the derivative's (at ``scan_en`` in shift),
+against 2.2 and 2.7 ps in release 1.2, since the port buffers stand at their
+pins::
+
+    views: func slow, layout minus model at 2560 arcs and 12800 points, worst: setup +0.097 ps of 3270
+      (axi_wstrb[3] fall ...), hold -0.005 ps of 3270 (axi_awaddr[7] rise ...)
+    derivative: worst setup -0.140 ps of 3270 (llr_valid rise, clock 0 ps, input 0 ps)
+
+.. list-table:: Release 1.2 (run 45) against release 1.3 (run 52)
+   :header-rows: 1
+
+   * - Figure
+     - ``lienz_scd`` 1.2
+     - ``lienz_scd`` 1.3
+     - ``lienz_scd_l8`` 1.2
+     - ``lienz_scd_l8`` 1.3
+   * - synthesized cells
+     - 48,113
+     - 45,726
+     - 54,596
+     - 52,124
+   * - final cells
+     - 59,052
+     - 51,255
+     - 67,004
+     - 58,579
+   * - cell area (um2)
+     - 8,876
+     - 7,995
+     - 9,777
+     - 8,977
+   * - hold-repair cells
+     - 7,055
+     - 800
+     - 7,060
+     - 746
+   * - SLVT share of cells
+     - 5.3%
+     - 6.0%
+     - 6.4%
+     - 7.2%
+   * - power, workload at TT (mW)
+     - 75.28
+     - 72.97
+     - 83.97
+     - 81.73
+   * - clock tree buffers and gates (mW)
+     - 4.2
+     - 2.4
+     - 4.3
+     - 2.7
+   * - registers (mW)
+     - 2.6
+     - 2.1
+     - 2.7
+     - 2.3
+   * - logic, repair and port buffers (mW)
+     - 3.5
+     - 3.4
+     - 4.1
+     - 3.9
+   * - SRAMs, Liberty and 3 mW each (mW)
+     - 65.1
+     - 65.1
+     - 72.8
+     - 72.9
+   * - standard-cell leakage, SLVT, LVT, RVT (uW)
+     - 33, 81, 0
+     - 33, 13, 6
+     - n/a
+     - 45, 17, 6
+   * - worst setup at SS
+     - +77.3 ps
+     - +44.0 ps
+     - +55.8 ps
+     - +47.0 ps
+   * - worst hold at FF
+     - +9.7 ps
+     - +2.1 ps
+     - +10.3 ps
+     - +2.2 ps
+   * - core_clk insertion at SS, mean and skew
+     - 245 ps, 22.4 ps
+     - 268 ps, 29.4 ps
+     - 252 ps, 24.2 ps
+     - 261 ps, 35.3 ps
+   * - wire length
+     - 455,818 um
+     - 429,332 um
+     - 522,284 um
+     - 517,156 um
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.79%, 1.71%
+     - 1.78%, 1.71%
+     - 1.79%, 1.71%
+     - 1.78%, 1.71%
+
+Power groups of release 1.3 come from ``power_groups.py`` on run 52's
+per-instance reports, and those of 1.2 from the analysis above. Synthesis gives
+2,387 fewer cells in the release, 505 of them clock gates (806 against 1,311).
+We did not count the rest by kind. The tree's mean insertion at SS grew by
+23 ps in the release and 9 ps in the derivative, with the tree built to a
+slower slew. The hold slack left at FF is close to the single 3 ps margin, and
+setup kept more than its 25 ps floor on both macros.
+
+.. list-table:: The ECOs on the new layouts (run 52)
+   :header-rows: 1
+
+   * - Figure
+     - ``lienz_scd_eco1``
+     - ``lienz_scd_l8_eco1``
+   * - cells added, removed, moved
+     - 3, 0, 0
+     - 1, 0, 0
+   * - nets rerouted
+     - 7
+     - 5
+   * - setup at SS, hold at FF
+     - +44.5 ps, +2.2 ps
+     - +47.0 ps, +2.2 ps
+   * - paths through the new gates (``make eco-paths``)
+     - +719.3 ps setup, +61.6 ps hold
+     - +742.4 ps setup, +50.9 ps hold
+   * - power, workload at TT
+     - 72.97 mW
+     - 81.73 mW
+
+Release runs (runs 53 to 56)
+----------------------------
+
+``signoff run signoff/NAME.toml --release`` on each build of run 52, one at a
+time in the same clone, with the rows of ``runs/signoff.csv`` that run 52
+recorded. The first release run on ``lienz_scd`` failed on its kept fault
+``slvt_share``, whose clean command failed without the fault::
+
+    error slvt_share: the command fails without the fault: make: *** [flow/flow.mk:303: targets] Error 1
+    hold count: cannot read build/flow/7_clock_tree.def: [Errno 2] No such file or directory
+
+The fault's copy of the project leaves out built files over 1 MB, and the new
+hold-cell count of ``make targets`` reads the stage DEFs, which fails as it
+should when one is missing. The fault's ``needs`` now lists the final and the
+three stage DEFs in all four configurations (``3884452``), which change no
+source of the layouts. The runs below are at that commit.
+
+Run 53 (``lienz_scd``, 20 minutes) and run 55 (``lienz_scd_eco1``, 28
+minutes, beside CI) passed, with every kept fault caught and the record
+matched::
+
+    lienz_scd          PASS  faults  7 of 7 items passed, 202 s
+                       PASS  record  17 of 17 items passed, 0 s
+                       SIGNOFF PASS lienz_scd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    lienz_scd_eco1     PASS  faults  8 of 8 items passed, 265 s
+                       PASS  record  17 of 17 items passed, 0 s
+                       SIGNOFF PASS lienz_scd_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Run 54 (``lienz_scd_l8``, 22 minutes) failed on its power goal alone, since a
+release run allows no open item, and caught every kept fault::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail power_mw: 81.73 (at most 81.5) [open: ...
+    PASS  faults       7 of 7 items passed, 219 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL lienz_scd_l8 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+
+Run 56 (``lienz_scd_l8_eco1``, 27 minutes) passed with every kept fault
+caught. Its configuration carries the ECO's goals and no power goal, so it
+passes on the derivative's layout with one gate more::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 301 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lienz_scd_l8_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+``.ci/run`` passed in a new clone at ``3884452`` with an empty ``HOME`` in
+1,201 s, beside run 55.
+
+What stays open
+---------------
+
+- The derivative's power goal of 81.5 mW is missed at 81.73 mW (best trial
+  81.46 mW), so ``lienz_scd_l8`` is not signed off at release 1.3. The row
+  ``lienz_scd_l8:goals:power_mw*`` in ``signoff/pending`` gives what limits it.
+  Its ECO build carries the same layout and no power goal.
+- ``bank_wen`` stays undecided in the release and its ECO (pending row
+  ``proofs``).
+- Hold slack at FF is now 2.1 to 2.2 ps on every build, against about 10 ps
+  before, since one 3 ps margin stands over the specification's uncertainty.
+- SRAM timing, power and IR drop rest on typical-only views (estimates), DRC is
+  sampled and LVS is a metal trace, as in the earlier releases.

@@ -65,6 +65,11 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 49   ``35de0e6``  analysis of 1.2     +77.3     0         +9.7       n/a       0      8,876     `21_release_1_3.rst`_
 50   ``35de0e6``  trials, release     +44.0     0         +2.1       n/a       0      n/a       `21_release_1_3.rst`_
 51   ``35de0e6``  trials, L8          +47.0     0         +2.2       n/a       0      n/a       `21_release_1_3.rst`_
+52   ``ef94b99``  make signoff, all   +44.0     0         +2.1       n/a       0      7,995     `21_release_1_3.rst`_
+53   ``3884452``  release run         +44.0     0         +2.1       n/a       0      7,995     `21_release_1_3.rst`_
+54   ``3884452``  L8 release run      +47.0     0         +2.2       n/a       0      8,977     `21_release_1_3.rst`_
+55   ``3884452``  ECO release run     +44.5     0         +2.2       n/a       0      7,995     `21_release_1_3.rst`_
+56   ``3884452``  L8 ECO release run  +47.0     0         +2.2       n/a       0      8,977     `21_release_1_3.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the

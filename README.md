@@ -10,76 +10,75 @@ is one flat ASAP7 hard macro at 850 MHz with nine SRAM macros. A second macro of
 the list-size-8 derivative `lienz_scd_l8`, decodes with eight paths and ten SRAM macros, for a
 modem that wants the list size of the original plan ([below](#list-size-8-derivative)). Release
 1.2 is a functional ECO on both frozen layouts that makes the ID register give the list size
-([below](#release-12-eco-1-the-list-size-in-id)).
+([below](#release-12-eco-1-the-list-size-in-id)). Release 1.3 rebuilds both layouts from the same
+RTL, constraints, outlines and pins with an eighth fewer cells and about 3% less power, and applies
+the ECO to them again ([below](#releases)).
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of release 1.1.1 (run 41), after the post-route ECO stage: the two channel
+The routed layout of release 1.3 (run 52), after the post-route ECO stage: the two channel
 buffers at the west edge, four path banks west and three east of the processing elements, and the
-bus corridor along the north edge. It is release 1.0.1's layout with two more hold cells, which
-the ECO stage added once the shift mode began to time `scan_en`.
+bus corridor along the north edge.
 
 ![Placement by unit](doc/floorplan.png)
 
-The same layout by unit, made by `make floorplan-picture` from the final DEF of run 41. It
+The same layout by unit, made by `make floorplan-picture` from the final DEF of run 52. It
 outlines and labels the nine SRAMs, colours the standard cells by unit from their hierarchical
 names (logic that synthesis left unnamed takes the unit of the cells it connects to, in a paler
 shade), and marks the pins of each interface and the through-bus corridor on the north edge.
 
 ## Targets and results
 
-Release 1.2 (commit `35de0e6`) is the signed-off release of both macros and their ECOs, and the
-figures below are its own. Main is working towards release 1.3, which recovers power and area
-with the same RTL, constraints, outlines and pins: its layouts are in progress and not signed off.
-
-Release 1.1.1 is signed off for `lienz_scd`. `make signoff` from an empty build folder at commit
-`6fce279` (run 41 in [runs/](runs/README.rst)) built the layout to GDS, ended in SIGNOFF PASS
-with 30 checks passed and four not applicable, and every own script passed. The release run of
-the sign-off command on the same build (run 42) ended in SIGNOFF PASS with the seven kept faults
-of the own checks caught. The excerpts are in
-[runs/19_release_1_1_1.rst](runs/19_release_1_1_1.rst). Release 1.2 keeps this layout as the
-start of its ECO, and `make signoff` of all four variants in a new clone (run 45) rebuilt it with
-the same final DEF and signed it off again with the same figures. The ECO macro's own figures are
-in [Release 1.2](#release-12-eco-1-the-list-size-in-id).
-[signoff/pending](signoff/pending) holds one row of the project's own, for the surviving mutant
-without a proof, which the sign-off command does not judge. The release's ECO carries the same
-survivor.
+Release 1.3 is signed off for `lienz_scd` and both ECOs. `make signoff` of all four variants in a
+new clone at commit `ef94b99` with an empty build folder (run 52 in [runs/](runs/README.rst))
+ended in SIGNOFF PASS for the three, with every own script passing, and the release runs on those
+builds (runs 53, 55 and 56) passed with every kept fault caught
+([runs/21_release_1_3.rst](runs/21_release_1_3.rst)). The derivative's ECO passes because its
+configuration carries no power goal, though its layout is the derivative's with one gate more. The derivative `lienz_scd_l8` is not signed
+off at release 1.3: its run ended in SIGNOFF OPEN on one goal of this release, workload power at
+most 81.5 mW, which it misses at 81.73 mW (see [below](#list-size-8-derivative)). Every limit of
+the specification passes on it, and its last signed-off build is release 1.2's.
+[signoff/pending](signoff/pending) holds that miss and one row of the project's own, for the
+surviving mutant without a proof, which the sign-off command does not judge. The release run on
+the derivative (run 54) caught every kept fault and failed on that goal alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +77.3 ps, TNS 0 | run 41 |
-| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 41 |
-| hold at FF | 8 ps uncertainty | +9.7 ps | run 41 |
-| hold at the input ports, FF, ideal input edge | passes without the BUFx4 driver | +12.8 ps (ECO stage report) | run 41 |
-| scan shift | 5.0 ns (200 MHz) | +343 ps setup, +9.7 ps hold | run 41 |
-| `scan_en` in shift, both edges | within 40% of the shift period | +2,224 ps setup at SS, +17.6 ps hold at FF | `make scan-enable`, run 41 |
-| decode latency, N = 512 | at most 1,900 cycles | 1,778 worst over the bench's runs, 1,765 in the workload run, 1,791 worst by the plan's formula | run 41 |
-| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 worst over the bench's runs, 3,688 in the workload run, 3,698 worst by the formula | run 41 |
-| placed cells | about 50,000 | 48,113 synthesized, 51,315 placed, 59,052 final with hold buffers | run 41 |
-| outline | twice as wide as tall, 46% starting utilization, fixed at RTL freeze | 210.06 x 105.03 um (22,063 um2), 45.7% | run 41 |
-| SLVT share | at most 28% of cells | 5.3% | `make targets`, run 41 |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.79% VDD, 1.71% VSS (estimate) | run 41 |
-| power, workload at TT | | 75.3 mW (estimate) | run 41 |
-| clock skew and insertion, core_clk registers | | 22.4 ps skew, 245 ps mean at SS; 18.6 ps, 139 ps at FF | `make targets`, run 41 |
-| routing layers | signals M1 to M7, power M8 and M9 | routing check passed, 0 router violations | run 41 |
-| DRC and LVS | no error beyond a stock block's | passed (DRC on 49 of 242 windows, LVS by metal trace) | run 41 |
-| through-bus | exactly two cycles, through any reset | checked on every cycle of every bench run | run 41 |
-| coverage | 90% of lines and branches | 98.8% and 98.2% | run 41 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | run 41 |
-| scan chains | every chain shifts intact | 16 chains of 557 to 632 flops | `make scan-sim`, run 41 |
-| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 41 |
-| hand-off views | agree with each other and with the layout | functional and shift models at three corners within 3.5 ps (setup, late) and 0.8 ps (hold, early) of the layout's port timing at five table points, worst +2.2 ps setup | `make views`, run 41 |
+| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +44.0 ps, TNS 0 | run 52 |
+| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 52 |
+| hold at FF | 8 ps uncertainty | +2.1 ps | run 52 |
+| hold at the input ports, FF, ideal input edge | passes without the BUFx4 driver | +3.4 ps (ECO stage report) | run 52 |
+| scan shift | 5.0 ns (200 MHz) | +295.8 ps setup, +2.1 ps hold | run 52 |
+| `scan_en` in shift, both edges | within 40% of the shift period | +1,819.1 ps setup at SS, +5.5 ps hold at FF | `make scan-enable`, run 52 |
+| decode latency, N = 512 | at most 1,900 cycles | 1,778 worst over the bench's runs, 1,765 in the workload run, 1,791 worst by the plan's formula | run 52 |
+| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 worst over the bench's runs, 3,688 in the workload run, 3,698 worst by the formula | run 52 |
+| placed cells | about 50,000 | 45,726 synthesized, 51,255 final with 800 hold-repair cells | run 52 |
+| outline | twice as wide as tall, 46% starting utilization, fixed at RTL freeze | 210.06 x 105.03 um (22,063 um2), 44.3% | run 52 |
+| SLVT share | at most 28% of cells | 6.0% | `make targets`, run 52 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.78% VDD, 1.71% VSS (estimate) | run 52 |
+| power, workload at TT | goal of release 1.3: at most 73.0 mW | 72.97 mW (estimate) | run 52 |
+| cell area | goal of release 1.3: at most release 1.2's 8,876 um2 | 7,995 um2 | run 52 |
+| hold-repair cells | goal of release 1.3: at most half of release 1.2's 7,055 | 800 (tree 609, routing 172, ECO stage 19) | `make targets`, run 52 |
+| clock skew and insertion, core_clk registers | | 29.4 ps skew, 268 ps mean at SS; 19.5 ps, 151 ps at FF | `make targets`, run 52 |
+| routing layers | signals M1 to M7, power M8 and M9 | routing check passed | run 52 |
+| DRC and LVS | no error beyond a stock block's | passed (DRC on 49 of 242 windows, LVS by metal trace) | run 52 |
+| through-bus | exactly two cycles, through any reset | checked on every cycle of every bench run | run 52 |
+| coverage | 90% of lines and branches | 98.8% and 98.2% | run 52 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | run 52 |
+| scan chains | every chain shifts intact | 16 chains of 557 to 632 flops | `make scan-sim`, run 52 |
+| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 52 |
+| hand-off views | agree with each other and with the layout | functional and shift models at three corners within 0.10 ps (setup), 0.01 ps (hold), 0.90 ps (late) and 0.40 ps (early) of the layout's port timing at five table points, against 3.5, 0.8, 3.5 and 0.8 ps | `make views`, run 52 |
 
 Every figure that touches an SRAM rests on its typical-only timing view, and power and IR drop on
 its Liberty and 3 mW each, so those figures are estimates.
 
 ## What is signed off and what is not
 
-Signed off means the two runs above: every check of the sign-off command passed on the layout
-that `make signoff` builds from this commit, and so did the project's own scripts (scan shift,
-four-state reset, floorplan and scan targets, clock and cell targets, and the view check). The
-sign-off command is a tool the project needs; the other tools, their versions and which one runs
-each step are in [tools/README.rst](tools/README.rst).
+Signed off means the runs above: every check of the sign-off command passed on the layout that
+`make signoff` builds from this commit, and so did the project's own scripts (scan shift,
+four-state reset, floorplan and scan targets, clock, cell and hold-cell targets, and the view
+check). The sign-off command is a tool the project needs; the other tools, their versions and
+which one runs each step are in [tools/README.rst](tools/README.rst).
 
 The figures leave out what the kit and the views do not hold:
 
@@ -90,12 +89,16 @@ The figures leave out what the kit and the views do not hold:
   cells' pins without extracting devices, because the kit has no LVS deck.
 - IR drop is fed at every M9 strap with an ideal supply. A bump map from chip integration may
   give more.
-- 1,139 of 28,672 points of the register-by-register comparison rest on 20,000 random cycles. The
+- 1,135 of 28,672 points of the register-by-register comparison rest on 20,000 random cycles. The
   placed netlist's own sequential proof (`make equiv`) is complete.
 
-Open items. The first stands in the pending list, and the others are weaknesses found and
-written down. None is a miss of the sign-off command.
+Open items. The first two stand in the pending list, and the others are weaknesses found and
+written down. None is a miss of a limit of the specification.
 
+- The derivative's power goal of release 1.3 (81.5 mW) is missed at 81.73 mW, and 81.46 mW in the
+  best trial. Its ten SRAMs take 72.9 mW that the layout does not change, so the goal asks 22%
+  off the standard cells' power of release 1.2, and the trials took 19%. The pending row gives
+  what each attempt moved.
 - Mutants. Four of the all-modules draw and one of the control draw survive, and each is claimed
   to change no output. Four of these claims are proved by the sequential proofs of
   [tests/proofs](tests/proofs/README.rst) (`make proofs`): CRC column bit 19, the divider's
@@ -106,10 +109,10 @@ written down. None is a miss of the sign-off command.
   is counted first, only that no write is lost.
 - The bench's queueing rule leaves out the interleaver walk ahead of `cc_ready`. No run reaches
   it, and nothing proves that none can.
-- The Liberty models read setup up to 2.2 ps optimistic at the long bus-entry wires once the
-  input transition is above zero ([doc/integration.rst](doc/integration.rst)), within the view
-  check's 3.5 ps. The model writer keeps the delay of the wire from a pin to its first cell at its
-  value for an ideal edge (run 37), which is the likely cause there too; it is not proved.
+- Hold slack at FF is 2.1 ps on the release and 2.2 ps on the derivative, against 9.7 and 10.3 ps
+  in release 1.2, because one 3 ps margin now stands over the specification's 8 ps uncertainty
+  ([doc/plan.rst](doc/plan.rst), Hold repair). A chip timer that reads the block's SPEF with a
+  different extraction has that much room.
 
 ## List-size-8 derivative
 
@@ -119,47 +122,50 @@ The derivative is the same RTL with `SCD_LIST_SIZE=8`, which its own design desc
 ([designs/lienz_scd_l8.json](designs/lienz_scd_l8.json)) sets for design and testbench. Its
 sign-off configuration is [signoff/lienz_scd_l8.toml](signoff/lienz_scd_l8.toml), its cases are
 in `tests/cases/lienz_scd_l8`, and every make target takes it with `VARIANT=lienz_scd_l8`, building
-into `build/lienz_scd_l8`. The picture is its final layout by unit (run 40): the channel buffers
-west, four path banks in each group, two high, on both sides of the processing elements, and the
-bus corridor along the north edge. The derivative is judged by the release's testbench unchanged,
-and the ID register reads the same in both macros.
+into `build/lienz_scd_l8`. The picture is its final layout of release 1.3 by unit (run 52): the
+channel buffers west, four path banks in each group, two high, on both sides of the processing
+elements, and the bus corridor along the north edge. The derivative is judged by the release's
+testbench unchanged.
 
 ![Derivative, routed layout](doc/layout_l8.png)
 
-Release 1.1.1 signs the derivative off. `make signoff VARIANT=lienz_scd_l8` from an emptied flow
-folder at commit `7ecf60e` (run 40, with `SIGNOFF_ARGS=--record` to renew the derivative's rows of
-`runs/signoff.csv`) ended in SIGNOFF PASS with 29 checks passed, and every own script passed, the
-view check among them. The release run on the same build (run 43) ended in SIGNOFF PASS with the
-seven kept faults caught and the outline goal met. Its flops of eight path-state arrays take the names of the sign-off
-command's reading of the RTL after synthesis, so the register-by-register comparison pairs them
-and lists no retimed arrays: 777 of 30,513 compare points rest on random cycles, against 3,046 of
-25,389 in release 1.1. That renaming re-placed the derivative, so its figures moved a little from
-release 1.1's. The excerpts are in [runs/19_release_1_1_1.rst](runs/19_release_1_1_1.rst).
+At release 1.3, `make signoff` in the same clone (run 52) ended for the derivative in SIGNOFF OPEN
+with 28 checks passed and one open, the goal on workload power, and every own script passed, the
+view check among them. The goal is release 1.3's own (3% under release 1.2's 83.97 mW), not a
+limit of the specification, and it stands in the pending list with its best figure and what
+limits it. Release 1.1.1 signed the derivative off (run 40, release run 43), and release 1.2's
+ECO build of it (run 45, release run 48). Its flops of eight path-state arrays take the names of
+the sign-off command's reading of the RTL after synthesis, so the register-by-register comparison
+pairs them and lists no retimed arrays ([doc/integration.rst](doc/integration.rst) gives the
+naming rule).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +55.8 ps, TNS 0 | run 40 |
-| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 40 |
-| hold at FF | 8 ps uncertainty | +10.3 ps | run 40 |
-| scan shift | 5.0 ns (200 MHz) | +344 ps setup, +10.3 ps hold | run 40 |
-| `scan_en` in shift, both edges | within 40% of the shift period | +2,034 ps setup at SS, +23.1 ps hold at FF | `make scan-enable`, run 40 |
-| survivor selection, eight of sixteen in one cycle | no second cycle, no multicycle path | selection loop +71.9 ps, worst path through selection +54.7 ps (sign-off extraction); +56.1 and +17.3 ps at placement | `make paths`, run 40 |
-| crossbar from eight banks | one cycle | +67.8 ps (sign-off extraction), +24.2 ps at placement | `make paths`, run 40 |
-| decode latency, N = 512 | at most 1,900 cycles | 1,778 worst over the bench's runs, 1,765 in the workload run | run 40 |
-| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 worst over the bench's runs, 3,688 in the workload run | run 40 |
-| placed cells | near 57,600, at most 100,000 | 54,596 synthesized, 58,517 placed, 67,004 final with hold buffers | run 40 |
-| outline | twice as wide as tall, 46% starting utilization, fixed from the first synthesis | 221.40 x 110.70 um (24,509 um2), 45.9% | run 40 |
-| SLVT share | at most 28% of cells | 6.4% | `make targets`, run 40 |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.79% VDD, 1.71% VSS (estimate) | run 40 |
-| power, workload at TT | | 84.0 mW (estimate) | run 40 |
-| clock skew and insertion, core_clk registers | | 24.2 ps skew, 252 ps mean at SS; 15.8 ps, 143 ps at FF | `make targets`, run 40 |
-| routing layers | signals M1 to M7, power M8 and M9 | routing check passed, 0 router violations | run 40 |
-| DRC and LVS | no error beyond a stock block's | passed (DRC on 56 of 276 windows, LVS by metal trace) | run 40 |
-| coverage | 90% of lines and branches | 98.8% and 98.2% | run 40 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors are proved by `make proofs VARIANT=lienz_scd_l8` | run 40 |
-| scan chains | every chain shifts intact | 16 chains of 597 to 632 flops | `make scan-sim`, run 40 |
-| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 40 |
-| hand-off views | agree with each other and with the layout | functional and shift models at three corners within 3.5 ps (setup, late) and 0.8 ps (hold, early), worst +2.7 ps setup at `bus_in_data[190]` | `make views`, run 40 |
+| core_clk, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns (850 MHz), 35 ps uncertainty | +47.0 ps, TNS 0 | run 52 |
+| reg_clk | 2.352 ns (425 MHz), generated from core_clk | met in the same check | run 52 |
+| hold at FF | 8 ps uncertainty | +2.2 ps | run 52 |
+| hold at the input ports, FF, ideal input edge | passes without the BUFx4 driver | +3.2 ps (ECO stage report) | run 52 |
+| scan shift | 5.0 ns (200 MHz) | +337.0 ps setup, +2.2 ps hold | run 52 |
+| `scan_en` in shift, both edges | within 40% of the shift period | +1,468.0 ps setup at SS, +7.3 ps hold at FF | `make scan-enable`, run 52 |
+| survivor selection, eight of sixteen in one cycle | no second cycle, no multicycle path | selection loop +88.3 ps, worst path through selection +57.3 ps (sign-off extraction); +66.7 and +32.3 ps at placement | `make paths` on run 52's layout |
+| crossbar from eight banks | one cycle | +75.4 ps (sign-off extraction), +32.2 ps at placement | `make paths` on run 52's layout |
+| decode latency, N = 512 | at most 1,900 cycles | 1,778 worst over the bench's runs, 1,765 in the workload run | run 52 |
+| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 worst over the bench's runs, 3,688 in the workload run | run 52 |
+| placed cells | near 57,600, at most 100,000 | 52,124 synthesized, 58,579 final with 746 hold-repair cells | run 52 |
+| outline | twice as wide as tall, 46% starting utilization, fixed from the first synthesis | 221.40 x 110.70 um (24,509 um2), 44.6% | run 52 |
+| SLVT share | at most 28% of cells | 7.2% | `make targets`, run 52 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 1.78% VDD, 1.71% VSS (estimate) | run 52 |
+| power, workload at TT | goal of release 1.3: at most 81.5 mW | 81.73 mW (estimate), missed, in the pending list | run 52 |
+| cell area | goal of release 1.3: at most release 1.2's 9,777 um2 | 8,977 um2 | run 52 |
+| hold-repair cells | goal of release 1.3: at most half of release 1.2's 7,060 | 746 (tree 640, routing 67, ECO stage 39) | `make targets`, run 52 |
+| clock skew and insertion, core_clk registers | | 35.3 ps skew, 261 ps mean at SS; 23.6 ps, 147 ps at FF | `make targets`, run 52 |
+| routing layers | signals M1 to M7, power M8 and M9 | routing check passed | run 52 |
+| DRC and LVS | no error beyond a stock block's | passed (DRC on 56 of 276 windows, LVS by metal trace) | run 52 |
+| coverage | 90% of lines and branches | 98.8% and 98.2% | run 52 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the survivors' claims are proved by `make proofs VARIANT=lienz_scd_l8`, last run on the RTL that release 1.3 leaves unchanged (release 1.2) | run 52 |
+| scan chains | every chain shifts intact | 16 chains of 597 to 632 flops | `make scan-sim`, run 52 |
+| reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 52 |
+| hand-off views | agree with each other and with the layout | functional and shift models at three corners within 0.30 ps (setup, at `scan_en` in shift), 0.01 ps (hold), 0.71 ps (late) and 0.42 ps (early) of the layout's port timing | `make views`, run 52 |
 
 ## Release 1.2: ECO 1, the list size in ID
 
@@ -168,44 +174,70 @@ software can tell `lienz_scd` (0x5CD0_0107) from `lienz_scd_l8` (0x5CD0_0108), w
 1.0 to 1.1.1 read 0x5CD0_0100 in both ([doc/interface.rst](doc/interface.rst)). It is a
 functional ECO: the RTL and testbench changes are patches in [eco/](eco/README.rst) that make
 applies to a copy, the layout change is a scripted stage on a copy of each release's final
-database, and the releases' own sources are unchanged, so `make` still builds their databases byte
-for byte. Each ECO is a variant of its own, `lienz_scd_eco1` and `lienz_scd_l8_eco1`, with its
-build folder, design description and sign-off configuration, whose `[frozen]` table and goals hold
-the layout to its patch. In both macros the patch is one OR2 gate for each changed read-data flop
-(three in `lienz_scd`, one in `lienz_scd_l8`), taking the old read data and the layout's own
-decode of the ID address. The record is [runs/20_release_1_2.rst](runs/20_release_1_2.rst).
+database, and the releases' own RTL and constraints are unchanged. Each ECO is a variant of its
+own, `lienz_scd_eco1` and `lienz_scd_l8_eco1`, with its build folder, design description and
+sign-off configuration, whose `[frozen]` table and goals hold the layout to its patch. In both
+macros the patch is one OR2 gate for each changed read-data flop (three in `lienz_scd`, one in
+`lienz_scd_l8`), taking the old read data and the layout's own decode of the ID address. The
+record of release 1.2 is [runs/20_release_1_2.rst](runs/20_release_1_2.rst).
 
-`make signoff` from a new clone (run 45) built all four variants and signed each off: SIGNOFF PASS
-for both releases and both ECOs, with the releases' final DEFs the same as release 1.1.1's. Every
-own script passed on both ECO layouts but `make eco-paths`, whose first version stopped on a
-known constraint warning; mended, it passed on the same layouts. The release runs on the ECO
-builds (runs 47 and 48) caught every kept fault.
+Release 1.3 applies the same ECO to its new layouts. In `make signoff` of run 52 both ECO builds
+ended in SIGNOFF PASS with 30 checks passed, and every own script passed on them, `make
+eco-paths` among them. The figures are run 52's.
 
 | Target | Specification | `lienz_scd_eco1` | `lienz_scd_l8_eco1` |
 |---|---|---|---|
 | `ID` | list size in bits 3:0 | 0x5CD0_0107 in every `ID` read of the bench's eleven runs, RTL and netlists | 0x5CD0_0108, likewise |
-| change against the release | `[frozen]`: ports, pins, pin order, outline, clock tree, placement kept | 3 cells added, 0 removed, resized or moved, 7 nets rerouted | 1 cell added, 0 removed, resized or moved, 3 nets rerouted |
-| core_clk, setup at SS, 5% OCV | 1.176 ns (850 MHz) | +77.3 ps, as the release | +55.8 ps, as the release |
-| hold at FF | 8 ps uncertainty | +9.7 ps, as the release | +10.3 ps, as the release |
-| paths through the new gates | | +754.1 ps setup at SS, +67.2 ps hold at FF (`make eco-paths`) | +752.3 ps and +67.6 ps |
-| scan shift and `scan_en` | 5.0 ns, 40% budget | +343.5 ps setup, +9.7 ps hold; `scan_en` +2,225.9 ps and +17.7 ps | +343.9 ps, +10.3 ps; `scan_en` +2,033.5 ps and +23.2 ps |
-| static IR drop | at most 3% per rail | 1.79% (estimate) | 1.79% (estimate) |
-| power, workload at TT | | 75.3 mW (estimate) | 84.0 mW (estimate) |
+| change against the release | `[frozen]`: ports, pins, pin order, outline, clock tree, placement kept | 3 cells added, 0 removed, resized or moved, 7 nets rerouted | 1 cell added, 0 removed, resized or moved, 5 nets rerouted |
+| core_clk, setup at SS, 5% OCV | 1.176 ns (850 MHz) | +44.5 ps | +47.0 ps |
+| hold at FF | 8 ps uncertainty | +2.2 ps | +2.2 ps |
+| paths through the new gates | | +719.3 ps setup at SS, +61.6 ps hold at FF (`make eco-paths`) | +742.4 ps and +50.9 ps |
+| scan shift and `scan_en` | 5.0 ns, 40% budget | +295.8 ps setup, +2.2 ps hold; `scan_en` +1,820.1 ps and +3.7 ps | +337.0 ps, +2.2 ps; `scan_en` +1,468.0 ps and +7.3 ps |
+| static IR drop | at most 3% per rail | 1.78% (estimate) | 1.78% (estimate) |
+| power, workload at TT | | 72.97 mW (estimate) | 81.73 mW (estimate) |
 | equivalence | to the patched synthesis and the patched RTL | `equiv` and `rtl` passed | `equiv` and `rtl` passed |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.8% and 98.2%; 26 of 30, 19 of 20 | 98.8% and 98.2%; 27 of 30, 18 of 20 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.8% and 98.2%; 26 of 30, 19 of 20 | 98.8% and 98.2%; 27 of 30, 19 of 20 |
 | own scripts | scan shift, reset, floorplan, targets, views | all passed; views in `build/lienz_scd_eco1/flow/views` | all passed; views in `build/lienz_scd_l8_eco1/flow/views` |
 
-Chip integration takes release 1.2's views from the ECO builds: `make views VARIANT=lienz_scd_eco1`
+The derivative's ECO build carries the same layout as the derivative with one gate more, and its
+configuration holds no power goal, so it passes where the derivative is open.
+
+Chip integration takes the views from the ECO builds: `make views VARIANT=lienz_scd_eco1`
 and `make views VARIANT=lienz_scd_l8_eco1` write the LEF, netlist, Liberty models, SPEF and SDC
-beside each ECO's GDS in `build/lienz_scd_eco1/flow` and `build/lienz_scd_l8_eco1/flow`. Pins,
-outline and port timing are those of the releases (the view check holds each model to its own
-layout), so only the netlist, SPEF and GDS differ from release 1.1.1's.
+beside each ECO's GDS in `build/lienz_scd_eco1/flow` and `build/lienz_scd_l8_eco1/flow`. Pins and
+outline are those of the releases, and the view check holds each model to its own layout. From
+release 1.3 the netlist uses RVT cells too, so a chip timer needs the kit's LVT, RVT and SLVT
+libraries ([doc/integration.rst](doc/integration.rst)).
 
 CI runs the ECOs' patched benches on their patched RTL and the patch script's own cases. It
 leaves the ECO layouts to `make signoff`, which builds them from the releases' databases, and with
 them the ECOs' mutants, coverage, equivalence and own scripts.
 
 ## Releases
+
+In release 1.3 the RTL, testbench, constraints, outlines, floorplans and pins are
+release 1.2's, and the synthesis settings, layout scripts and sign-off configurations are those
+of `ef94b99`, where `make signoff` of all four variants in a new clone (run 52) signed off the
+release and both ECOs and left the derivative open on its power goal. The release runs at
+`3884452`, whose only change to the sources of the sign-off is the kept SLVT fault's list of files,
+passed on the release and both ECOs and failed on the derivative's power goal alone, with every kept
+fault caught (runs 53 to 56). Later
+commits change documents and records. The record is
+[runs/21_release_1_3.rst](runs/21_release_1_3.rst). What 1.3 changed, with the same RTL:
+
+- Synthesis gives each enable one clock gate (642 in place of 1,311 on the release) and gates
+  register sets of two and three bits too. Clock gates stay at `ICGx1` to `ICGx3`.
+- Hold is repaired to one margin of 3 ps over the specification's uncertainty, in every repair,
+  only at ends under it, and hold repair alone may use the kit's `HB` delay cells. The hold-repair
+  cells fell from 7,055 to 800 on the release and from 7,060 to 746 on the derivative.
+- `reg_clk`'s tree is balanced at its root to `core_clk`'s mean arrival, which removed most hold
+  repair on the paths from the configuration registers into the core.
+- The clock tree is built to a slew of about 65 ps at SS with `BUFx4` and `BUFx8`.
+- The layout, the views and every timing script read the RVT libraries, and repair recovers power
+  after the repair on global routes. Input port buffers are held at their pins through placement.
+- Goals on workload power (at most 73.0 and 81.5 mW) and cell area (at most release 1.2's) stand
+  in each macro's sign-off configuration, and `make targets` counts the hold-repair cells by stage
+  against half of release 1.2's count.
 
 Release 1.2 is commit `35de0e6`. It adds ECO 1 of both macros beside the frozen releases, whose
 RTL, testbench, constraints and layout scripts it leaves unchanged. `make signoff` in a new clone
@@ -285,7 +317,9 @@ minutes for the release (run 39) and 24 for the derivative (run 40), and `.ci/ru
 clone at `54f1866` with an empty `HOME` in 13.2 minutes. At release 1.2 `make signoff` of all four
 variants took 123 minutes in a new clone (run 45), and `.ci/run`, with the ECOs' benches and the
 patch script's cases added, passed in a new clone at `c907194` with an empty `HOME` in 15.7
-minutes.
+minutes. At release 1.3 `make signoff` of all four variants took 102 minutes in a new clone (run
+52), and `.ci/run` passed in a new clone at `3884452` with an empty `HOME` in 20.0 minutes, beside
+a release run on the same machine.
 
 ## Documents
 
