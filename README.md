@@ -215,7 +215,7 @@ them the ECOs' mutants, coverage, equivalence and own scripts.
 
 ## Releases
 
-In release 1.3 the RTL, testbench, constraints, outlines, floorplans and pins are
+Release 1.3 is commit `0ad16bb`. Its RTL, testbench, constraints, outlines, floorplans and pins are
 release 1.2's, and the synthesis settings, layout scripts and sign-off configurations are those
 of `ef94b99`, where `make signoff` of all four variants in a new clone (run 52) signed off the
 release and both ECOs and left the derivative open on its power goal. The release runs at
