@@ -13,11 +13,13 @@ PROOFS_lienz_scd_l8 ?= crc_column divider_overflow prefrozen_index leaf_low_limi
 # An ECO's draw leaves its release's survivors, in files the ECO does not change.
 PROOFS_lienz_scd_eco1 ?= $(PROOFS_lienz_scd)
 PROOFS_lienz_scd_l8_eco1 ?= $(PROOFS_lienz_scd_l8)
+# The speed grade's RTL is ECO 1's, so its draw is that ECO's.
+PROOFS_lienz_scd_950 ?= $(PROOFS_lienz_scd)
 PROOFS ?= $(PROOFS_$(or $(VARIANT),lienz_scd))
 
 .PHONY: proofs
 
-proofs: $(if $(BASE_VARIANT),eco-source)
+proofs: $(if $(SOURCE_PATCH),eco-source)
 	@test -n "$(strip $(PROOFS))" || { echo "proofs: no proof list for variant $(VARIANT)"; exit 1; }
 	@mkdir -p $(PROOFS_OUT)
 	@status=0; for proof in $(PROOFS); do \

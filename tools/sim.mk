@@ -8,6 +8,7 @@ DESIGN ?= design.json
 CASES_ROOT ?= tests/cases
 RESET_SIM_ARGS ?=
 RESET_SIM_DEPS ?=
+RESET_SIM_PERIOD_NS ?= 1.176
 
 # The release's cases stand in the bench's default folder, so only a derivative names its own.
 RESET_SIM_CASES := $(if $(filter tests/cases,$(CASES_ROOT)),,+cases=$(CASES_ROOT))
@@ -24,7 +25,7 @@ reset-sim: $(RESET_SIM_DEPS)
 	    set -- $$(echo $$run | tr : ' '); \
 	    log=$(RESET_SIM_OUT)/$$1.log; \
 	    poppy sim -f $(RESET_SIM_OUT)/files.f --top lienz_scd_tb --seed 1 $$($(RESET_SIM_DEFINES)) \
-	        +test=$$1 +case=$$2 +seed=$$3 $(RESET_SIM_CASES) $(RESET_SIM_ARGS) +period_ns=1.176 > $$log 2>&1; rc=$$?; \
+	        +test=$$1 +case=$$2 +seed=$$3 $(RESET_SIM_CASES) $(RESET_SIM_ARGS) +period_ns=$(RESET_SIM_PERIOD_NS) > $$log 2>&1; rc=$$?; \
 	    if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "reset-sim $$1: pass"; \
 	    else echo "reset-sim $$1: FAIL (exit $$rc, see $$log)"; status=1; fi; \
 	done; exit $$status
