@@ -3,11 +3,13 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 # variant
-# The release lienz_scd (list size 7) or the list-size-8 derivative lienz_scd_l8. Everything that
-# names the design, its build folder or its outline follows this one variable.
+# The release lienz_scd (list size 7), the list-size-8 derivative lienz_scd_l8, their ECOs and the
+# 950 MHz speed grade lienz_scd_950. Everything that names the design, its build folder or its
+# outline follows this one variable.
 VARIANT ?= lienz_scd
 RELEASES := lienz_scd lienz_scd_l8
-VARIANTS := $(RELEASES) lienz_scd_eco1 lienz_scd_l8_eco1
+GRADES := lienz_scd_950
+VARIANTS := $(RELEASES) lienz_scd_eco1 lienz_scd_l8_eco1 $(GRADES)
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT must be one of $(VARIANTS))
 endif
@@ -16,21 +18,25 @@ DESIGN_lienz_scd := design.json
 DESIGN_lienz_scd_l8 := designs/lienz_scd_l8.json
 DESIGN_lienz_scd_eco1 := eco/lienz_scd_eco1.json
 DESIGN_lienz_scd_l8_eco1 := eco/lienz_scd_l8_eco1.json
+DESIGN_lienz_scd_950 := designs/lienz_scd_950.json
 DESIGN := $(DESIGN_$(VARIANT))
 BUILD_lienz_scd := build
 BUILD_lienz_scd_l8 := build/lienz_scd_l8
 BUILD_lienz_scd_eco1 := build/lienz_scd_eco1
 BUILD_lienz_scd_l8_eco1 := build/lienz_scd_l8_eco1
+BUILD_lienz_scd_950 := build/lienz_scd_950
 VARIANT_BUILD := $(BUILD_$(VARIANT))
 CASES_lienz_scd := tests/cases
 CASES_lienz_scd_l8 := tests/cases/lienz_scd_l8
 CASES_lienz_scd_eco1 := $(CASES_lienz_scd)
 CASES_lienz_scd_l8_eco1 := $(CASES_lienz_scd_l8)
+CASES_lienz_scd_950 := $(CASES_lienz_scd)
 CASES_ROOT := $(CASES_$(VARIANT))
 LIST_SIZE_lienz_scd := 7
 LIST_SIZE_lienz_scd_l8 := 8
 LIST_SIZE_lienz_scd_eco1 := 7
 LIST_SIZE_lienz_scd_l8_eco1 := 8
+LIST_SIZE_lienz_scd_950 := 7
 
 # ECOs
 # An ECO variant patches the routed layout of its frozen release. Its RTL and testbench are the
@@ -40,13 +46,23 @@ BASE_lienz_scd_l8_eco1 := lienz_scd_l8
 BASE_VARIANT := $(BASE_$(VARIANT))
 ECO_NAME := $(if $(BASE_VARIANT),$(lastword $(subst _, ,$(VARIANT))))
 LAYOUT_VARIANT := $(or $(BASE_VARIANT),$(VARIANT))
-RESET_SIM_ARGS := $(if $(BASE_VARIANT),+list_size=$(LIST_SIZE_$(VARIANT)))
-RESET_SIM_DEPS := $(if $(BASE_VARIANT),eco-source)
+
+# speed grade
+# The grade has ECO 1's function, so its sources are the same patched copy as the ECOs', but it
+# gets a layout of its own at its own core period. Every other variant runs at 1176 ps.
+SOURCE_PATCH_lienz_scd_950 := eco1
+SOURCE_PATCH := $(or $(ECO_NAME),$(SOURCE_PATCH_$(VARIANT)))
+CORE_PERIOD_PS_lienz_scd_950 := 1052
+export CORE_PERIOD_PS := $(or $(CORE_PERIOD_PS_$(VARIANT)),1176)
+RESET_SIM_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
+RESET_SIM_ARGS := $(if $(SOURCE_PATCH),+list_size=$(LIST_SIZE_$(VARIANT)))
+RESET_SIM_DEPS := $(if $(SOURCE_PATCH),eco-source)
 FLOW_OUT ?= $(VARIANT_BUILD)/flow
 PROOFS_OUT ?= $(VARIANT_BUILD)/proofs
 RESET_SIM_OUT ?= $(VARIANT_BUILD)/resetsim
 
-.PHONY: all test ci model-test eco-patch-test hold-count-test cases cases-check roms-check bench ci-signoff ci-early ci-derivative ci-eco signoff clean
+.PHONY: all test ci model-test eco-patch-test hold-count-test cases cases-check roms-check bench ci-signoff ci-early ci-derivative ci-eco \
+    ci-grade signoff clean
 
 all: test
 
@@ -76,7 +92,7 @@ cases-check:
 	$(foreach variant,$(RELEASES),$(PYTHON) tests/gen_cases.py --check --list-size $(LIST_SIZE_$(variant)) --out $(CASES_$(variant)) &&) true
 
 # the sign-off command on sources only
-bench: $(if $(BASE_VARIANT),eco-source)
+bench: $(if $(SOURCE_PATCH),eco-source)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(VARIANT_BUILD)/signoff/bench
 
 # ROMs, regenerated from the model's tables
@@ -87,7 +103,7 @@ roms-check:
 # The release gets its whole set. The derivative gets its bench, placement, floorplan check,
 # equivalence and early sign-off, while its mutants and coverage run in make signoff.
 ci: model-test cases-check roms-check unit eco-patch-test hold-count-test ci-signoff place check-floorplan equiv ci-early reset-sim \
-    ci-derivative ci-eco
+    ci-derivative ci-eco ci-grade
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(VARIANT_BUILD)/signoff/ci
@@ -104,6 +120,11 @@ ci-derivative:
 ci-eco:
 	$(MAKE) --no-print-directory VARIANT=lienz_scd_eco1 bench
 	$(MAKE) --no-print-directory VARIANT=lienz_scd_l8_eco1 bench
+
+# The speed grade's bench on its patched sources, and its placement at its own period with the
+# floorplan check and early sign-off. Its equivalence, mutants and coverage run in make signoff.
+ci-grade:
+	$(MAKE) --no-print-directory VARIANT=lienz_scd_950 bench place check-floorplan ci-early
 
 clean:
 	rm -rf build/*

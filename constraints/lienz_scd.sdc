@@ -12,8 +12,13 @@ if {$mode ni {func shift}} {
 }
 
 # core_clk
+# The speed grade sets its own core period through CORE_PERIOD_PS, and every other variant runs at
+# 1176 ps.
 if {$mode eq "func"} {
     set core_period 1176
+    if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+        set core_period $::env(CORE_PERIOD_PS)
+    }
 } else {
     set core_period 5000
 }

@@ -61,6 +61,7 @@ RTL_DEFINES = $(PYTHON) -c 'import json; defines = json.load(open("$(DESIGN)")).
 # RTL (flow/array_names.py); the release's netlist is taken as synthesis writes it.
 ARRAY_NAMES_lienz_scd :=
 ARRAY_NAMES_lienz_scd_l8 := 8
+ARRAY_NAMES_lienz_scd_950 :=
 ARRAY_NAMES := $(ARRAY_NAMES_$(LAYOUT_VARIANT))
 
 # layout stages
@@ -74,24 +75,61 @@ endef
 STAGE_COMMON := $(FLOW_SRC)/flow/settings.tcl $(FLOW_SRC)/flow/settings_$(LAYOUT_VARIANT).tcl \
     $(FLOW_SRC)/constraints/lienz_scd.sdc $(FLOW_SRC)/tools/layout.tcl
 
+# patched sources
+# An ECO, and the speed grade, build the release's RTL and testbench with the patches of
+# eco/NAME (SOURCE_PATCH) applied to a copy in the variant's build folder.
+ECO_PATCHED := $(VARIANT_BUILD)/patched
+
+.PHONY: eco-source
+
+# The patched copy comes from the working files, as the testbench and the reset simulation read
+# them, and keeps each file's time stamp until its text changes.
+eco-source:
+	@rm -rf $(ECO_PATCHED).next && mkdir -p $(ECO_PATCHED).next $(ECO_PATCHED)
+	@cp -r rtl tb $(ECO_PATCHED).next/
+	@cd $(ECO_PATCHED).next/rtl && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(SOURCE_PATCH)/rtl.patch
+	@cd $(ECO_PATCHED).next/tb && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(SOURCE_PATCH)/tb.patch
+	@rsync -rc --delete $(ECO_PATCHED).next/ $(ECO_PATCHED)/
+	@rm -rf $(ECO_PATCHED).next
+
+# RTL files of the design description, from the project's root
+RTL_LIST_ABS = $(PYTHON) -c 'import json, os; \
+    print(" ".join(os.path.join("$(CURDIR)", name) for name in json.load(open("$(DESIGN)"))["files"]))'
+
 ifeq ($(BASE_VARIANT),)
 
-# The RTL is a set of files, so it is tracked by one hash over their content.
+# The RTL is a set of files, so it is tracked by one hash over their content. The grade's hash
+# covers its patched copy, which synthesis reads from the project's root.
+ifeq ($(SOURCE_PATCH),)
 $(FLOW_OUT)/rtl.sha: $(FLOW_OUT)/src.stamp
-	@cd $(FLOW_SRC) && find rtl design.json designs -type f 2>/dev/null | sort | xargs sha256sum > $(FLOW_ABS)/rtl.sha.next
+	@cd $(FLOW_SRC) && find rtl design.json designs/lienz_scd_l8.json -type f 2>/dev/null | sort | xargs sha256sum \
+	    > $(FLOW_ABS)/rtl.sha.next
 	@cmp -s $@.next $@ || mv $@.next $@
 	@rm -f $@.next
+
+SYNTH_RTL = $(RTL_LIST)
+else
+$(FLOW_OUT)/rtl.sha: $(FLOW_OUT)/src.stamp eco-source
+	@(cd $(FLOW_SRC) && sha256sum $(DESIGN); cd $(CURDIR) && find $(ECO_PATCHED)/rtl -type f | sort | xargs sha256sum) \
+	    > $(FLOW_ABS)/rtl.sha.next
+	@cmp -s $@.next $@ || mv $@.next $@
+	@rm -f $@.next
+
+SYNTH_RTL = $(RTL_LIST_ABS)
+endif
 
 # synthesis
 $(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $(FLOW_SRC)/$(SYNTH_SCRIPT) \
     $(FLOW_SRC)/flow/array_names.py
 	@mkdir -p $(FLOW_OUT)/synth
-	cd $(FLOW_SRC) && SYNTH_DEFINES="$$($(RTL_DEFINES))" $(RUN_SYNTH) $(FLOW_ABS)/synth constraints/lienz_scd.sdc $$($(RTL_LIST)) \
+	cd $(FLOW_SRC) && SYNTH_DEFINES="$$($(RTL_DEFINES))" $(RUN_SYNTH) $(FLOW_ABS)/synth constraints/lienz_scd.sdc $$($(SYNTH_RTL)) \
 	    > $(FLOW_ABS)/synth.log 2>&1 || { tail -30 $(FLOW_ABS)/synth.log; exit 1; }
 	@if [ -n "$(ARRAY_NAMES)" ]; then \
 	    $(PYTHON) $(FLOW_SRC)/flow/array_names.py --list-size $(ARRAY_NAMES) $(FLOW_OUT)/synth/synth.v $(FLOW_OUT)/synth/synth_named.v; \
 	else cp $(FLOW_OUT)/synth/synth.v $(FLOW_OUT)/synth/synth_named.v; fi
-	@cmp -s $(FLOW_OUT)/synth/synth_named.v $@ || cp $(FLOW_OUT)/synth/synth_named.v $@
+	@# A netlist equal to the last one keeps its time, and the RTL hash takes that time, so that
+	@# neither the stages below nor synthesis itself run again.
+	@cmp -s $(FLOW_OUT)/synth/synth_named.v $@ && touch -r $@ $(FLOW_OUT)/rtl.sha || cp $(FLOW_OUT)/synth/synth_named.v $@
 	@cat $(FLOW_OUT)/synth/synth_summary.txt
 
 # layout stages
@@ -143,34 +181,17 @@ else
 # The ECO starts from the release's final database, which the release's own rules build, and its
 # synthesis reads the patched copy of the release's RTL.
 BASE_FLOW_OUT := $(BUILD_$(BASE_VARIANT))/flow
-ECO_PATCHED := $(VARIANT_BUILD)/patched
 ECO_START := final.odb final.def final.v 1_floorplan.odb floorplan.json scan_chains.txt
 ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
     INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
     OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
     $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_128x64.lib fakeregfile_128x64.lib)
 
-.PHONY: eco-source
-
-# The patched copy comes from the working files, as the testbench and the reset simulation read
-# them, and keeps each file's time stamp until its text changes.
-eco-source:
-	@rm -rf $(ECO_PATCHED).next && mkdir -p $(ECO_PATCHED).next $(ECO_PATCHED)
-	@cp -r rtl tb $(ECO_PATCHED).next/
-	@cd $(ECO_PATCHED).next/rtl && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(ECO_NAME)/rtl.patch
-	@cd $(ECO_PATCHED).next/tb && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(ECO_NAME)/tb.patch
-	@rsync -rc --delete $(ECO_PATCHED).next/ $(ECO_PATCHED)/
-	@rm -rf $(ECO_PATCHED).next
-
 $(FLOW_OUT)/rtl.sha: eco-source
 	@(cd $(FLOW_SRC) && sha256sum $(DESIGN); cd $(CURDIR) && find $(ECO_PATCHED)/rtl -type f | sort | xargs sha256sum) \
 	    > $(FLOW_ABS)/rtl.sha.next
 	@cmp -s $@.next $@ || mv $@.next $@
 	@rm -f $@.next
-
-# RTL files of the design description, from the project's root
-RTL_LIST_ABS = $(PYTHON) -c 'import json, os; \
-    print(" ".join(os.path.join("$(CURDIR)", name) for name in json.load(open("$(DESIGN)"))["files"]))'
 
 $(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $(FLOW_SRC)/$(SYNTH_SCRIPT) \
     $(FLOW_SRC)/flow/array_names.py
@@ -288,9 +309,10 @@ TARGETS_CORNERS := slow typical fast
 TARGETS_SDC ?= $(FLOW_SRC)/constraints/lienz_scd.sdc
 
 # Hold-repair cells may be at most half of release 1.2's (7,055 in the release, 7,060 in the
-# derivative). An ECO counts its release's stages and its own patch.
+# derivative), and the speed grade takes the release's limit. An ECO counts its release's stages and its own patch.
 HOLD_CELLS_LIMIT_lienz_scd := 3527
 HOLD_CELLS_LIMIT_lienz_scd_l8 := 3530
+HOLD_CELLS_LIMIT_lienz_scd_950 := 3527
 HOLD_STAGES_FROM := $(if $(BASE_VARIANT),$(BASE_FLOW_OUT),$(FLOW_OUT))
 HOLD_STAGES := tree=$(HOLD_STAGES_FROM)/7_clock_tree.def routing=$(HOLD_STAGES_FROM)/8_route.def \
     eco=$(HOLD_STAGES_FROM)/9_eco.def $(if $(BASE_VARIANT),functional_eco=$(FLOW_OUT)/final.def)

@@ -1,4 +1,4 @@
-# Settings shared by every layout stage of both variants
+# Settings shared by every layout stage of every variant
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -22,12 +22,6 @@ foreach {corner pvt} {slow SS fast FF} {
     read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
     read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 }
-
-# variant
-# The outline and what else differs between the release and the derivative sit in a file of
-# each variant's own.
-set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "lienz_scd"}]
-source [file dirname [info script]]/settings_$variant.tcl
 
 # floorplan
 set core_margin 1.08
@@ -122,3 +116,9 @@ proc save_stage {stage} {
 set routing_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# variant
+# The outline and what else differs between the variants sit in a file of each variant's own,
+# read last so that it may change any setting above.
+set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "lienz_scd"}]
+source [file dirname [info script]]/settings_$variant.tcl

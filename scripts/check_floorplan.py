@@ -27,6 +27,7 @@ SOUTH = ("rpt_", "axi_", "scan_", "core_clk", "reg_clk", "core_rst_n", "reg_rst_
 VARIANTS = {
     "lienz_scd": {"die": (210.06, 105.03), "channel_buffers": 2, "bank_groups": (4, 3)},
     "lienz_scd_l8": {"die": (221.40, 110.70), "channel_buffers": 2, "bank_groups": (4, 4)},
+    "lienz_scd_950": {"die": (210.06, 105.03), "channel_buffers": 2, "bank_groups": (4, 3)},
 }
 
 # pin edge of a macro whose pins lie on its west side in R0

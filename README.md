@@ -12,7 +12,10 @@ modem that wants the list size of the original plan ([below](#list-size-8-deriva
 1.2 is a functional ECO on both frozen layouts that makes the ID register give the list size
 ([below](#release-12-eco-1-the-list-size-in-id)). Release 1.3 rebuilds both layouts from the same
 RTL, constraints, outlines and pins with an eighth fewer cells and about 3% less power, and applies
-the ECO to them again ([below](#releases)).
+the ECO to them again ([below](#releases)). Release 1.4 is in progress. It adds `lienz_scd_950`,
+a 950 MHz speed grade with release 1.2's function in the release's outline and pins
+([below](#speed-grade-950-mhz)), and until the grade is signed off, release 1.3 (commit `0ad16bb`)
+is the signed-off release.
 
 ![Routed layout](doc/layout.png)
 
@@ -166,6 +169,19 @@ naming rule).
 | scan chains | every chain shifts intact | 16 chains of 597 to 632 flops | `make scan-sim`, run 52 |
 | reset | no control output unknown after reset | three four-state reset runs pass | `make reset-sim`, run 52 |
 | hand-off views | agree with each other and with the layout | functional and shift models at three corners within 0.30 ps (setup, at `scan_en` in shift), 0.01 ps (hold), 0.71 ps (late) and 0.42 ps (early) of the layout's port timing | `make views`, run 52 |
+
+## Speed grade: 950 MHz
+
+`lienz_scd_950` is release 1.2's RTL (ECO 1 applied, ID 0x5CD0_0107) built at a core period of
+1.052 ns (950.6 MHz) with `reg_clk` at 2.104 ns, in the release's outline, pins and port names,
+so that a chip with a 950 MHz core domain can put it in the release macro's place. Its design
+description is [designs/lienz_scd_950.json](designs/lienz_scd_950.json), its configuration
+[signoff/lienz_scd_950.toml](signoff/lienz_scd_950.toml) (locked limits
+`signoff/lienz_scd_950.limits.toml`), and every make target takes it with
+`VARIANT=lienz_scd_950`, building into `build/lienz_scd_950`. Synthesis reads ECO 1's patched copy
+of the sources, the constraints take the core period from `CORE_PERIOD_PS`, which make sets for the
+grade alone, and its settings file is `flow/settings_lienz_scd_950.tcl`. The testbench, its cases
+and every cycle count are the release's. The grade is in progress and not signed off.
 
 ## Release 1.2: ECO 1, the list size in ID
 
