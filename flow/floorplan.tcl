@@ -163,7 +163,42 @@ set_io_pin_constraint -pin_names $west_bus -region [format "left:%.3f-%.3f" $bus
 set_io_pin_constraint -pin_names $west_llr -region [format "left:1.0-%.3f" $llr_y1]
 set_io_pin_constraint -pin_names $east_bus -region [format "right:%.3f-%.3f" $bus_y0 $bus_y1]
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+if {$pin_table eq ""} {
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+} else {
+    # A drop-in variant puts every pin exactly where the release's layout has it, since the pin
+    # placer would choose other slots for another netlist.
+    set tech [ord::get_db_tech]
+    set placed 0
+    set table [open $pin_table]
+    foreach line [split [read $table] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line name layer_name x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            error "floorplan: pin $name on $layer_name of $pin_table has no port or layer"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    close $table
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signals
+            if {[llength [$bterm getBPins]] != 1} {
+                error "floorplan: port [$bterm getName] has [llength [$bterm getBPins]] pins from $pin_table"
+            }
+        }
+    }
+    puts "Floorplan: $placed of $signals signal pins placed from $pin_table"
+}
 
 # record of the outline for the floorplan check
 set record [open $flow_out/floorplan.json w]

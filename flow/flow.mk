@@ -133,7 +133,11 @@ $(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $
 	@cat $(FLOW_OUT)/synth/synth_summary.txt
 
 # layout stages
-$(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_SRC)/flow/floorplan.tcl $(STAGE_COMMON)
+# The speed grade places its pins from the release's pin table.
+PIN_TABLE_lienz_scd_950 := flow/pins_lienz_scd.txt
+
+$(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_SRC)/flow/floorplan.tcl $(STAGE_COMMON) \
+    $(addprefix $(FLOW_SRC)/,$(PIN_TABLE_$(LAYOUT_VARIANT)))
 	$(call run_stage,floorplan)
 	@grep '^Floorplan:' $(FLOW_OUT)/floorplan.log
 

@@ -31,6 +31,7 @@ set macro_halo 2.0
 set edge_clearance 14.0
 set corridor_height 16.0
 set bank_channel 8.0
+set pin_table ""
 
 # cells the layout may not use
 # SLVT stays in the survivor-select cone unless slvt_outside_cone lets repair use it elsewhere.

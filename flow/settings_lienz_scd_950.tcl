@@ -5,3 +5,7 @@
 # and holds 381 rows.
 set die_width 210.06
 set die_height 105.03
+
+# pins
+# The release's own, from the table that scripts/pin_table.py wrote from its final layout.
+set pin_table flow/pins_lienz_scd.txt
