@@ -122,9 +122,10 @@ ci-eco:
 	$(MAKE) --no-print-directory VARIANT=lienz_scd_l8_eco1 bench
 
 # The speed grade's bench on its patched sources, and its placement at its own period with the
-# floorplan check and early sign-off. Its equivalence, mutants and coverage run in make signoff.
+# floorplan check, which the pin table must pass. Its early sign-off (about two minutes), equivalence,
+# mutants and coverage are left to make signoff, so that CI stays near 20 minutes.
 ci-grade:
-	$(MAKE) --no-print-directory VARIANT=lienz_scd_950 bench place check-floorplan ci-early
+	$(MAKE) --no-print-directory VARIANT=lienz_scd_950 bench place check-floorplan
 
 clean:
 	rm -rf build/*

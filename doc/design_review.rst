@@ -11,8 +11,9 @@ reading release 1.0 as verification and integration leads would. Rows 34 to 38
 come from a review of the list-size-8 derivative's plan before work on it, and
 rows 39 to 42 from reading release 1.1 and its open items. Rows 43 to 48 come
 from a review of ECO 1's plan, patches, configurations and scripts, with a trial
-run of its flow. The last column names the testbench run or flow run that
-covers each row.
+run of its flow, and rows 49 to 57 from the analysis of release 1.2. Rows 58 to
+62 come from a review of the 950 MHz speed grade's plan before work on it. The
+last column names the testbench run or flow run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -540,3 +541,59 @@ covers each row.
      - minor
      - The integration notes give the rule and an example for each array.
      - the notes' section Register names in the derivative's netlist
+   * - 58
+     - An RTL change for the speed grade would reach the frozen builds. The
+       release, the derivative and both ECO builds rebuild from the same
+       sources, ECO 1's patch and goals are sized to today's layouts (three
+       cells and ten nets on the release), and the release met its power
+       goal by 0.03 mW.
+     - major
+     - A change for the grade alone stands behind a define that only the
+       grade's design description sets, or in a patch applied after ECO 1's
+       in the grade's copy. Shared constraints and flow scripts are shown to
+       leave the frozen builds' synthesized netlists and final layouts
+       unchanged.
+     - checksums of the release's netlist and final DEF before and after
+       (runs 52 and 58), and make signoff of all five builds at one commit
+       (run 59)
+   * - 59
+     - The testbench holds interface and control delays to the cycle
+       (request 2, descriptor 4, push 7 and divider 13 cycles among them),
+       and the cases hold each codeword's decode cycles, so a register added
+       at a port or in a control step fails every report.
+     - major
+     - Timing levers restructure logic within its cycle. A change of any
+       cycle count would need the model's schedule and cases of the grade's
+       own, and is the last resort.
+     - the grade's bench on the release's cases with its decode figures
+       (runs 58 and 59)
+   * - 60
+     - The integration notes would say that only the timing models differ.
+       The chip's AXI4-Lite master keeps 924 ps of a 2.104 ns cycle against
+       1,172 ps at 425 MHz, and workload power and supply current rise by
+       about a tenth.
+     - major
+     - The integration notes give the grade's clocks, timing models,
+       workload power, supply current and IR drop at the M9 pins.
+     - the integration notes' section Speed grade against the grade's
+       sign-off report (run 59)
+   * - 61
+     - The allowance of 3 mW per SRAM did not scale with the clock, and a
+       power goal of 80.0 mW lay inside that gap. Scaled to 3.36 mW each, the
+       grade comes to about 81.6 mW before any repair.
+     - major
+     - The grade's limits take 3.36 mW per SRAM for power and IR drop, and
+       its power goal is 83.0 mW, the scaled 81.6 mW with about 1.4 mW for
+       SLVT and upsizing.
+     - sign-off power and IR drop of the grade, and its power by group in the
+       run record (runs 58 and 59)
+   * - 62
+     - The port budgets were given without the 35 ps uncertainty (bus entry
+       412 ps, not 377 ps), the speed-up as 12% (it is 10.5%), and the SLVT
+       share and hold-repair count as sign-off goals, which the sign-off
+       command does not measure.
+     - minor
+     - The shares are given after uncertainty, the speed-up is 10.5%, and
+       ``make targets`` holds the SLVT share and the hold-repair count.
+     - the grade's port classes in the first placement's path list (run 58),
+       and ``make targets`` in run 59

@@ -1291,6 +1291,179 @@ that they touch are routed again. eco/README.rst gives the flow and the limits
 on the size of the change, and each ECO has a sign-off configuration of its own
 with the macro's limits.
 
+Speed grade: 950 MHz
+====================
+
+A chip whose core domain runs at 950 MHz takes ``lienz_scd_950``, a faster
+grade of the release macro, as a drop-in replacement. It has the function of
+release 1.2 (ECO 1 applied, so ``ID`` reads 0x5CD0_0107), seven paths and nine
+SRAMs, and the release's outline (210.06 x 105.03 um), pins, port names, clock
+names, modes, pin edges, layers and IR-drop limit. Every cycle count stays as
+it is, at the interfaces, in control and in the decode, so the testbench, its
+cases and the decode figures are the release's, and a codeword decodes 10.5%
+sooner in time. No leaf decision or PE step takes a second cycle, and there is
+no multicycle path inside a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release ``lienz_scd``
+     - Speed grade ``lienz_scd_950``
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 1.052 ns (950.6 MHz)
+   * - ``reg_clk``
+     - 2.352 ns (425 MHz)
+     - 2.104 ns (475.3 MHz)
+   * - shift, uncertainty, OCV
+     - 5.0 ns, 35 ps setup and 8 ps hold, 5%
+     - the same
+   * - SRAM power for power and IR drop
+     - 3 mW each
+     - 3.36 mW each (3 mW at 850 MHz, scaled with the clock)
+   * - power goal on the sign-off workload
+     - at most 73.0 mW (release 1.3)
+     - at most 83.0 mW
+   * - cell area goal
+     - at most 8,876 um2
+     - at most 8,876 um2
+
+Port budgets
+------------
+
+The external delays keep their absolute values, because they are the
+neighbours' launch and wire delays, which do not shrink with the clock. The
+block's share of each core-clock interface is therefore 124 ps smaller than in
+the release. After the 35 ps of setup uncertainty, and before setup time and
+the clock arrival at the register, the block keeps the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside the block
+   * - LLR stream, in and out
+     - 530 ps
+     - 487 ps
+   * - bus entry, to the first bus register
+     - 640 ps
+     - 377 ps
+   * - bus exit, from the last bus register
+     - 470 ps
+     - 547 ps
+   * - SCI reports, in and out
+     - 590 ps
+     - 427 ps
+   * - AXI4-Lite, on ``reg_clk``
+     - 1,180 ps
+     - 889 ps
+
+The chip's AXI4-Lite master keeps 2,104 - 1,180 = 924 ps of its cycle for its
+own logic and wires, against 1,172 ps at 425 MHz.
+
+Timing at 1.052 ns
+------------------
+
+Every core path loses 124 ps against the release, which closed with +44.0 ps
+at SS, so the release's own netlist would have been about 80 ps short. The
+grade's synthesis, however, maps for its own period, and the first placement
+at 1.052 ns (run 58, ideal clocks, wires estimated from the placement, before
+any timing repair) missed by 17.4 ps on 22 endpoints only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Failing at placement
+     - Worst at placement
+     - Failing at global route
+     - Worst at global route
+   * - selection loop
+     - 0
+     - +9.3 ps
+     - 0
+     - +18.4 ps
+   * - through selection
+     - 0
+     - +15.1 ps
+     - 0
+     - +22.5 ps
+   * - bank to bank
+     - 15
+     - -9.3 ps
+     - 0
+     - +46.3 ps
+   * - crossbar to PE registers
+     - 7
+     - -17.4 ps
+     - 0
+     - +41.9 ps
+   * - port interfaces (worst: reports)
+     - 0
+     - +26.9 ps
+     - 0
+     - +97.7 ps
+   * - between the clocks
+     - 0
+     - +205.6 ps
+     - 0
+     - +227.1 ps
+   * - others
+     - 0
+     - +0.6 ps
+     - 0
+     - +33.6 ps
+
+Global route means the clock tree stage's layout, routed globally and timed
+with propagated clocks before the route stage's own repair. The failing paths
+all start at a path bank's read port (239.8 ps of clock to output, 218 ps with
+the SRAM's 10% derate) and run through the crossbar select (about 110 ps) and
+the PE's f and g arithmetic, whose seven-bit carry chain of full adders takes
+about 280 ps, into the stage 2 LLR flops or back into a bank's write data.
+Wires are 38 to 42 ps of these paths and cells 694 to 732 ps, so the paths
+are bound by logic depth, not by distance. The tree stage's repair (sizing and
+buffering in LVT and RVT) closed every class, so none of the plan's levers was
+needed. SLVT stays in the survivor-select cone (7.8% of the cells at scan swap),
+the floorplan and clock tree are the release's, and the RTL is ECO 1's without
+change.
+
+The flow repairs setup to the same 25 ps margin at its own estimates as the
+release. Sign-off must not be negative here, and the command read about 10 ps
+more setup than the post-route estimate on the grade's first layout (run 57),
+so 25 ps leaves room for that difference and for the post-route ECO stage,
+whose hold cells can land on a near-critical path. A smaller margin would save
+little power, since the SRAMs take about 89% of it.
+
+Power and area
+--------------
+
+Dynamic power scales with the clock, and so does the specification's
+allowance of 3 mW per SRAM, which the grade's limits take as 3.36 mW for power
+and IR drop alike. With release 1.3's split (SRAM Liberty 38.1 mW, standard
+cells 7.9 mW) the grade comes to about (38.1 + 7.9) x 1.118 + 9 x 3.36 =
+81.6 mW before any repair, and its goal of 83.0 mW leaves about 1.4 mW for
+SLVT and upsizing. Cell area may not exceed release 1.2's 8,876 um2.
+``make targets`` holds the SLVT share at 28% and the hold-repair cells at half
+of release 1.2's count (3,527).
+
+Build
+-----
+
+The grade synthesizes ECO 1's patched copy of the sources, as the ECO builds
+do, but it gets a layout of its own. Its design description sets the clocks at
+1.052 and 2.104 ns, and make sets ``CORE_PERIOD_PS`` to 1052 for the grade
+alone, which the one SDC reads (every other variant runs at 1176 ps). The pin
+placer would choose other slots for another netlist, so the grade places its
+pins from a table of the release's final layout (``flow/pins_lienz_scd.txt``,
+written by ``scripts/pin_table.py``). Its sign-off configuration keeps the
+release's ports, pins, pin order and outline in a ``[frozen]`` table against
+the release's final DEF, which shows the drop-in footprint. These changes to
+the shared constraints and flow leave the frozen builds as they were: the
+release's synthesized netlist and final DEF have the same checksums before and
+after (runs 52 and 58).
+
 Verification plan
 =================
 
