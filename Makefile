@@ -9,7 +9,8 @@ SIGNOFF ?= signoff
 VARIANT ?= lienz_scd
 RELEASES := lienz_scd lienz_scd_l8
 GRADES := lienz_scd_950
-VARIANTS := $(RELEASES) lienz_scd_eco1 lienz_scd_l8_eco1 $(GRADES)
+# make signoff takes them in this order, each ECO and the grade after the release they start from.
+VARIANTS := lienz_scd $(GRADES) lienz_scd_l8 lienz_scd_eco1 lienz_scd_l8_eco1
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT must be one of $(VARIANTS))
 endif

@@ -348,7 +348,7 @@ targets:
 # Every own check runs even after a failure. The exit status is the sign-off command's when it
 # fails, else 1 when an own check failed. The command runs on a line of its own, so make -n
 # never starts it. Without VARIANT on the command line, every variant is signed off in turn,
-# each ECO after its release.
+# each ECO and the speed grade after the release they start from.
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= $(dir $(FLOW_OUT))signoff/full
 SIGNOFF_CHECKS := scan-sim reset-sim check-floorplan targets views scan-enable $(if $(BASE_VARIANT),eco-paths)
