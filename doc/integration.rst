@@ -476,6 +476,68 @@ through an SRAM, in the Liberty models too, is an estimate with a 10% derate on
 the SRAMs, and their power is an estimate of 3 mW each. The GDS holds no SRAM
 layout, so DRC and LVS see the SRAMs only as their LEF pins and blockages.
 
+Speed grade: 950 MHz
+====================
+
+``lienz_scd_950`` is the release macro's faster grade for a chip whose core
+domain runs at 950 MHz. It carries release 1.2's function (``ID`` reads
+0x5CD0_0107) and drops into the release's place. Its LEF is the release's in
+outline, every pin shape, pin order, layer and name, and its sign-off
+configuration holds that against the release's final layout. Every cycle
+count at the interfaces is the release's. Its views are built by
+``make views VARIANT=lienz_scd_950`` into ``build/lienz_scd_950/flow/views``,
+beside its GDS, and carry the same file names as the release's, so the two
+must never be mixed. Figures are from run 58 (``make signoff`` of the grade),
+and what a chip sees different from the release is in this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release ``lienz_scd`` (run 52)
+     - Speed grade ``lienz_scd_950`` (run 58)
+   * - ``core_clk``
+     - 850 MHz (1.176 ns)
+     - 950.6 MHz (1.052 ns)
+   * - ``reg_clk``, divided by two outside the block
+     - 425 MHz (2.352 ns)
+     - 475.3 MHz (2.104 ns)
+   * - AXI4-Lite master's share of a ``reg_clk`` cycle (1,180 ps in the
+       block's budget)
+     - 1,172 ps
+     - 924 ps
+   * - port budgets (external delays)
+     - LLR 530, bus entry 640, bus exit 470, reports 590, AXI4-Lite 1,180 ps
+     - the same absolute values
+   * - timing models
+     - ``build/flow/views``
+     - ``build/lienz_scd_950/flow/views``, with the clocks above
+   * - power, workload run at TT (estimate)
+     - 72.97 mW
+     - 82.09 mW, 72.66 mW of it in the SRAMs at 3.36 mW each
+   * - supply current at 0.7 V (estimate)
+     - 104 mA
+     - 117 mA
+   * - static IR drop at the M9 pins (estimate)
+     - 1.78% ``VDD``, 1.71% ``VSS``
+     - 1.99% ``VDD``, 1.91% ``VSS``
+   * - core_clk insertion and skew at the registers
+     - 268 ps mean, 29.4 ps skew at SS; 151 ps, 19.5 ps at FF
+     - 263 ps, 36.1 ps at SS; 148 ps, 21.3 ps at FF
+
+The SRAM allowance of the specification (3 mW each at 850 MHz) is scaled with
+the clock to 3.36 mW for power and IR drop alike. The chip's grid must feed the
+M9 straps for the current above, and a bump map that feeds them unevenly must
+be analysed at chip level as for the release.
+
+The hold times that the grade's fast functional model asks at the worst pin of
+each input interface, counted from the clock edge at the block's clock pin,
+are 100.3 ps on the LLR stream (``llr_data[34]``), 81.8 ps on the bus entry
+(``bus_in_data[93]``), 85.8 ps on ``rpt_ready`` and 104.3 ps on AXI4-Lite
+(``axi_araddr[11]``, to ``reg_clk``). In shift mode the fast model asks
+100.3 ps at ``scan_in[14]`` and 73.4 ps at ``scan_en`` (to ``core_clk``). All
+stay below the tree's mean insertion at FF (148 ps).
+
 List-size-8 derivative
 ======================
 

@@ -67,7 +67,9 @@ new synthesis and its RTL check against the patched RTL.
 
 ``make VARIANT=lienz_scd_eco1 signoff`` empties the ECO's flow folder, rebuilds it and runs the
 sign-off command and the project's own checks on it. ``make signoff`` without a variant signs
-off all four variants, each ECO after its release.
+off all five variants, each ECO after its release. The 950 MHz speed grade ``lienz_scd_950``
+builds from ECO 1's patched copy of the sources too (``SOURCE_PATCH``), but gets a layout of its
+own, so it is no ECO.
 
 Targets
 -------

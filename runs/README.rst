@@ -70,6 +70,8 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 54   ``3884452``  L8 release run      +47.0     0         +2.2       n/a       0      8,977     `21_release_1_3.rst`_
 55   ``3884452``  ECO release run     +44.5     0         +2.2       n/a       0      7,995     `21_release_1_3.rst`_
 56   ``3884452``  L8 ECO release run  +47.0     0         +2.2       n/a       0      8,977     `21_release_1_3.rst`_
+57   ``b3e4a1d``  950 first layout    +30.7     0         +0.9       n/a       0      8,367     `22_release_1_4.rst`_
+58   ``35de4cc``  950 make signoff    +43.2     0         +2.9       n/a       0      8,376     `22_release_1_4.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
@@ -96,3 +98,4 @@ SRAMs) went through every stage once. That run only proved the plumbing and is n
 .. _19_release_1_1_1.rst: 19_release_1_1_1.rst
 .. _20_release_1_2.rst: 20_release_1_2.rst
 .. _21_release_1_3.rst: 21_release_1_3.rst
+.. _22_release_1_4.rst: 22_release_1_4.rst

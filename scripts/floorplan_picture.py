@@ -31,8 +31,9 @@ NEUTRAL = [
 REPAIR = 2
 
 # Synthesis flattens the logic, so only registers and kept cells carry a unit prefix. Cells named
-# like these take the unit of the cells they connect to.
-TRACED = re.compile(r"^(_\d+_|remap\d+|clockgate\$_\d+)$")
+# like these take the unit of the cells they connect to, and so does a tie cell that the layout
+# split off such a gate (_78372__4760).
+TRACED = re.compile(r"^(_\d+_(_\d+)?|remap\d+|clockgate\$_\d+)$")
 
 # Clock, scan and reset pins would tie every unit together, so they cast no vote. Nets wider than
 # this are broadcasts (scan enable, resets, decoded selects) and cast none either.
