@@ -1461,8 +1461,8 @@ written by ``scripts/pin_table.py``). Its sign-off configuration keeps the
 release's ports, pins, pin order and outline in a ``[frozen]`` table against
 the release's final DEF, which shows the drop-in footprint. These changes to
 the shared constraints and flow leave the frozen builds as they were: the
-release's synthesized netlist and final DEF have the same checksums before and
-after (runs 52 and 58).
+synthesized netlists and final DEFs of the release, the derivative and both
+ECO builds have the same checksums in run 59 as in run 52.
 
 Verification plan
 =================

@@ -258,3 +258,147 @@ is +3.3 ps at FF.
 Standard-cell leakage is 39 uW in SLVT, 23 uW in LVT and 5 uW in RVT. The
 standard cells spend 9.4 mW against 7.9 mW in the release, 19% more for a
 clock 11.8% faster, and the grade's goal of 83.0 mW holds with 0.9 mW to spare.
+
+Sign-off of all five builds (run 59)
+------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a new clone at ``e7399f5`` with an
+empty build folder, in 146 minutes, one build after
+the other::
+
+    SIGNOFF PASS lienz_scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS lienz_scd_950: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF OPEN lienz_scd_l8 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS lienz_scd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS lienz_scd_l8_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every own script passed on all five (scan shift, reset, floorplan check,
+targets, views, ``scan_en``, and the ECOs' path report). The derivative is
+open on its power goal alone (81.73 mW against 81.5 mW), as at release 1.3.
+The rows that ``--record`` wrote are the same as those in ``runs/signoff.csv``
+before the run, from runs 52 and 58.
+
+Every build's synthesized netlist and final DEF have the same SHA-256 as
+before this release (run 52 for the frozen builds, run 58 for the grade), so
+the shared changes of the grade left the frozen layouts as they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``synth.v``
+     - ``final.def``
+   * - ``lienz_scd``
+     - ``aa96e742...``
+     - ``7775687f...``
+   * - ``lienz_scd_l8``
+     - ``f1914294...``
+     - ``d4c676f3...``
+   * - ``lienz_scd_eco1``
+     - ``bc36f87a...``
+     - ``8c468341...``
+   * - ``lienz_scd_l8_eco1``
+     - ``a92d8ea7...``
+     - ``07ecc55e...``
+   * - ``lienz_scd_950``
+     - ``8aec226a...``
+     - ``002d7bbc...``
+
+Release run of the grade (run 60)
+---------------------------------
+
+``signoff run signoff/lienz_scd_950.toml --release`` on run 59's build of the
+grade, in the same clone at ``e7399f5``, took 27 minutes and passed, with every
+kept fault caught and the record matched::
+
+    PASS  faults       8 of 8 items passed, 291 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lienz_scd_950: 31 passed; not applicable: antenna, rebuilt, levels
+
+The frozen builds' layouts did not change, so they had no release run of their
+own. ``.ci/run`` passed in a new clone at ``81531c4`` with an empty ``HOME`` in
+1,456 s, beside this release run on the same machine. That is over the 20
+minutes that CI aims at, by the grade's bench and placement (about 3 minutes)
+and the load of the release run.
+
+The grade against release 1.3
+-----------------------------
+
+.. list-table:: Release 1.3 (run 52) against the speed grade (runs 58 and 59)
+   :header-rows: 1
+
+   * - Figure
+     - ``lienz_scd`` 1.3
+     - ``lienz_scd_950``
+   * - core period
+     - 1.176 ns
+     - 1.052 ns
+   * - worst setup at SS, TNS
+     - +44.0 ps, 0
+     - +43.2 ps, 0
+   * - worst hold at FF
+     - +2.1 ps
+     - +2.9 ps
+   * - failing endpoints at placement by class
+     - not taken
+     - 15 bank to bank (-9.3 ps), 7 crossbar to PE registers (-17.4 ps)
+   * - SLVT share of cells
+     - 6.0%
+     - 6.3%
+   * - synthesized cells
+     - 45,726
+     - 47,054
+   * - final cells
+     - 51,255
+     - 54,770
+   * - cell area
+     - 7,995 um2
+     - 8,376 um2
+   * - hold-repair cells (tree, routing, ECO stage)
+     - 800 (609, 172, 19)
+     - 834 (700, 122, 12)
+   * - power, workload at TT
+     - 72.97 mW
+     - 82.09 mW
+   * - clock network, registers, logic (mW)
+     - 2.4, 2.1, 3.4
+     - 2.8, 2.4, 4.3
+   * - SRAMs, Liberty and stated (mW)
+     - 38.1 and 27.0
+     - 42.4 and 30.2
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.78%, 1.71%
+     - 1.99%, 1.91%
+   * - wire length
+     - 429,332 um
+     - 460,245 um
+   * - core_clk insertion at SS, mean and skew
+     - 268 ps, 29.4 ps
+     - 263 ps, 36.1 ps
+   * - decode time, N = 512, worst of the bench (1,778 cycles)
+     - 2,091 ns
+     - 1,870 ns
+   * - decode time, N = 1,024, worst of the bench (3,696 cycles)
+     - 4,347 ns
+     - 3,888 ns
+
+The release was not classed by path at 1.176 ns, so the class row has no
+figure for it. Power and IR drop rest on the SRAMs' Liberty and the stated
+power, and every path through an SRAM on its typical-only view, so those
+figures are estimates.
+
+What stays open
+---------------
+
+- Nothing of the grade is open. Its hold slack at FF is 2.9 ps over the
+  specification's 8 ps uncertainty, as small as the release's, because the
+  flow repairs hold to one 3 ps margin.
+- The grade's mutant draw leaves the release's five survivors. ``make proofs
+  VARIANT=lienz_scd_950`` proved four claims again, and ``bank_wen`` stayed
+  undecided after 4,201 s, as in the release (pending row ``proofs``).
+- The derivative stays open on its power goal, and its last signed-off build
+  is release 1.2's.
+- Not run: the grade's early sign-off in CI (``make signoff`` runs the whole
+  command instead), any timing lever of the plan, since none was needed, and
+  any trial of a shorter period than 1.052 ns. The grade's +43.2 ps at SS
+  suggests room, but no shorter period was built.

@@ -72,6 +72,8 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 56   ``3884452``  L8 ECO release run  +47.0     0         +2.2       n/a       0      8,977     `21_release_1_3.rst`_
 57   ``b3e4a1d``  950 first layout    +30.7     0         +0.9       n/a       0      8,367     `22_release_1_4.rst`_
 58   ``35de4cc``  950 make signoff    +43.2     0         +2.9       n/a       0      8,376     `22_release_1_4.rst`_
+59   ``e7399f5``  make signoff, five  +43.2     0         +2.9       n/a       0      8,376     `22_release_1_4.rst`_
+60   ``e7399f5``  950 release run     +43.2     0         +2.9       n/a       0      8,376     `22_release_1_4.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
