@@ -12,10 +12,10 @@ modem that wants the list size of the original plan ([below](#list-size-8-deriva
 1.2 is a functional ECO on both frozen layouts that makes the ID register give the list size
 ([below](#release-12-eco-1-the-list-size-in-id)). Release 1.3 rebuilds both layouts from the same
 RTL, constraints, outlines and pins with an eighth fewer cells and about 3% less power, and applies
-the ECO to them again ([below](#releases)). Release 1.4 is in progress. It adds `lienz_scd_950`,
-a 950 MHz speed grade with release 1.2's function in the release's outline and pins
-([below](#speed-grade-950-mhz)), and until the grade is signed off, release 1.3 (commit `0ad16bb`)
-is the signed-off release.
+the ECO to them again ([below](#releases)). Release 1.4 adds `lienz_scd_950`, a 950 MHz speed
+grade with release 1.2's function in the release's outline and pins, which a chip with a faster
+core domain puts in the release macro's place ([below](#speed-grade-950-mhz)). It leaves every
+earlier layout as it was.
 
 ![Routed layout](doc/layout.png)
 
@@ -31,6 +31,12 @@ names (logic that synthesis left unnamed takes the unit of the cells it connects
 shade), and marks the pins of each interface and the through-bus corridor on the north edge.
 
 ## Targets and results
+
+At release 1.4, `make signoff` of all five variants in a new clone at `e7399f5` (run 59) rebuilt
+the release, the derivative and both ECOs with the same synthesized netlists and final DEFs as
+run 52, signed off the release, both ECOs and the speed grade, and left the derivative open on its
+power goal as below. The release's figures in this table are therefore run 52's, and the grade's
+are in its own section.
 
 Release 1.3 is signed off for `lienz_scd` and both ECOs. `make signoff` of all four variants in a
 new clone at commit `ef94b99` with an empty build folder (run 52 in [runs/](runs/README.rst))
@@ -108,12 +114,14 @@ written down. None is a miss of a limit of the specification.
   overflow flag, lane 7's index bit 3 and the control survivor (`leaf_low_limit`), which no
   stimulus from the ports could reach ([tb/README.rst](tb/README.rst)). Bank 1's write enable
   stuck at 1 is undecided, so `make proofs` fails and the row `proofs` stands in the pending list.
+  The speed grade's draw leaves the same five survivors, with the same results.
 - The bench cannot tell from outside whether a clear or preset wins on a shared edge or the event
   is counted first, only that no write is lost.
 - The bench's queueing rule leaves out the interleaver walk ahead of `cc_ready`. No run reaches
   it, and nothing proves that none can.
-- Hold slack at FF is 2.1 ps on the release and 2.2 ps on the derivative, against 9.7 and 10.3 ps
-  in release 1.2, because one 3 ps margin now stands over the specification's 8 ps uncertainty
+- Hold slack at FF is 2.1 ps on the release, 2.2 ps on the derivative and 2.9 ps on the speed
+  grade, against 9.7 and 10.3 ps in release 1.2, because one 3 ps margin now stands over the
+  specification's 8 ps uncertainty
   ([doc/plan.rst](doc/plan.rst), Hold repair). A chip timer that reads the block's SPEF with a
   different extraction has that much room.
 
@@ -172,16 +180,53 @@ naming rule).
 
 ## Speed grade: 950 MHz
 
+![Speed grade, placement by unit](doc/floorplan_950.png)
+
 `lienz_scd_950` is release 1.2's RTL (ECO 1 applied, ID 0x5CD0_0107) built at a core period of
 1.052 ns (950.6 MHz) with `reg_clk` at 2.104 ns, in the release's outline, pins and port names,
-so that a chip with a 950 MHz core domain can put it in the release macro's place. Its design
-description is [designs/lienz_scd_950.json](designs/lienz_scd_950.json), its configuration
+so that a chip with a 950 MHz core domain can put it in the release macro's place. Every cycle
+count is the release's, so a codeword decodes 10.5% sooner in time. Its design description is
+[designs/lienz_scd_950.json](designs/lienz_scd_950.json), its configuration
 [signoff/lienz_scd_950.toml](signoff/lienz_scd_950.toml) (locked limits
 `signoff/lienz_scd_950.limits.toml`), and every make target takes it with
 `VARIANT=lienz_scd_950`, building into `build/lienz_scd_950`. Synthesis reads ECO 1's patched copy
 of the sources, the constraints take the core period from `CORE_PERIOD_PS`, which make sets for the
-grade alone, and its settings file is `flow/settings_lienz_scd_950.tcl`. The testbench, its cases
-and every cycle count are the release's. The grade is in progress and not signed off.
+grade alone, its settings file is `flow/settings_lienz_scd_950.tcl`, and its pins come from a table
+of the release's final layout. The testbench, its cases and the RTL are unchanged. The picture is
+its final layout by unit (runs 58 and 59, which built the same final DEF): the release's floorplan, with the grade's own synthesis and
+repair. The record is [runs/22_release_1_4.rst](runs/22_release_1_4.rst), and the plan's section
+Speed grade derives the budgets.
+
+![Speed grade, routed layout](doc/layout_950.png)
+
+The grade closed with the flow's own repair and none of the plan's timing levers. At placement,
+before any repair, 22 endpoints failed by up to 17.4 ps, all from a path bank's read port through
+the crossbar and the PE arithmetic, and the clock tree stage's repair closed them.
+
+| Target | Specification | Release `lienz_scd` (run 52) | Speed grade `lienz_scd_950` (run 59) |
+|---|---|---|---|
+| core_clk, setup at SS, 5% OCV | 1.176 ns, and 1.052 ns (950 MHz) for the grade, 35 ps uncertainty | +44.0 ps, TNS 0 | +43.2 ps, TNS 0 |
+| reg_clk | 2.352 ns, and 2.104 ns for the grade | met | met |
+| hold at FF | 8 ps uncertainty | +2.1 ps | +2.9 ps |
+| hold at the input ports, FF, ideal input edge | positive | +3.4 ps | +3.3 ps |
+| scan shift | 5.0 ns | +295.8 ps setup, +2.1 ps hold | +334.9 ps setup, +2.9 ps hold |
+| `scan_en` in shift | 40% of the shift period | +1,819.1 ps setup, +5.5 ps hold | +1,659.3 ps setup, +15.1 ps hold |
+| decode latency, N = 512 | at most 1,900 cycles | 1,778 cycles, 2,091 ns | 1,778 cycles, 1,870 ns |
+| decode latency, N = 1,024 | at most 3,900 cycles | 3,696 cycles, 4,347 ns | 3,696 cycles, 3,888 ns |
+| outline and pins | the release's | 210.06 x 105.03 um | the same outline, ports, pins and pin order (`[frozen]` passed) |
+| cells | | 45,726 synthesized, 51,255 final | 47,054 synthesized, 54,770 final |
+| SLVT share | at most 28% | 6.0% | 6.3% |
+| hold-repair cells | at most 3,527 | 800 | 834 |
+| static IR drop | at most 3% per rail, 3 mW per SRAM (3.36 mW at 950 MHz) | 1.78% VDD, 1.71% VSS | 1.99% VDD, 1.91% VSS (estimate) |
+| power, workload at TT | goal at most 73.0 mW, and 83.0 mW for the grade | 72.97 mW | 82.09 mW (estimate) |
+| cell area | goal at most 8,876 um2 | 7,995 um2 | 8,376 um2 |
+| wire length | | 429,332 um | 460,245 um |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.8%, 98.2%; 26 of 30, 19 of 20 | 98.8%, 98.2%; 26 of 30, 19 of 20 |
+| own scripts | scan shift, reset, floorplan, targets, views, `scan_en` | all passed | all passed; views in `build/lienz_scd_950/flow/views` |
+
+The chip sees a faster `reg_clk` too: its AXI4-Lite master keeps 924 ps of the 2.104 ns cycle
+against 1,172 ps at 425 MHz. The integration notes' section Speed grade gives what else differs
+(timing models, workload power and supply current, IR drop at the M9 pins).
 
 ## Release 1.2: ECO 1, the list size in ID
 
@@ -230,6 +275,26 @@ leaves the ECO layouts to `make signoff`, which builds them from the releases' d
 them the ECOs' mutants, coverage, equivalence and own scripts.
 
 ## Releases
+
+Release 1.4 is commit `4a420f9`. It adds the 950 MHz speed grade `lienz_scd_950` beside the
+frozen builds, whose RTL, settings, outlines, pins and layouts it leaves as they were: `make
+signoff` of all five variants in a new clone at `e7399f5` (run 59) built every frozen build's
+synthesized netlist and final DEF with the same checksums as release 1.3 and signed off the
+release, both ECOs and the grade, with the derivative open on its power goal as before. The
+grade's release run at `e7399f5` (run 60) passed with every kept fault caught. Later commits change documents and
+records. The record is [runs/22_release_1_4.rst](runs/22_release_1_4.rst). What 1.4 changed:
+
+- The variant `lienz_scd_950`: ECO 1's patched sources built at 1.052 ns, its design description,
+  settings file, sign-off configuration with the locked limits, a `[frozen]` table against the
+  release's final layout, and its kept faults. The grade's RTL is ECO 1's without change.
+- The SDC takes the core period from `CORE_PERIOD_PS`, which make sets for each variant (1176 ps
+  but for the grade), and a variant's settings file is read after the shared settings.
+- A variant may place its pins from a table of another layout (`flow/pins_lienz_scd.txt`, written
+  by `scripts/pin_table.py`), which the grade does with the release's pins.
+- `make signoff` signs off five variants, the grade right after the release, and CI runs the
+  grade's bench, placement and floorplan check.
+- `scripts/analysis/path_classes.tcl` classes setup endpoints by path at placement or global
+  route and takes the worst path of each class apart.
 
 Release 1.3 is commit `0ad16bb`. Its RTL, testbench, constraints, outlines, floorplans and pins are
 release 1.2's, and the synthesis settings, layout scripts and sign-off configurations are those
@@ -335,7 +400,10 @@ variants took 123 minutes in a new clone (run 45), and `.ci/run`, with the ECOs'
 patch script's cases added, passed in a new clone at `c907194` with an empty `HOME` in 15.7
 minutes. At release 1.3 `make signoff` of all four variants took 102 minutes in a new clone (run
 52), and `.ci/run` passed in a new clone at `3884452` with an empty `HOME` in 20.0 minutes, beside
-a release run on the same machine.
+a release run on the same machine. At release 1.4 `make signoff` of all five variants took 146
+minutes in a new clone (run 59), and `.ci/run`, with the speed grade's bench, placement and
+floorplan check added, passed in a new clone at `81531c4` with an empty `HOME` in 24.3 minutes,
+beside the grade's release run.
 
 ## Documents
 
@@ -357,9 +425,9 @@ a release run on the same machine.
 | `model/` | the bit-exact reference model, its encoder chain and the TS 38.212 tables |
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | `cases/`, the bench's vectors made by `tests/gen_cases.py`; `unit/`, the unit benches; `faults/`, the kept faults of the own checks; `proofs/`, the proofs of surviving mutants |
-| `constraints/` | the SDC of both modes |
+| `constraints/` | the SDC of both modes, with the core period of the variant |
 | `flow/` | the layout scripts, one per stage, and `flow.mk` |
-| `scripts/` | the ROM generator, the floorplan and scan target check and the view check |
+| `scripts/` | the ROM generator, the floorplan and scan target check, the view check, the pin table and the analysis scripts |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `tools/` | everything that names the tools we run today |
 
@@ -369,7 +437,8 @@ The project needs the sign-off command `signoff` on the `PATH`, the ASAP7 platfo
 OpenROAD-flow-scripts at `$FLOW_HOME`, Python 3 with NumPy, Verilator, Yosys and ABC, and the
 tools listed in [tools/README.rst](tools/README.rst). Results go to `build/`, which may be a plain
 folder or a link to a larger disk. `make signoff` of all four variants filled 19 GB of disk there
-in run 45 (6 GB of it for one macro), and runs its sign-off runs one at a time: two side by side
+in run 45 (6 GB of it for one macro), the grade adds about as much as a macro, and `make signoff`
+runs its sign-off runs one at a time: two side by side
 ran out of the machine's 47 GB of memory. The test command, which CI runs, is
 
     make ci
@@ -379,20 +448,23 @@ the unit benches, the ECO patch script's cases and the sign-off command on the s
 design, bench, mutants and coverage), builds the layout through detailed placement, checks it
 against the floorplan and scan targets, proves the placed netlist equal to the RTL and runs the
 early sign-off on the placed design. For the derivative it then runs the bench, placement, the
-floorplan check, equivalence and the early sign-off, and for both ECOs the patched bench on the
-patched RTL. Other targets:
+floorplan check, equivalence and the early sign-off, for both ECOs the patched bench on the
+patched RTL, and for the speed grade its bench, placement at 1.052 ns and the floorplan check. The
+grade's early sign-off, equivalence, mutants and coverage run in `make signoff` only, to keep CI
+near 20 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place`, `make route`, `make eco`, `make gds` | the layout to that stage, in `build/flow`; `eco` is the post-route repair on extracted wires |
 | `VARIANT=lienz_scd_l8` on any target | the same for the list-size-8 derivative, in `build/lienz_scd_l8` |
+| `VARIANT=lienz_scd_950` on any target | the same for the 950 MHz speed grade, in `build/lienz_scd_950`, from ECO 1's patched sources (`make eco-source`) |
 | `VARIANT=lienz_scd_eco1`, `VARIANT=lienz_scd_l8_eco1` | ECO 1 of either macro in `build/lienz_scd_eco1` or `build/lienz_scd_l8_eco1`; `make gds` builds the release first, then the patched copy (`make eco-source`), its synthesis, the patch and the ECO stage |
 | `make eco-paths` | an ECO's worst setup at SS and hold at FF through its new gates, with the sign-off extraction |
 | `make eco-patch-test` | small netlist cases of the ECO patch script |
 | `make paths` | the worst paths through survivor selection and the crossbar, at placement and on the final layout with the sign-off extraction |
 | `make views` | the hand-off views: abstract LEF, routed netlist, Liberty models of both modes and SPEF for each corner, SDC of both modes, beside the GDS |
 | `make floorplan-picture` | the placement picture by unit, `doc/floorplan.png` |
-| `make signoff` | for each of the four variants in turn, releases first: every stage to GDS from an emptied flow folder, the whole sign-off run, and the project's own scripts, the view check, the `scan_en` report and an ECO's path report included; `VARIANT=...` signs off one |
+| `make signoff` | for each of the five variants in turn (the release, the speed grade, the derivative, then both ECOs): every stage to GDS from an emptied flow folder, the whole sign-off run, and the project's own scripts, the view check, the `scan_en` report and an ECO's path report included; `VARIANT=...` signs off one |
 | `make unit` | the unit benches of the list decoder, the front end and the control units |
 | `make proofs` | the sequential proofs that surviving mutants change no output |
 | `make reset-sim` | the four-state reset simulation of the whole block |
