@@ -3,14 +3,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 # variant
-# The release lienz_scd (list size 7), the list-size-8 derivative lienz_scd_l8, their ECOs and the
-# 950 MHz speed grade lienz_scd_950. Everything that names the design, its build folder or its
+# The release lienz_scd (list size 7), the list-size-8 derivative lienz_scd_l8, their ECOs, the
+# 950 MHz speed grade lienz_scd_950 and its metal-only ECO 2. Everything that names the design, its build folder or its
 # outline follows this one variable.
 VARIANT ?= lienz_scd
 RELEASES := lienz_scd lienz_scd_l8
 GRADES := lienz_scd_950
-# make signoff takes them in this order, each ECO and the grade after the release they start from.
-VARIANTS := lienz_scd $(GRADES) lienz_scd_l8 lienz_scd_eco1 lienz_scd_l8_eco1
+# make signoff takes them in this order, each ECO and the grade after the build they start from.
+VARIANTS := lienz_scd $(GRADES) lienz_scd_950_eco2 lienz_scd_l8 lienz_scd_eco1 lienz_scd_l8_eco1
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT must be one of $(VARIANTS))
 endif
@@ -20,40 +20,48 @@ DESIGN_lienz_scd_l8 := designs/lienz_scd_l8.json
 DESIGN_lienz_scd_eco1 := eco/lienz_scd_eco1.json
 DESIGN_lienz_scd_l8_eco1 := eco/lienz_scd_l8_eco1.json
 DESIGN_lienz_scd_950 := designs/lienz_scd_950.json
+DESIGN_lienz_scd_950_eco2 := eco/lienz_scd_950_eco2.json
 DESIGN := $(DESIGN_$(VARIANT))
 BUILD_lienz_scd := build
 BUILD_lienz_scd_l8 := build/lienz_scd_l8
 BUILD_lienz_scd_eco1 := build/lienz_scd_eco1
 BUILD_lienz_scd_l8_eco1 := build/lienz_scd_l8_eco1
 BUILD_lienz_scd_950 := build/lienz_scd_950
+BUILD_lienz_scd_950_eco2 := build/lienz_scd_950_eco2
 VARIANT_BUILD := $(BUILD_$(VARIANT))
 CASES_lienz_scd := tests/cases
 CASES_lienz_scd_l8 := tests/cases/lienz_scd_l8
 CASES_lienz_scd_eco1 := $(CASES_lienz_scd)
 CASES_lienz_scd_l8_eco1 := $(CASES_lienz_scd_l8)
 CASES_lienz_scd_950 := $(CASES_lienz_scd)
+CASES_lienz_scd_950_eco2 := $(CASES_lienz_scd)
 CASES_ROOT := $(CASES_$(VARIANT))
 LIST_SIZE_lienz_scd := 7
 LIST_SIZE_lienz_scd_l8 := 8
 LIST_SIZE_lienz_scd_eco1 := 7
 LIST_SIZE_lienz_scd_l8_eco1 := 8
 LIST_SIZE_lienz_scd_950 := 7
+LIST_SIZE_lienz_scd_950_eco2 := 7
 
 # ECOs
 # An ECO variant patches the routed layout of its frozen release. Its RTL and testbench are the
 # release's with the patches of eco/NAME applied to a copy in its build folder.
 BASE_lienz_scd_eco1 := lienz_scd
 BASE_lienz_scd_l8_eco1 := lienz_scd_l8
+BASE_lienz_scd_950_eco2 := lienz_scd_950
 BASE_VARIANT := $(BASE_$(VARIANT))
 ECO_NAME := $(if $(BASE_VARIANT),$(lastword $(subst _, ,$(VARIANT))))
 LAYOUT_VARIANT := $(or $(BASE_VARIANT),$(VARIANT))
 
 # speed grade
 # The grade has ECO 1's function, so its sources are the same patched copy as the ECOs', but it
-# gets a layout of its own at its own core period. Every other variant runs at 1176 ps.
+# gets a layout of its own at its own core period. Every other variant runs at 1176 ps. ECO 2
+# applies its patches after ECO 1's.
 SOURCE_PATCH_lienz_scd_950 := eco1
-SOURCE_PATCH := $(or $(ECO_NAME),$(SOURCE_PATCH_$(VARIANT)))
+SOURCE_PATCH_lienz_scd_950_eco2 := eco1 eco2
+SOURCE_PATCH := $(or $(SOURCE_PATCH_$(VARIANT)),$(ECO_NAME))
 CORE_PERIOD_PS_lienz_scd_950 := 1052
+CORE_PERIOD_PS_lienz_scd_950_eco2 := 1052
 export CORE_PERIOD_PS := $(or $(CORE_PERIOD_PS_$(VARIANT)),1176)
 RESET_SIM_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
 RESET_SIM_ARGS := $(if $(SOURCE_PATCH),+list_size=$(LIST_SIZE_$(VARIANT)))

@@ -77,7 +77,7 @@ STAGE_COMMON := $(FLOW_SRC)/flow/settings.tcl $(FLOW_SRC)/flow/settings_$(LAYOUT
 
 # patched sources
 # An ECO, and the speed grade, build the release's RTL and testbench with the patches of
-# eco/NAME (SOURCE_PATCH) applied to a copy in the variant's build folder.
+# eco/NAME (SOURCE_PATCH, in order) applied to a copy in the variant's build folder.
 ECO_PATCHED := $(VARIANT_BUILD)/patched
 
 .PHONY: eco-source
@@ -87,8 +87,10 @@ ECO_PATCHED := $(VARIANT_BUILD)/patched
 eco-source:
 	@rm -rf $(ECO_PATCHED).next && mkdir -p $(ECO_PATCHED).next $(ECO_PATCHED)
 	@cp -r rtl tb $(ECO_PATCHED).next/
-	@cd $(ECO_PATCHED).next/rtl && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(SOURCE_PATCH)/rtl.patch
-	@cd $(ECO_PATCHED).next/tb && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(SOURCE_PATCH)/tb.patch
+	@for name in $(SOURCE_PATCH); do \
+	    (cd $(ECO_PATCHED).next/rtl && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$$name/rtl.patch) || exit 1; \
+	    (cd $(ECO_PATCHED).next/tb && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$$name/tb.patch) || exit 1; \
+	done
 	@rsync -rc --delete $(ECO_PATCHED).next/ $(ECO_PATCHED)/
 	@rm -rf $(ECO_PATCHED).next
 
