@@ -50,6 +50,9 @@ BASE_lienz_scd_eco1 := lienz_scd
 BASE_lienz_scd_l8_eco1 := lienz_scd_l8
 BASE_lienz_scd_950_eco2 := lienz_scd_950
 BASE_VARIANT := $(BASE_$(VARIANT))
+# ECO 2 uses the spare cells of its base layout and changes metal alone.
+METAL_ECO_lienz_scd_950_eco2 := 1
+METAL_ECO := $(METAL_ECO_$(VARIANT))
 ECO_NAME := $(if $(BASE_VARIANT),$(lastword $(subst _, ,$(VARIANT))))
 LAYOUT_VARIANT := $(or $(BASE_VARIANT),$(VARIANT))
 

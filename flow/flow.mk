@@ -224,6 +224,11 @@ $(FLOW_OUT)/start.stamp: FORCE
 
 $(addprefix $(FLOW_OUT)/,$(subst final,start,$(ECO_START))): $(FLOW_OUT)/start.stamp ;
 
+ifneq ($(METAL_ECO),)
+# a metal-only ECO on spare cells: flow/metal_eco.mk
+include flow/metal_eco.mk
+else
+
 # the patch, then its placement and routing on the released database
 $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: $(FLOW_OUT)/start.odb $(FLOW_OUT)/start.v \
     $(FLOW_OUT)/synth.v $(FLOW_SRC)/flow/eco_patch.py $(FLOW_SRC)/flow/functional_eco.tcl $(STAGE_COMMON)
@@ -233,6 +238,7 @@ $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: $(FLOW_OUT)/s
 	    --patch $(FLOW_OUT)/eco/patch.txt --report $(FLOW_OUT)/eco/patch.rpt
 	$(call run_stage,functional_eco)
 	@grep '^ECO' $(FLOW_OUT)/functional_eco.log | cut -c1-160
+endif
 
 eco: $(FLOW_OUT)/final.odb
 
