@@ -402,9 +402,14 @@ later edge returns the new one.
      - enable and command pulses
    * - 0x008
      - ``STATUS``
-     - RO
+     - RO, W1C
      - 0
-     - busy
+     - busy, report hold-back
+   * - 0x00C
+     - ``REVISION``
+     - RO
+     - see below
+     - metal revision
    * - 0x010
      - ``CNT_DECODED``
      - RW, preset
@@ -478,28 +483,60 @@ Bits that no table below names read 0 and ignore writes.
    * - [3:0]
      - list_size
      - RO
-     - list size of the macro in revision 1, and 0 in revision 0
+     - list size of the macro in revisions 1 and 2, and 0 in revision 0
 
-The register map has two revisions, and they differ in ``ID`` alone. Revision 0
-is that of releases 1.0 to 1.1.1, and revision 1 came with release 1.2, the
-first ECO. The derivative ``lienz_scd_l8`` exists from release 1.1 on.
+The register map has three revisions. Revision 0 is that of releases 1.0 to
+1.1.1. Revision 1 came with release 1.2, the first ECO, and differs from it in
+``ID`` alone. Revision 2 came with release 1.5 and exists only in
+``lienz_scd_950`` revision B with ECO 2, the metal-only change made on the
+spare cells of the speed grade's revision B layout. It adds ``REVISION`` and
+``STATUS.rpt_held`` and keeps ``ID`` as it was. The 850 MHz macros and the
+grade's base layout (``lienz_scd_950`` and its revision B without ECO 2) stay
+at revision 1. The derivative ``lienz_scd_l8`` exists from release 1.1 on, and
+the speed grade from release 1.4 on.
 
-.. list-table:: ID value
+.. list-table:: Register map revisions
    :header-rows: 1
-   :widths: 14 30 28 28
+   :widths: 10 30 20 20 20
 
    * - Revision
      - Releases
-     - ``lienz_scd`` (list size 7)
-     - ``lienz_scd_l8`` (list size 8)
+     - ``ID``, list size 7 (``lienz_scd``, ``lienz_scd_950``)
+     - ``ID``, list size 8 (``lienz_scd_l8``)
+     - ``REVISION``
    * - 0
      - 1.0 to 1.1.1
      - 0x5CD0_0100
      - 0x5CD0_0100
+     - 0
    * - 1
-     - 1.2
+     - 1.2 and later
      - 0x5CD0_0107
      - 0x5CD0_0108
+     - 0
+   * - 2
+     - 1.5, ``lienz_scd_950`` revision B with ECO 2 only
+     - 0x5CD0_0107
+     - not made
+     - 1
+
+.. list-table:: REVISION (0x00C)
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Bits
+     - Field
+     - Access
+     - Meaning
+   * - [3:0]
+     - metal
+     - RO
+     - metal revision of the layout, 1 with ECO 2
+
+``REVISION`` counts metal-only changes to a base layout, and it is not the
+register map revision. Every build before ECO 2 leaves offset 0x00C unmapped,
+so it reads 0 there, which is metal revision 0. Software that needs
+``STATUS.rpt_held`` checks for a value of 1 or more first.
 
 .. list-table:: CTRL (0x004)
    :header-rows: 1
@@ -538,6 +575,45 @@ first ECO. The derivative ``lienz_scd_l8`` exists from release 1.1 on.
        computed, a codeword is being decoded, a result is being processed,
        or a report is queued or being sent. A dropped codeword keeps it set
        only until the drop is decided, and its remaining beats do not.
+   * - [1]
+     - rpt_held
+     - W1C, sticky (revision 2)
+     - 1 once a finished result has waited because the report queue was
+       full, until software clears it. In revisions 0 and 1 the bit reads 0
+       and ignores writes.
+
+``rpt_held`` tells software that the report receiver has held the decoder
+back. The report queue has room for two reports, and a report leaves its
+place on the edge that transfers its header. The bit is set on every
+``core_clk`` edge at which the decoder offers a finished result that cannot be
+taken because the queue holds two reports. A receiver that raises
+``rpt_ready`` up to one cycle after ``rpt_valid`` never fills the queue, so it
+never sets the bit. A receiver that holds ``rpt_ready`` low from before the
+first of three codewords (none of them dropped) is decoded sets it while the
+third result waits. A result that waits only for the sequencer to finish the
+previous one does not set it.
+
+Writing 1 to bit 1 with byte strobe 0 set clears the bit. Writing 0, or a
+write with strobe 0 clear, leaves it as it is, and the other bits of
+``STATUS`` ignore writes. The clear crosses to the core as ``CTRL.clear``
+does (a ``reg_clk`` toggle that the core edge-detects) and takes effect on the
+``core_clk`` edge that follows the ``reg_clk`` edge on which the register file
+performs the write, so the timing rule of the register file holds. A read whose
+AR is taken on the same edge as the later of the write's AW and W returns the
+bit before the clear, and a read taken on any later edge returns the bit after
+it. A set on the edge where the clear takes effect wins, so the bit stays 1 and
+no hold-back is lost. A clear written while the core is in reset is dropped,
+as is one whose write is performed on the ``reg_clk`` edge at which the core's
+synchronized reset ends. A core reset clears the bit. A reset of the register
+domain alone leaves it as it is and makes no false clear, and ``CTRL.clear``
+leaves it alone. Like ``busy``, the bit is read as a level from the core.
+
+A driver can, for example, read ``STATUS`` at the end of each slot, count the
+slot as one in which back-pressure delayed decoding when ``rpt_held`` reads 1,
+and then write 0x0000_0002 to ``STATUS`` to clear the bit. Its running totals
+in the counters are kept, because only ``CTRL.clear`` resets those. A bit that
+comes back slot after slot points at a receiver that is too slow for the
+slot's reports.
 
 The counters are 32 bits and saturate at 0xFFFF_FFFF. A core reset or
 ``CTRL.clear`` sets them to 0. They are read as levels from the core, so a
@@ -680,6 +756,12 @@ Where requests meet
    * - Clear and preset written one after the other
      - AXI writes complete at least two ``reg_clk`` cycles apart, so the two
        never take effect on one edge, and the later write wins.
+   * - ``STATUS.rpt_held`` set on the core edge where its clear takes effect
+     - The set wins, and the bit reads 1 afterwards.
+   * - ``STATUS.rpt_held`` clear and ``CTRL.clear``
+     - Each acts on its own state only. The counters keep counting across a
+       clear of ``rpt_held``, and the bit keeps its value across
+       ``CTRL.clear``.
    * - Counter preset written while the core is in reset
      - The preset is dropped, like a clear, and the counters read 0 after the
        reset. A preset whose write is performed on the ``reg_clk`` edge at
@@ -715,16 +797,16 @@ Where requests meet
      - Beats accepted before the synchronized reset are discarded, the
        codeword is dropped without a report, and the next beat after reset is
        a first beat. A report cut between its words is lost. Queued reports,
-       counters and stored second-stage parameters are cleared. The register
-       file and any AXI transfer go on unaffected.
+       counters, stored second-stage parameters and ``STATUS.rpt_held`` are
+       cleared. The register file and any AXI transfer go on unaffected.
    * - ``reg_rst_n`` alone in mid-transfer
      - An AXI transfer taken before the synchronized reset may get no
        response, and the master is expected to be reset with it. Registers
        return to reset values. Captured codewords finish with their
        configuration, and later ones are dropped because ``CTRL.enable`` is
-       0. No false counter clear or preset is made, and the counters keep
-       their values. A preset whose AXI write gets no response may be lost.
-       The LLR and report streams go on.
+       0. No false counter clear, preset or ``rpt_held`` clear is made, and
+       the counters and ``rpt_held`` keep their values. A preset whose AXI
+       write gets no response may be lost. The LLR and report streams go on.
    * - Both resets
      - Everything except the through-bus returns to its reset state.
    * - Through-bus during any reset

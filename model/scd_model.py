@@ -631,6 +631,7 @@ def second_stage_length(sci2_format, beta8, rate1024, sci2_max_re):
 REG_ID = 0x000
 REG_CTRL = 0x004
 REG_STATUS = 0x008
+REG_REVISION = 0x00C
 REG_CNT_DECODED = 0x010
 REG_CNT_CRC_FAIL = 0x014
 REG_CNT_DROPPED = 0x018
@@ -643,6 +644,7 @@ REG_POOL_CODING = 0x030
 REG_RATE = 0x080
 REG_CAND = 0x100
 ID_VALUE = 0x5CD00100
+STATUS_RPT_HELD = 0x2
 
 SHADOW_MASKS = {REG_POOL_E1: 0x1FFF, REG_POOL_WIDTHS: 0x1713_37FF, REG_POOL_BETA: 0xFFFF_FFFF,
                 REG_POOL_SCI2_RE: 0xFFFF, REG_POOL_CODING: 0x1}
@@ -656,11 +658,17 @@ COUNTER_NAMES = {REG_CNT_DECODED: "decoded", REG_CNT_CRC_FAIL: "crc_fail",
 
 
 def id_value(list_size, revision=0):
-    """ID register of a block. Revision 1 reads the list size in bits 3:0."""
-    assert revision in (0, 1), revision
+    """ID register of a block. Revisions 1 and 2 read the list size in bits 3:0."""
+    assert revision in (0, 1, 2), revision
     if revision == 0:
         return ID_VALUE
     return (ID_VALUE & ~0xF) | list_size
+
+
+def metal_revision(revision):
+    """REVISION register: 1 in register map revision 2 (ECO 2), 0 before."""
+    assert revision in (0, 1, 2), revision
+    return 1 if revision == 2 else 0
 
 
 def second_stage_coding(pool_coding):
@@ -748,6 +756,7 @@ class ScdModel:
         self.counters = {"decoded": 0, "crc_fail": 0, "dropped": 0, "len_err": 0}
         self.params = [None] * CANDIDATES
         self.decodes = []
+        self.rpt_held = False
 
     def write(self, address, data):
         if address == REG_CTRL:
@@ -756,6 +765,9 @@ class ScdModel:
                 self.active = dict(self.shadow)
             if data & 4:
                 self.counters = dict.fromkeys(self.counters, 0)
+        elif address == REG_STATUS:
+            if self.revision == 2 and data & STATUS_RPT_HELD:
+                self.rpt_held = False
         elif address in COUNTER_NAMES:
             self.counters[COUNTER_NAMES[address]] = data & COUNTER_MAX
         elif address in SHADOW_MASKS:
@@ -766,9 +778,19 @@ class ScdModel:
             return id_value(self.list_size, self.revision)
         if address == REG_CTRL:
             return int(self.enable)
+        if address == REG_STATUS:
+            return STATUS_RPT_HELD if self.rpt_held else 0
+        if address == REG_REVISION:
+            return metal_revision(self.revision)
         if address in COUNTER_NAMES:
             return self.counters[COUNTER_NAMES[address]]
         return self.shadow.get(address, 0)
+
+    # The model works at codeword level and has no report queue or cycles, so it cannot see when
+    # a finished report waits for a full queue. A caller that knows of such a wait reports it here.
+    def report_held(self):
+        if self.revision == 2:
+            self.rpt_held = True
 
     def count(self, name, event=True):
         if event:

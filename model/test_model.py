@@ -337,10 +337,37 @@ def test_id():
     assert model.ScdModel(list_size=7, revision=1).read(model.REG_ID) == 0x5CD0_0107
     assert model.ScdModel(list_size=8, revision=1).read(model.REG_ID) == 0x5CD0_0108
 
-    # only bits 3:0 move between revisions
+    # only bits 3:0 move between revisions, and ECO 2 keeps the ID
     for list_size in range(4, 9):
         changed = model.id_value(list_size, 0) ^ model.id_value(list_size, 1)
         assert changed == list_size and changed & ~0xF == 0
+        assert model.id_value(list_size, 2) == model.id_value(list_size, 1)
+
+
+def test_revision():
+    for revision in (0, 1):
+        block = model.ScdModel(list_size=7, revision=revision)
+        assert block.read(model.REG_REVISION) == 0
+        block.report_held()
+        assert block.read(model.REG_STATUS) == 0
+
+    block = model.ScdModel(list_size=7, revision=2)
+    assert block.read(model.REG_ID) == 0x5CD0_0107
+    assert block.read(model.REG_REVISION) == 1
+    block.write(model.REG_REVISION, 0xFFFF_FFFF)
+    assert block.read(model.REG_REVISION) == 1
+    assert block.read(model.REG_STATUS) == 0
+
+    # sticky until written with 1, and CTRL.clear leaves it
+    block.report_held()
+    block.report_held()
+    assert block.read(model.REG_STATUS) == 0x2
+    block.write(model.REG_STATUS, 0x1)
+    block.write(model.REG_STATUS, 0xFFFF_FFFD)
+    block.write(model.REG_CTRL, 0x4)
+    assert block.read(model.REG_STATUS) == 0x2
+    block.write(model.REG_STATUS, 0x2)
+    assert block.read(model.REG_STATUS) == 0
 
 
 TESTS = [
@@ -355,6 +382,7 @@ TESTS = [
     test_sequencer,
     test_pool_coding,
     test_id,
+    test_revision,
     test_round_trip,
     test_lazy_matches_plain,
 ]
