@@ -1,7 +1,7 @@
 # Design repair, detailed placement and the timing and congestion reports of placement
 
 source [file dirname [info script]]/settings.tcl
-open_stage 5_3_global_place
+open_stage [stage_name STAGE_INPUT 5_3_global_place]
 
 estimate_parasitics -placement
 repair_design

@@ -67,7 +67,7 @@ ARRAY_NAMES := $(ARRAY_NAMES_$(LAYOUT_VARIANT))
 # layout stages
 # Each stage reads the database of the one before and writes its own database and DEF.
 define run_stage
-	cd $(FLOW_SRC) && FLOW_OUT=$(FLOW_ABS) FLOW_VARIANT=$(LAYOUT_VARIANT) ECO_PREFIX=$(ECO_NAME) $(RUN_LAYOUT) flow/$(1).tcl \
+	cd $(FLOW_SRC) && $(2) FLOW_OUT=$(FLOW_ABS) FLOW_VARIANT=$(LAYOUT_VARIANT) ECO_PREFIX=$(ECO_NAME) $(RUN_LAYOUT) flow/$(1).tcl \
 	    > $(FLOW_ABS)/$(1).log 2>&1 \
 	    || { tail -30 $(FLOW_ABS)/$(1).log; exit 1; }
 endef
@@ -135,8 +135,10 @@ $(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $
 	@cat $(FLOW_OUT)/synth/synth_summary.txt
 
 # layout stages
-# The speed grade places its pins from the release's pin table.
+# The speed grade places its pins from the release's pin table, and its revision B carries spare
+# cells.
 PIN_TABLE_lienz_scd_950 := flow/pins_lienz_scd.txt
+SPARE_CELLS_lienz_scd_950 := 1
 
 $(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_SRC)/flow/floorplan.tcl $(STAGE_COMMON) \
     $(addprefix $(FLOW_SRC)/,$(PIN_TABLE_$(LAYOUT_VARIANT)))
@@ -156,6 +158,7 @@ $(FLOW_OUT)/4_scan_swap.odb: $(FLOW_OUT)/3_power_grid.odb $(FLOW_SRC)/flow/scan_
 $(FLOW_OUT)/5_1_place_initial.odb: $(FLOW_OUT)/4_scan_swap.odb $(FLOW_SRC)/flow/place_initial.tcl $(STAGE_COMMON)
 	$(call run_stage,place_initial)
 
+ifeq ($(SPARE_CELLS_$(LAYOUT_VARIANT)),)
 $(FLOW_OUT)/5_2_scan_stitch.odb: $(FLOW_OUT)/5_1_place_initial.odb $(FLOW_SRC)/flow/scan_stitch.tcl $(STAGE_COMMON)
 	$(call run_stage,scan_stitch)
 
@@ -166,6 +169,24 @@ $(FLOW_OUT)/6_detail_place.odb: $(FLOW_OUT)/5_3_global_place.odb $(FLOW_SRC)/flo
 	$(call run_stage,detail_place)
 	@grep "^Flow checks:" $(FLOW_OUT)/detail_place.log
 	@cat $(FLOW_OUT)/6_detail_place.wns.rpt $(FLOW_OUT)/6_detail_place.tns.rpt $(FLOW_OUT)/6_detail_place.area.rpt
+else
+# With spare cells the chains are stitched after the spares are made, so that every spare flop is
+# in a chain of its clock.
+$(FLOW_OUT)/5_2_global_place.odb: $(FLOW_OUT)/5_1_place_initial.odb $(FLOW_SRC)/flow/global_place.tcl $(STAGE_COMMON)
+	$(call run_stage,global_place,STAGE_INPUT=5_1_place_initial STAGE_OUTPUT=5_2_global_place)
+
+$(FLOW_OUT)/5_3_spare_cells.odb: $(FLOW_OUT)/5_2_global_place.odb $(FLOW_SRC)/flow/spare_cells.tcl $(STAGE_COMMON)
+	$(call run_stage,spare_cells)
+	@grep '^Spare cells:' $(FLOW_OUT)/spare_cells.log
+
+$(FLOW_OUT)/5_4_scan_stitch.odb: $(FLOW_OUT)/5_3_spare_cells.odb $(FLOW_SRC)/flow/scan_stitch.tcl $(STAGE_COMMON)
+	$(call run_stage,scan_stitch,STAGE_INPUT=5_3_spare_cells STAGE_OUTPUT=5_4_scan_stitch)
+
+$(FLOW_OUT)/6_detail_place.odb: $(FLOW_OUT)/5_4_scan_stitch.odb $(FLOW_SRC)/flow/detail_place.tcl $(STAGE_COMMON)
+	$(call run_stage,detail_place,STAGE_INPUT=5_4_scan_stitch)
+	@grep "^Flow checks:" $(FLOW_OUT)/detail_place.log
+	@cat $(FLOW_OUT)/6_detail_place.wns.rpt $(FLOW_OUT)/6_detail_place.tns.rpt $(FLOW_OUT)/6_detail_place.area.rpt
+endif
 
 $(FLOW_OUT)/7_clock_tree.odb: $(FLOW_OUT)/6_detail_place.odb $(FLOW_SRC)/flow/clock_tree.tcl $(STAGE_COMMON)
 	$(call run_stage,clock_tree)
@@ -194,6 +215,7 @@ ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap
     $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_128x64.lib fakeregfile_128x64.lib)
 
 $(FLOW_OUT)/rtl.sha: eco-source
+	@mkdir -p $(FLOW_OUT)
 	@(cd $(FLOW_SRC) && sha256sum $(DESIGN); cd $(CURDIR) && find $(ECO_PATCHED)/rtl -type f | sort | xargs sha256sum) \
 	    > $(FLOW_ABS)/rtl.sha.next
 	@cmp -s $@.next $@ || mv $@.next $@
@@ -338,7 +360,8 @@ targets:
 	$(PYTHON) scripts/hold_count.py --final $(FLOW_OUT)/final.def $(addprefix --stage ,$(HOLD_STAGES)) \
 	    --limit $(HOLD_CELLS_LIMIT_$(LAYOUT_VARIANT)) > $(TARGETS_OUT)/hold_cells.log 2>&1 || status=1; \
 	for stage in 1_floorplan final; do \
-	    FLOW_VARIANT=$(LAYOUT_VARIANT) TARGETS_DB=$(FLOW_OUT)/$$stage.odb $(RUN_LAYOUT) flow/targets.tcl \
+	    spares=$$([ $$stage = final ] && echo "$(SPARE_CELLS_$(LAYOUT_VARIANT))"); \
+	    SPARE_CELLS=$$spares FLOW_VARIANT=$(LAYOUT_VARIANT) TARGETS_DB=$(FLOW_OUT)/$$stage.odb $(RUN_LAYOUT) flow/targets.tcl \
 	        > $(TARGETS_OUT)/$$stage.log 2>&1 || status=1; \
 	done; \
 	for corner in $(TARGETS_CORNERS); do \
@@ -349,7 +372,7 @@ targets:
 	    $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_OUT)/$(corner).log) $(TARGETS_OUT)/hold_cells.log > $(TARGETS_OUT)/targets.rpt; \
 	cat $(TARGETS_OUT)/targets.rpt; grep -h 'targets:\|hold count:' $(TARGETS_OUT)/*.log; \
 	lines=$$(wc -l < $(TARGETS_OUT)/targets.rpt); \
-	if [ $$status -eq 0 ] && [ $$lines -eq $$((3 + 2 * $(words $(TARGETS_CORNERS)))) ]; then echo "targets: pass"; \
+	if [ $$status -eq 0 ] && [ $$lines -eq $$((3 + 2 * $(words $(TARGETS_CORNERS)) $(if $(SPARE_CELLS_$(LAYOUT_VARIANT)),+ 1))) ]; then echo "targets: pass"; \
 	else echo "targets: FAIL (see $(TARGETS_OUT))"; exit 1; fi
 
 # full sign-off from a clean build

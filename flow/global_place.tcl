@@ -1,7 +1,7 @@
 # Timing-driven global placement of the stitched netlist
 
 source [file dirname [info script]]/settings.tcl
-open_stage 5_2_scan_stitch
+open_stage [stage_name STAGE_INPUT 5_2_scan_stitch]
 
 # Every port that switches gets its own buffer at the edge.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
@@ -38,4 +38,4 @@ foreach inst $held {
 }
 puts "Port buffers: [llength $held] input buffers held at their pins"
 
-save_stage 5_3_global_place
+save_stage [stage_name STAGE_OUTPUT 5_3_global_place]

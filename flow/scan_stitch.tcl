@@ -1,7 +1,7 @@
 # Scan chains, stitched by location
 
 source [file dirname [info script]]/settings.tcl
-open_stage 5_1_place_initial
+open_stage [stage_name STAGE_INPUT 5_1_place_initial]
 
 set block [ord::get_db_block]
 
@@ -174,6 +174,19 @@ foreach index [lsort -integer [dict keys $chains]] {
     }
     set out [$block findBTerm "scan_out\[$index\]"]
     release_port $out
+    if {$spare_cells} {
+        # Here placement has buffered the ports already, so the chain's end gets its own port buffer.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "output_scan_out_$index"]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_out_${index}_port"]
+        [$buffer findITerm Y] connect $net
+        set box [[lindex [$out getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
     $out connect $net
     if {[llength $flops]} {
         puts $record "$index $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
@@ -185,4 +198,4 @@ close $record
 
 global_connect
 
-save_stage 5_2_scan_stitch
+save_stage [stage_name STAGE_OUTPUT 5_2_scan_stitch]

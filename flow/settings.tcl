@@ -32,6 +32,7 @@ set edge_clearance 14.0
 set corridor_height 16.0
 set bank_channel 8.0
 set pin_table ""
+set spare_cells 0
 
 # cells the layout may not use
 # SLVT stays in the survivor-select cone unless slvt_outside_cone lets repair use it elsewhere.
@@ -105,6 +106,14 @@ proc open_stage {stage} {
     global flow_out
     read_db $flow_out/$stage.odb
     load_timing
+}
+
+# A variant with another stage order names a stage's input and output database in the environment.
+proc stage_name {variable default} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        return $::env($variable)
+    }
+    return $default
 }
 
 proc save_stage {stage} {
