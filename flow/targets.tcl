@@ -41,6 +41,7 @@ if {$corner eq ""} {
             }
         }
     }
+    set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
     set core [$block getCoreArea]
     set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
     if {$cells == 0} {
@@ -54,6 +55,89 @@ if {$corner eq ""} {
     if {$slvt_share > $slvt_limit} {
         error [format "targets: SLVT share %.1f%% is over the limit of %.0f%%" \
             [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+    }
+
+    # spare cells
+    # Counted apart: cells, area against the standard cells', kinds, threshold voltage and the spare
+    # flops by clock. A gate is in use once its output drives a net, a flop once its D leaves the tie.
+    set wanted [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""}]
+    set area_limit 0.02
+    set cell_area 0.0
+    set spares {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+        }
+        if {[regexp {^spare_c\d+_(\w+)$} [$inst getName] -> kind]} {
+            lappend spares [list $inst [regsub {^ff\d+$} $kind ff]]
+        }
+    }
+    if {!$wanted} {
+        if {[llength $spares]} {
+            error "targets: [llength $spares] spare cells in a layout that should have none"
+        }
+        exit
+    }
+    if {![llength $spares]} {
+        error "targets: no spare cells in $layout"
+    }
+    set spare_area 0.0
+    set kinds [dict create]
+    set thresholds [dict create]
+    set clocks [dict create]
+    set used 0
+    foreach entry $spares {
+        lassign $entry inst kind
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+        dict incr kinds $kind
+        dict incr thresholds [expr {[string match *_SL [$master getName]] ? "SLVT" : "LVT"}]
+        if {$kind eq "ff"} {
+            set net [[$inst findITerm CLK] getNet]
+            set clock ""
+            while {$net ne "NULL" && $clock eq ""} {
+                foreach bterm [$net getBTerms] {
+                    set clock [$bterm getName]
+                }
+                set driver "NULL"
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$clock ne "" || $driver eq "NULL"} {
+                    break
+                }
+                set driver_master [[$driver getMaster] getName]
+                set input [expr {[string match ICG* $driver_master] ? "CLK" : "A"}]
+                set net [[$driver findITerm $input] getNet]
+            }
+            dict incr clocks [expr {$clock eq "" ? "unclocked" : $clock}]
+            if {![string match spare_* [[[$inst findITerm D] getNet] getName]]} {
+                incr used
+            }
+        } elseif {$kind ne "tie"} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    incr used
+                }
+            }
+        }
+    }
+    set area_share [expr {$spare_area / $cell_area}]
+    puts [format "Targets: spares %d cells (%.2f%% of cells), %.1f um2 (%.2f%% of cell area, limit %.0f%%), %s; %s; flops %s; %d in use" \
+        [llength $spares] [expr {100.0 * [llength $spares] / $cells}] [expr {$spare_area / $dbu_area}] \
+        [expr {100 * $area_share}] [expr {100 * $area_limit}] \
+        [join [lmap {name count} $kinds { format "%s %d" $name $count }] ", "] \
+        [join [lmap {name count} $thresholds { format "%s %d" $name $count }] ", "] \
+        [join [lmap {name count} $clocks { format "%s %d" $name $count }] ", "] $used]
+    if {$area_share > $area_limit} {
+        error [format "targets: spare cells take %.2f%% of the cell area, over %.0f%%" [expr {100 * $area_share}] \
+            [expr {100 * $area_limit}]]
+    }
+    if {[dict exists $clocks unclocked]} {
+        error "targets: [dict get $clocks unclocked] spare flops trace to no clock port"
     }
     exit
 }

@@ -22,6 +22,15 @@ WEST = ("llr_", "bus_in_")
 EAST = ("bus_out_",)
 SOUTH = ("rpt_", "axi_", "scan_", "core_clk", "reg_clk", "core_rst_n", "reg_rst_n")
 
+# spare cells: cluster count, size and reach, and the reg_clk flops near the register file
+SPARE_CLUSTERS = (32, 48)
+SPARE_KINDS = ("inv", "buf", "nand2", "nor2", "and2", "or2", "aoi21", "oai21", "aoi22", "xor2", "xnor2")
+SPARE_SPREAD = 12.0
+SPARE_GRID_STEP = 2.0
+SPARE_REACH = 40.0
+SPARE_REGISTER_REACH = 25.0
+SPARE_REG_FLOPS = 4
+
 # Outlines fixed for each variant, and the path banks west and east of the PE region. These are
 # never read from the settings that the check holds to them.
 VARIANTS = {
@@ -437,6 +446,107 @@ def check_scan(report, design):
     gates = {name for name, entry in components.items() if entry["master"].startswith("ICG")}
     loose = (scan_flops | gates) - enabled
     report.item("scan enable", not loose, f"{len(enabled)} SE pins on scan_en, {len(loose)} elsewhere")
+    return on_chain, clock_of
+
+
+def check_spares(report, design, core, flow, on_chain, clock_of):
+    dbu = design["dbu"]
+    lefs = design["lef"]
+    components = design["components"]
+    clusters = {}
+    for name, entry in components.items():
+        match = re.match(r"spare_(c\d+)_(\w+)$", name)
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(2)] = name
+    if flow.get("spare_cells", "0") != "1":
+        report.item("spare cells", not clusters, f"none wanted, {len(clusters)} clusters found")
+        return
+    report.item("spare clusters", SPARE_CLUSTERS[0] <= len(clusters) <= SPARE_CLUSTERS[1],
+                f"{len(clusters)} clusters against {SPARE_CLUSTERS[0]} to {SPARE_CLUSTERS[1]}")
+    if not clusters:
+        return
+
+    # Every cluster holds one gate of each kind, a tie cell and a scan flop or more.
+    kinds = set(SPARE_KINDS)
+    incomplete = [cluster for cluster, members in sorted(clusters.items())
+                  if not kinds <= set(members) or "tie" not in members
+                  or not any(re.fullmatch(r"ff\d+", member) for member in members)]
+    report.item("spare kinds", kinds and not incomplete,
+                f"{len(kinds)} gate kinds, a tie cell and flops in every cluster"
+                + (f"; incomplete: {incomplete[:6]}" if incomplete else ""))
+
+    # cluster centres and spread
+    centres = {}
+    spread = 0.0
+    for cluster, members in clusters.items():
+        places = [tuple(value / dbu for value in components[name]["placed"]) for name in members.values()]
+        centre = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+        centres[cluster] = centre
+        spread = max(spread, max(abs(x - centre[0]) + abs(y - centre[1]) for x, y in places))
+    report.item("spare cluster size", spread <= SPARE_SPREAD,
+                f"cells at most {spread:.1f} um from their cluster's centre, limit {SPARE_SPREAD} um")
+
+    # keep-outs: macro halos and the bus corridor
+    halos = []
+    for name, entry in components.items():
+        if lefs.get(entry["master"], {}).get("block"):
+            box = macro_box(design, name)
+            margin = [value / dbu for value in (entry["halo"] or [0, 0, 0, 0])]
+            halos.append((box[0] - margin[0], box[1] - margin[1], box[2] + margin[2], box[3] + margin[3]))
+    corridor_y = core[3] - float(flow.get("corridor_height", 0))
+    inside = []
+    for members in clusters.values():
+        for name in members.values():
+            entry = components[name]
+            width, height = lefs[entry["master"]]["size"]
+            x, y = (value / dbu for value in entry["placed"])
+            if y + height > corridor_y + 1e-6 or any(
+                    x < box[2] - 1e-6 and x + width > box[0] + 1e-6 and y < box[3] - 1e-6 and y + height > box[1] + 1e-6
+                    for box in halos):
+                inside.append(name)
+    report.item("spare keep-outs", not inside,
+                f"{len(inside)} spare cells in a macro halo or the bus corridor" + (f": {inside[:4]}" if inside else ""))
+
+    # grid: every free point of the core below the corridor has a cluster within reach
+    farthest = (0.0, None)
+    y = core[1]
+    while y < corridor_y:
+        x = core[0]
+        while x < core[2]:
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in halos):
+                distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values())
+                if distance > farthest[0]:
+                    farthest = (distance, (x, y))
+            x += SPARE_GRID_STEP
+        y += SPARE_GRID_STEP
+    where = f" at ({farthest[1][0]:.0f}, {farthest[1][1]:.0f})" if farthest[1] else ""
+    report.item("spare grid", farthest[0] <= SPARE_REACH,
+                f"the farthest free point of the core is {farthest[0]:.1f} um from a cluster{where}, limit {SPARE_REACH} um")
+
+    # spare flops in the chains, by clock
+    flops = [name for members in clusters.values() for member, name in members.items() if member.startswith("ff")]
+    off = [name for name in flops if name not in on_chain]
+    by_clock = {}
+    for name in flops:
+        by_clock[clock_of(name)] = by_clock.get(clock_of(name), 0) + 1
+    report.item("spare flops in chains", not off and set(by_clock) <= {"core_clk", "reg_clk"},
+                f"{len(flops) - len(off)} of {len(flops)} spare flops in a chain, by clock "
+                + ", ".join(f"{clock} {count}" for clock, count in sorted(by_clock.items(), key=str))
+                + (f"; off the chains: {off[:4]}" if off else ""))
+
+    # reg_clk spares near the register file
+    registers = [tuple(value / dbu for value in entry["placed"]) for name, entry in components.items()
+                 if name.startswith("u_regs.") and entry["master"].startswith("SDFH") and entry["placed"]]
+    near = 0
+    if registers:
+        rx = sum(x for x, _ in registers) / len(registers)
+        ry = sum(y for _, y in registers) / len(registers)
+        for name in flops:
+            x, y = (value / dbu for value in components[name]["placed"])
+            if clock_of(name) == "reg_clk" and abs(x - rx) + abs(y - ry) <= SPARE_REGISTER_REACH:
+                near += 1
+    report.item("spare flops on reg_clk", near >= SPARE_REG_FLOPS,
+                f"{near} within {SPARE_REGISTER_REACH} um of the register file's centre, at least {SPARE_REG_FLOPS} wanted")
 
 
 def main():
@@ -475,7 +585,8 @@ def main():
     check_macros(report, design, core, flow, args.variant)
     check_pins(report, design)
     check_layers(report, design, flow)
-    check_scan(report, design)
+    on_chain, clock_of = check_scan(report, design)
+    check_spares(report, design, core, flow, on_chain, clock_of)
     print(f"{report.failed} failed")
     return 1 if report.failed else 0
 

@@ -27,8 +27,11 @@ NEUTRAL = [
     ("clock tree, reset synchronizers", ("clkbuf_", "clkload", "clkbal_", "u_core_rst_sync.", "u_reg_rst_sync."), 0x666666),
     ("repair buffers", ("hold", "rebuffer", "load_slew", "input", "output", "split", "wire", "scan_en_port_buffer"),
      0xAAAAAA),
+    ("spare cells", ("spare_",), 0x000000),
 ]
 REPAIR = 2
+SPARE = 3
+SPARE_CLUSTER = re.compile(r"spare_(c\d+)_")
 
 # Synthesis flattens the logic, so only registers and kept cells carry a unit prefix. Cells named
 # like these take the unit of the cells they connect to, and so does a tie cell that the layout
@@ -407,6 +410,7 @@ def main():
     corridor_shapes = canvas.layer(0, 0x5A3A2E, hollow=True, width=2)
     macro_shapes = canvas.layer(0xFFFFFF, 0x202020, width=2)
     die_shapes = canvas.layer(0, 0x202020, hollow=True, width=1)
+    cluster_shapes = canvas.layer(0, 0x000000, hollow=True, width=2)
     line_shapes = canvas.layer(0x404040)
     pin_shapes = [canvas.layer(UNITS[unit_of(owner + ".")][2] if owner else 0x202020) for _, _, owner in PIN_GROUPS]
     backing_shapes = canvas.layer(0xFFFFFF, 0x5A3A2E, width=1)
@@ -431,6 +435,16 @@ def main():
             neutral_shapes[REPAIR].insert(box)
             counts["untraced"] += 1
     die_shapes.insert(die)
+
+    # spare clusters, framed
+    clusters = {}
+    for name, master, x, y, orient in design["components"]:
+        match = SPARE_CLUSTER.match(name)
+        if match:
+            box = box_of(x, y, orient, sizes[master], dbu)
+            clusters[match.group(1)] = clusters[match.group(1)] + box if match.group(1) in clusters else box
+    for box in clusters.values():
+        cluster_shapes.insert(box.enlarged(1.5, 1.5))
 
     # through-bus wires and corridor
     for (x0, y0), (x1, y1) in design["wires"]:
@@ -457,7 +471,8 @@ def main():
         detail = prefix + (", the rest" if prefix == "u_list_decoder" else "")
         entries.append(([named_shapes[index], traced_shapes[index]], title, detail))
     details = ["FILLER, TAP, PHY_EDGE", "clkbuf, clkbal, u_*_rst_sync",
-               f"hold, rebuffer, input, output ({counts['untraced']} untraced)"]
+               f"hold, rebuffer, port ({counts['untraced']} untraced)",
+               f"{len(clusters)} clusters, framed"]
     for index, (title, _, _) in enumerate(NEUTRAL):
         entries.append(([neutral_shapes[index]], title, details[index]))
     left = die.left - MARGIN + 4.0

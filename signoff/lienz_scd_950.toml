@@ -142,6 +142,14 @@ needs = ["build/lienz_scd_950/flow/6_detail_place.def"]
 release = true
 
 [[fault]]
+name = "spare_off_chain"
+build = "python3 tests/faults/spare_off_chain.py --def build/lienz_scd_950/flow/6_detail_place.def"
+command = "make VARIANT=lienz_scd_950 check-floorplan -o build/lienz_scd_950/flow/6_detail_place.odb"
+says = "FAIL  spare flops in chains"
+needs = ["build/lienz_scd_950/flow/6_detail_place.def"]
+release = true
+
+[[fault]]
 name = "slvt_share"
 build = "make --no-print-directory VARIANT=lienz_scd_950 --eval 'slvt-fault: ; @FLOW_OUT=$(FLOW_OUT) $(RUN_LAYOUT) tests/faults/slvt_share.tcl' slvt-fault TOOL_THREADS=4"
 command = "make VARIANT=lienz_scd_950 targets TOOL_THREADS=4"
