@@ -1,7 +1,8 @@
-# Worst functional paths through an ECO's new cells on the final layout, setup at the slow corner or
-# hold at the fast one, with the sign-off command's extraction of that corner
+# Worst functional paths through an ECO's new cells, or the spares that a metal-only ECO used, on
+# the final layout, setup at the slow corner or hold at the fast one, with the sign-off command's
+# extraction of that corner
 # Sign-off judges every path; this report names the patch's own worst paths for the run record. It
-# fails when the layout has no new cell, or when a slack is negative.
+# fails when the layout has no new cell or used spare, or when a slack is negative.
 
 set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/lienz_scd.sdc"}]
@@ -42,20 +43,36 @@ if {[llength $other]} {
 }
 set_propagated_clock [all_clocks]
 
-set cells [get_cells ${prefix}_cell_*]
-if {[llength $cells] == 0} {
-    error "eco-paths: no cell named ${prefix}_cell_* in $flow_out/final.odb"
+# The stage of a metal-only ECO lists the spares that it used, since it adds no cell.
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+    if {![file exists $::env(ECO_SPARES)]} {
+        error "eco-paths: no list of used spares $::env(ECO_SPARES)"
+    }
+    set source [open $::env(ECO_SPARES)]
+    set names [lmap line [split [string trim [read $source]] \n] { lindex $line 0 }]
+    close $source
+    set cells [get_cells -quiet $names]
+    if {[llength $names] == 0 || [llength $cells] != [llength $names]} {
+        error "eco-paths: the used spares of $::env(ECO_SPARES) are not all in $flow_out/final.odb"
+    }
+    set kind "used spares"
+} else {
+    set cells [get_cells ${prefix}_cell_*]
+    if {[llength $cells] == 0} {
+        error "eco-paths: no cell named ${prefix}_cell_* in $flow_out/final.odb"
+    }
+    set kind "new cells"
 }
 set outputs [get_pins -of_objects $cells -filter "direction == output"]
 set delay [dict get {setup max hold min} $check]
 set paths [find_timing_paths -path_delay $delay -through $outputs -group_path_count 1 -sort_by_slack]
 if {[llength $paths] == 0} {
-    error "eco-paths: no timed path through the new cells"
+    error "eco-paths: no timed path through the $kind"
 }
 set path [lindex $paths 0]
 set slack [get_property $path slack]
-set line [format "eco-paths: func %s %s slack %.1f ps through %d new cells, from %s to %s" $pvt $check $slack \
-    [llength $cells] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+set line [format "eco-paths: func %s %s slack %.1f ps through %d %s, from %s to %s" $pvt $check $slack \
+    [llength $cells] $kind [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 puts $line
 set out [open $report w]
 puts $out "ECO $prefix, func $check at $pvt, layout $flow_out/final.odb, extraction $spef"
@@ -66,5 +83,5 @@ sta::with_output_to_variable text {
 puts $out $text
 close $out
 if {$slack < 0} {
-    error "eco-paths: negative slack through the new cells at $pvt"
+    error "eco-paths: negative slack through the $kind at $pvt"
 }
