@@ -6,6 +6,9 @@ their sources. Both are simulated on the same random source values, and every en
 or SRAM input, output port) whose function differs is a changed endpoint. Its cone in the new
 netlist is copied into the routed one down to the first nets whose function the routed netlist
 already has, and the gates left without a load afterwards are removed.
+
+With --spares the patch changes metal alone. New registers go to free spare flops of their clock,
+new logic is built from spare gates near the pins it joins, and no cell is added or removed.
 """
 
 import argparse
@@ -30,6 +33,8 @@ class Cell:
         self.sequential = False
         self.flop = False
         self.clock_gate = False
+        self.state = None
+        self.next_state = None
 
 
 def liberty_expression(function):
@@ -55,6 +60,11 @@ def read_liberty(paths):
             cell = Cell(name)
             cell.flop = bool(re.search(r"\bff\s*\(", body))
             cell.clock_gate = "clock_gating_integrated_cell" in body
+            state = re.search(r"\bff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)", body)
+            next_state = re.search(r"\bnext_state\s*:\s*\"([^\"]*)\"", body)
+            if state and next_state:
+                cell.state = (state.group(1), state.group(2))
+                cell.next_state = liberty_expression(next_state.group(1))
             cell.sequential = bool(re.search(r"\b(ff|latch|statetable|clock_gating_integrated_cell)\b", body)) \
                 or bool(re.search(r"\bis_macro_cell\s*:\s*true", body)) or "memory" in body
             for pin in re.finditer(r"\n\s*(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", body):
@@ -224,8 +234,9 @@ def source_value(key, width):
 class Simulation:
     WIDTH = 3 * GROUP_BITS
 
-    def __init__(self, netlist, holds):
+    def __init__(self, netlist, holds, source=source_value):
         self.netlist = netlist
+        self.source = source
         self.mask = (1 << self.WIDTH) - 1
         self.values = {port: self.mask if level else 0 for port, level in holds.items()}
 
@@ -255,7 +266,7 @@ class Simulation:
                 raise SystemExit(f"eco_patch: net {current} has no driver")
             key = self.source_key(current)
             if key is not None:
-                self.values[current] = source_value(key, self.WIDTH)
+                self.values[current] = self.source(key, self.WIDTH)
                 stack.pop()
                 continue
             name, pin, _ = netlist.driver[current]
@@ -279,6 +290,34 @@ class Simulation:
             self.values[current] = eval(cell.outputs[pin], {}, environment) & self.mask
             stack.pop()
         return self.values[netlist.resolve(net)]
+
+
+# A second, wider set of patterns, mostly at densities of 1/8 to 7/8, for the side of a correction.
+# A decode of one address of a register file is 1 in a few dozen of the first set's patterns, too
+# few to tell it from a near miss.
+CHECK_GROUPS = ((1, False), (2, False), (2, False), (3, False), (3, False), (4, False),
+                (1, False), (2, True), (2, True), (3, True), (3, True), (4, True))
+
+
+def check_value(key, width):
+    seed = int.from_bytes(hashlib.sha256(f"check:{key}".encode()).digest()[:8], "little")
+    generator = random.Random(seed)
+    value = 0
+    for group, (terms, dense) in enumerate(CHECK_GROUPS):
+        bits = (1 << GROUP_BITS) - 1
+        for _ in range(terms):
+            bits &= generator.getrandbits(GROUP_BITS) ^ ((1 << GROUP_BITS) - 1 if dense else 0)
+        if dense:
+            bits ^= (1 << GROUP_BITS) - 1
+        value |= bits << (group * GROUP_BITS)
+    return value & ((1 << width) - 1)
+
+
+class CheckSimulation(Simulation):
+    WIDTH = len(CHECK_GROUPS) * GROUP_BITS
+
+    def __init__(self, netlist, holds):
+        super().__init__(netlist, holds, check_value)
 
 
 # endpoints: data inputs of registers and SRAMs, and output ports
@@ -318,6 +357,806 @@ def clock_source(netlist, net):
     return tuple(path + ["open"])
 
 
+# spare cells of a routed layout
+SPARE_INPUTS = {
+    "inv": ("A",), "buf": ("A",), "nand2": ("A", "B"), "nor2": ("A", "B"), "and2": ("A", "B"), "or2": ("A", "B"),
+    "xor2": ("A", "B"), "xnor2": ("A", "B"), "aoi21": ("A1", "A2", "B"), "oai21": ("A1", "A2", "B"),
+    "aoi22": ("A1", "A2", "B1", "B2"),
+}
+SPARE_FUNCTIONS = {
+    "inv": lambda p: ~p["A"],
+    "buf": lambda p: p["A"],
+    "nand2": lambda p: ~(p["A"] & p["B"]),
+    "nor2": lambda p: ~(p["A"] | p["B"]),
+    "and2": lambda p: p["A"] & p["B"],
+    "or2": lambda p: p["A"] | p["B"],
+    "xor2": lambda p: p["A"] ^ p["B"],
+    "xnor2": lambda p: ~(p["A"] ^ p["B"]),
+    "aoi21": lambda p: ~((p["A1"] & p["A2"]) | p["B"]),
+    "oai21": lambda p: ~((p["A1"] | p["A2"]) & p["B"]),
+    "aoi22": lambda p: ~((p["A1"] & p["A2"]) | (p["B1"] & p["B2"])),
+}
+# A larger spare can stand in for a kind that has run out, with its other inputs left on the tie
+# net (low): AOI21 or AOI22 as NAND2, NOR2, XNOR2 or AOI21 as INV.
+SPARE_STAND_INS = {
+    "nand2": (("aoi21", {"A": "A1", "B": "A2"}), ("aoi22", {"A": "A1", "B": "A2"})),
+    "inv": (("nor2", {"A": "A"}), ("xnor2", {"A": "A"}), ("aoi21", {"A": "B"})),
+}
+
+
+class Spare:
+    def __init__(self, name, kind, master, place):
+        self.name = name
+        self.kind = kind
+        self.master = master
+        self.place = place
+        self.threshold = re.search(r"_ASAP7_75t_(\w+)$", master).group(1) if "_ASAP7_75t_" in master else ""
+        self.clock = None
+        self.free = False
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_def(path):
+    units = 1000.0
+    places = {}
+    masters = {}
+    ports = {}
+    section = None
+    finished = set()
+    statement = []
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    units = float(words[3])
+                elif words[0] in ("COMPONENTS", "PINS"):
+                    section = words[0]
+                continue
+            if words[0] == "END":
+                finished.add(section)
+                section = None
+                if finished == {"COMPONENTS", "PINS"}:
+                    break
+                continue
+            statement.append(line)
+            if ";" not in line:
+                continue
+            text = " ".join(statement)
+            statement = []
+            head = re.match(r"\s*-\s+(\S+)\s+(\S+)", text)
+            place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+            if not head or not place:
+                continue
+            name = unescape(head.group(1))
+            point = (int(place.group(1)) / units, int(place.group(2)) / units)
+            if section == "COMPONENTS":
+                places[name] = point
+                masters[name] = head.group(2)
+            else:
+                ports[name] = point
+    return places, masters, ports
+
+
+def flop_polarity(cell, output):
+    # output after an edge with D high and scan off: 1 keeps D, 0 inverts it
+    if cell.state is None:
+        return None
+    environment = {pin: 0 for pin in cell.inputs}
+    environment.update(D=1, ZERO=0, ONE=1)
+    state = eval(cell.next_state, {}, environment) & 1
+    environment.update({cell.state[0]: state, cell.state[1]: state ^ 1})
+    return eval(cell.outputs[output], {}, environment) & 1
+
+
+def read_spares(path, routed, cells):
+    places, masters, ports = read_def(path)
+    kinds = ["ff"] + sorted(SPARE_INPUTS, key=len, reverse=True)
+    spares = []
+    for name in sorted(masters):
+        match = re.fullmatch(r"spare_c\d+_(\w+)", name)
+        if not match or match.group(1) == "tie":
+            continue
+        kind = next((kind for kind in kinds if re.fullmatch(rf"{kind}\d*", match.group(1))), None)
+        if kind is None:
+            raise SystemExit(f"eco_patch: spare {name} of the layout is of no known kind")
+        if name not in routed.instances:
+            raise SystemExit(f"eco_patch: spare {name} of the layout is not in the routed netlist")
+        master = routed.instances[name]["cell"]
+        if master != masters[name]:
+            raise SystemExit(f"eco_patch: spare {name} is {masters[name]} in the layout and {master} in the netlist")
+        spare = Spare(name, kind, master, places[name])
+        cell = cells[master]
+        pins = routed.instances[name]["pins"]
+        if kind == "ff":
+            if not cell.flop or "D" not in cell.inputs or list(cell.outputs) != ["QN"]:
+                raise SystemExit(f"eco_patch: spare flop {name} is {master}, which has no D and QN")
+            data = pins.get("D") or [None]
+            driver = routed.driver.get(routed.resolve(data[0]), ("none",))[0] if data[0] else "none"
+            spare.free = driver in routed.instances and not cells[routed.instances[driver]["cell"]].inputs
+            path = clock_source(routed, pins["CLK"][0]) if pins.get("CLK") else ("open",)
+            # A spare flop behind a gate or on no port is no free-running register.
+            if len(path) == 1 and path[0] in routed.inputs:
+                spare.clock = path[0]
+            else:
+                spare.free = False
+        else:
+            if sorted(cell.inputs) != sorted(SPARE_INPUTS[kind]) or len(cell.outputs) != 1:
+                raise SystemExit(f"eco_patch: spare {name} is {master}, whose pins are not those of a {kind}")
+            width = 1 << len(cell.inputs)
+            environment = {pin: sum(1 << row for row in range(width) if row >> index & 1)
+                           for index, pin in enumerate(cell.inputs)}
+            full = (1 << width) - 1
+            expected = SPARE_FUNCTIONS[kind](environment) & full
+            if eval(list(cell.outputs.values())[0], {}, dict(environment, ZERO=0, ONE=full)) & full != expected:
+                raise SystemExit(f"eco_patch: spare {name} is {master}, which is no {kind}")
+            nets = pins.get(list(cell.outputs)[0], [])
+            spare.free = not nets or nets[0] is None or not routed.loads.get(routed.resolve(nets[0]))
+        spares.append(spare)
+    if not spares:
+        raise SystemExit(f"eco_patch: {path} has no spare cells")
+    return spares, places, ports
+
+
+# truth tables
+# A function is a tuple of leaf numbers and a table whose bit r is its value where leaf k of the
+# tuple takes bit k of r.
+def full_table(count):
+    return (1 << (1 << count)) - 1
+
+
+def variable_table(index, count):
+    return sum(1 << row for row in range(1 << count) if row >> index & 1)
+
+
+def cofactor(function, index, value):
+    leaves, table = function
+    count = len(leaves)
+    result = 0
+    for row in range(1 << (count - 1)):
+        high = row >> index
+        full_row = (high << (index + 1)) | (value << index) | (row & ((1 << index) - 1))
+        result |= (table >> full_row & 1) << row
+    return leaves[:index] + leaves[index + 1:], result
+
+
+def support(function):
+    index = 0
+    while index < len(function[0]):
+        low = cofactor(function, index, 0)
+        if low == cofactor(function, index, 1):
+            function = low
+        else:
+            index += 1
+    return function
+
+
+def negate(function):
+    return function[0], function[1] ^ full_table(len(function[0]))
+
+
+def split_rows(function, xs, ys):
+    rows = [0] * (1 << len(xs))
+    for row in range(1 << len(function[0])):
+        if function[1] >> row & 1:
+            x = sum((row >> k & 1) << i for i, k in enumerate(xs))
+            y = sum((row >> k & 1) << i for i, k in enumerate(ys))
+            rows[x] |= 1 << y
+    return rows
+
+
+def and_split(function, xs, ys):
+    # function = g(xs) & h(ys) where its ones form one rectangle
+    rows = split_rows(function, xs, ys)
+    patterns = {row for row in rows if row}
+    if len(patterns) != 1:
+        return None
+    leaves = function[0]
+    g = tuple(leaves[k] for k in xs), sum(1 << x for x, row in enumerate(rows) if row)
+    h = tuple(leaves[k] for k in ys), patterns.pop()
+    return support(g), support(h)
+
+
+def xor_split(function, xs, ys):
+    rows = split_rows(function, xs, ys)
+    first = rows[0]
+    inverse = first ^ full_table(len(ys))
+    if any(row not in (first, inverse) for row in rows):
+        return None
+    leaves = function[0]
+    g = tuple(leaves[k] for k in xs), sum(1 << x for x, row in enumerate(rows) if row != first)
+    h = tuple(leaves[k] for k in ys), first
+    return support(g), support(h)
+
+
+def bipartitions(count):
+    for mask in range(1, 1 << count):
+        if mask & 1 and mask != (1 << count) - 1:
+            yield ([k for k in range(count) if mask >> k & 1], [k for k in range(count) if not mask >> k & 1])
+
+
+class Cover:
+    """Fewest spare gates for a function of a few leaves. Leaves and sub-functions whose value the
+    layout already has cost nothing."""
+
+    def __init__(self, leaves, values, mask, lookup, weights):
+        self.leaves = leaves
+        self.values = values
+        self.mask = mask
+        self.lookup = lookup
+        self.weights = weights
+        self.memo = {}
+
+    def value(self, function):
+        leaves, table = function
+        total = 0
+        for row in range(1 << len(leaves)):
+            if table >> row & 1:
+                term = self.mask
+                for index, leaf in enumerate(leaves):
+                    term &= self.values[leaf] if row >> index & 1 else ~self.values[leaf]
+                total |= term
+        return total & self.mask
+
+    def and_splits(self, function):
+        for xs, ys in bipartitions(len(function[0])):
+            parts = and_split(function, xs, ys)
+            if parts:
+                yield parts
+
+    def best(self, function, inverter=True):
+        key = (function, inverter)
+        if key not in self.memo:
+            self.memo[key] = self._best(function, inverter)
+        return self.memo[key]
+
+    def _best(self, function, inverter):
+        leaves, table = function
+        if len(leaves) == 1 and table == 0b10:
+            return 0, ("signal", self.leaves[leaves[0]])
+        if len(leaves) > 1:
+            found = self.lookup(self.value(function))
+            if found is not None:
+                return 0, ("signal", found)
+        options = []
+
+        def gate(kind, pins):
+            results = [(pin, self.best(part)) for pin, part in pins]
+            if all(result is not None for _, result in results):
+                options.append((1 + self.weights.get(kind, 0) + sum(result[0] for _, result in results),
+                                ("gate", kind, tuple((pin, result[1]) for pin, result in results))))
+
+        if len(leaves) > 1:
+            for xs, ys in bipartitions(len(leaves)):
+                parts = and_split(function, xs, ys)
+                if parts:
+                    g, h = parts
+                    gate("and2", (("A", g), ("B", h)))
+                    gate("nor2", (("A", negate(g)), ("B", negate(h))))
+                    for p, q in ((g, h), (h, g)):
+                        for a, b in self.and_splits(negate(p)):
+                            gate("aoi21", (("A1", a), ("A2", b), ("B", negate(q))))
+                    for a, b in self.and_splits(negate(g)):
+                        for c, d in self.and_splits(negate(h)):
+                            gate("aoi22", (("A1", a), ("A2", b), ("B1", c), ("B2", d)))
+                parts = and_split(negate(function), xs, ys)
+                if parts:
+                    g, h = parts
+                    gate("nand2", (("A", g), ("B", h)))
+                    gate("or2", (("A", negate(g)), ("B", negate(h))))
+                    for p, q in ((g, h), (h, g)):
+                        for a, b in self.and_splits(negate(p)):
+                            gate("oai21", (("A1", negate(a)), ("A2", negate(b)), ("B", q)))
+                parts = xor_split(function, xs, ys)
+                if parts:
+                    g, h = parts
+                    gate("xor2", (("A", g), ("B", h)))
+                    gate("xnor2", (("A", negate(g)), ("B", h)))
+            if not options:
+                # no disjoint split: f = NAND(NAND(x, f), NAND(!x, f)) on each leaf x in turn
+                count = len(leaves)
+                for index in range(count):
+                    x = variable_table(index, count)
+                    high = support((leaves, full_table(count) ^ (x & table)))
+                    low = support((leaves, full_table(count) ^ (~x & table & full_table(count))))
+                    gate("nand2", (("A", high), ("B", low)))
+        if inverter:
+            inner = self.best(negate(function), False)
+            if inner is not None:
+                options.append((1 + self.weights.get("inv", 0) + inner[0], ("gate", "inv", (("A", inner[1]),))))
+        if not options:
+            return None
+        return min(options, key=lambda option: option[0])
+
+
+def gate_count(plan):
+    return 0 if plan[0] == "signal" else 1 + sum(gate_count(part) for _, part in plan[2])
+
+
+class Item:
+    """A new register or spare gate of the patch, with what it connects to."""
+
+    def __init__(self, index, kind, role):
+        self.index = index
+        self.kind = kind
+        self.role = role
+        self.inputs = []
+        self.fixed = []
+        self.neighbours = []
+        self.sinks = set()
+        self.clock = None
+        self.data = None
+        self.spare = None
+        self.pins = None
+        self.centre = None
+        self.net = None
+
+
+class MetalPatch:
+    """The patch on spare cells alone: every new register takes a free spare flop of its clock,
+    every new gate becomes a few spare gates, and nothing is added, removed or moved."""
+
+    def __init__(self, arguments, cells, routed, synth, routed_simulation, synth_simulation, by_value, decided,
+                 reference, preference, holds):
+        self.arguments = arguments
+        self.cells = cells
+        self.routed = routed
+        self.synth = synth
+        self.routed_simulation = routed_simulation
+        self.synth_simulation = synth_simulation
+        self.by_value = by_value
+        self.decided = decided
+        self.reference = reference
+        self.preference = preference
+        self.items = []
+        self.registers = {}
+        self.register_values = {}
+        self.made = {}
+        self.endpoints = []
+        self.literals = None
+        self.routed_check = CheckSimulation(routed, holds)
+        self.synth_check = CheckSimulation(synth, holds)
+        self.spares, self.places, self.ports = read_spares(arguments.spares, routed, cells)
+        self.spare_flop = next((spare for spare in self.spares if spare.kind == "ff"), None)
+
+    def item(self, kind, role):
+        item = Item(len(self.items), kind, role)
+        self.items.append(item)
+        return item
+
+    # new registers
+    def add_registers(self, names):
+        for name in sorted(names):
+            instance = self.synth.instances[name]
+            cell = self.cells[instance["cell"]]
+            if sorted(cell.inputs) != ["CLK", "D"] or len(cell.outputs) != 1:
+                raise SystemExit(f"eco_patch: new register {name} is {instance['cell']}, not a plain D flop")
+            output = list(cell.outputs)[0]
+            if self.spare_flop is None:
+                raise SystemExit(f"eco_patch: new register {name} needs a spare flop, and the layout has none")
+            spare_cell = self.cells[self.spare_flop.master]
+            polarity = flop_polarity(cell, output)
+            if polarity is None or polarity != flop_polarity(spare_cell, "QN"):
+                raise SystemExit(f"eco_patch: new register {name} ({instance['cell']} {output}) and the spare flops "
+                                 f"({self.spare_flop.master} QN) differ in polarity")
+            path = clock_source(self.synth, instance["pins"]["CLK"][0])
+            if len(path) > 1 and self.cells[self.synth.instances[path[0]]["cell"]].clock_gate:
+                raise SystemExit(f"eco_patch: new register {name} is clocked through the clock gate {path[0]}, "
+                                 "and spare flops sit on the free-running clock")
+            if len(path) > 1 or path[0] not in self.synth.inputs:
+                raise SystemExit(f"eco_patch: new register {name} is clocked from {path[0]}, not from a clock port")
+            item = self.item("ff", f"register {name}")
+            item.clock = path[0]
+            item.sinks.add(name)
+            self.registers[name] = item
+            net = self.register_net(name)
+            self.made[net] = ("register", name)
+            self.register_values[self.synth_simulation.value(net)] = name
+        for name in sorted(names):
+            self.registers[name].data = self.realise(self.synth.instances[name]["pins"]["D"][0])
+
+    def register_net(self, name):
+        instance = self.synth.instances[name]
+        return self.synth.resolve(instance["pins"][list(self.cells[instance["cell"]].outputs)[0]][0])
+
+    # sources the layout has, or will have once the registers sit on spare flops
+    def lookup(self, value):
+        if value in self.register_values:
+            return ("register", self.register_values[value])
+        if value in self.by_value and self.decided(value):
+            return ("source", self.reference(min(self.by_value[value], key=self.preference)))
+        return None
+
+    def constant(self, net):
+        if net in ("const0", "const1"):
+            return int(net == "const1")
+        driver = self.synth.driver.get(net, ("none",))[0]
+        if driver not in self.synth.instances:
+            return None
+        cell = self.cells[self.synth.instances[driver]["cell"]]
+        if cell.inputs or cell.sequential:
+            return None
+        return self.synth_simulation.value(net) & 1
+
+    # new logic, copied down to known functions and covered with spare gate kinds
+    def realise(self, net):
+        net = self.synth.resolve(net)
+        if net in self.made:
+            return self.made[net]
+        if self.constant(net) is not None:
+            raise SystemExit("eco_patch: a changed cone needs a constant, which this stage does not place")
+        value = self.synth_simulation.value(net)
+        found = self.lookup(value)
+        if found is not None:
+            self.made[net] = found
+            return found
+        complement = self.lookup(value ^ self.synth_simulation.mask)
+        if complement is not None:
+            self.made[net] = self.build(("gate", "inv", (("A", ("signal", complement)),)), f"complement of {net}")
+            return self.made[net]
+        name, pin, _ = self.synth.driver[net]
+        instance = self.synth.instances[name] if name != "port" else None
+        if instance is None or self.cells[instance["cell"]].sequential:
+            raise SystemExit(f"eco_patch: source {net} of a changed cone is not in the layout")
+        cell = self.cells[instance["cell"]]
+
+        # constant inputs fold into the function, and pins on one net share a leaf
+        nets = []
+        constants = {}
+        for input_pin in cell.inputs:
+            input_net = self.synth.resolve(instance["pins"][input_pin][0])
+            level = self.constant(input_net)
+            if level is not None:
+                constants[input_pin] = level
+            elif input_net not in nets:
+                nets.append(input_net)
+        width = 1 << len(nets)
+        environment = {"ZERO": 0, "ONE": (1 << width) - 1}
+        for input_pin in cell.inputs:
+            input_net = self.synth.resolve(instance["pins"][input_pin][0])
+            if input_pin in constants:
+                environment[input_pin] = environment["ONE"] if constants[input_pin] else 0
+            else:
+                environment[input_pin] = variable_table(nets.index(input_net), len(nets))
+        table = eval(cell.outputs[pin], {}, environment) & environment["ONE"]
+        function = support((tuple(range(len(nets))), table))
+        if not function[0]:
+            raise SystemExit("eco_patch: a changed cone needs a constant, which this stage does not place")
+
+        leaves = {index: self.realise(nets[index]) for index in function[0]}
+        values = {index: self.synth_simulation.value(nets[index]) for index in function[0]}
+        # Among covers of as many gates, the one of the kinds least used so far wins, because a
+        # cluster holds one gate of each kind and a patch of one kind alone empties clusters far apart.
+        used = defaultdict(int)
+        for item in self.items:
+            used[item.kind] += 1
+        weights = {kind: 0.001 * count for kind, count in used.items()}
+        cover = Cover(leaves, values, self.synth_simulation.mask, self.lookup, weights)
+        result = cover.best(function)
+        if result is None:
+            raise SystemExit(f"eco_patch: {name} ({instance['cell']}) has no cover by spare gates")
+        self.made[net] = self.build(result[1], f"{instance['cell']} {name}")
+        return self.made[net]
+
+    def build(self, plan, role):
+        if plan[0] == "signal":
+            return plan[1]
+        _, kind, pins = plan
+        inputs = [(pin, self.build(part, role)) for pin, part in pins]
+        item = self.item(kind, role)
+        item.inputs = inputs
+        return ("gate", item.index)
+
+    # The cost of a copy in spare gates, with everything it made taken back.
+    def trial(self, net):
+        count = len(self.items)
+        made = dict(self.made)
+        try:
+            self.realise(net)
+            return len(self.items) - count
+        except SystemExit:
+            return None
+        finally:
+            del self.items[count:]
+            self.made = made
+
+    def link(self, item, signal):
+        if signal[0] == "source":
+            item.fixed.append(self.source_place(signal[1]))
+            return
+        other = self.registers[signal[1]] if signal[0] == "register" else self.items[signal[1]]
+        item.neighbours.append(other)
+        other.neighbours.append(item)
+
+    def source_place(self, source):
+        words = source.split()
+        if words[0] == "port":
+            if words[1] not in self.ports:
+                raise SystemExit(f"eco_patch: port {words[1]} has no place in {self.arguments.spares}")
+            return self.ports[words[1]]
+        if words[1] not in self.places:
+            raise SystemExit(f"eco_patch: {words[1]} has no place in {self.arguments.spares}")
+        return self.places[words[1]]
+
+    # The functional mode's one-gate correction, realised on a spare gate of its kind. Where no
+    # layout net has exactly the missing function, the side may be any function between the least
+    # and the most that the gate allows: the AND of a few layout nets or new registers, or of their
+    # complements, if that takes fewer spares than a copy of the whole cone. It is fitted on the
+    # wider check patterns and must hold on both sets.
+    def correction(self, target, old_net, new_net):
+        old_value = self.routed_simulation.value(old_net)
+        new_value = self.synth_simulation.value(new_net)
+        mask = self.synth_simulation.mask
+        options = []
+        if old_value & ~new_value & mask == 0:
+            options.append(("or2", new_value & ~old_value & mask, new_value))
+        if new_value & ~old_value & mask == 0:
+            options.append(("and2", new_value, new_value | (~old_value & mask)))
+        options.append(("xor2", new_value ^ old_value, new_value ^ old_value))
+        old = ("source", self.reference(self.routed.resolve(old_net)))
+
+        def gate(kind, side):
+            item = self.item(kind, f"correction of {target}")
+            item.inputs = [("A", old), ("B", side)]
+            return ("gate", item.index)
+
+        for kind, least, most in options:
+            side = self.lookup(most if kind == "and2" else least)
+            if side is not None:
+                return gate(kind, side)
+
+        # A change seen in too few check patterns leaves a side fitted on them unsure.
+        old_check = self.routed_check.value(old_net)
+        new_check = self.synth_check.value(new_net)
+        check_mask = self.routed_check.mask
+        if bin(old_check ^ new_check).count("1") < self.arguments.min_count:
+            return None
+        intervals = {
+            "or2": (new_check & ~old_check & check_mask, new_check),
+            "and2": (old_check & ~new_check & check_mask, ~new_check & check_mask),
+            "xor2": (new_check ^ old_check, new_check ^ old_check),
+        }
+        valid = {"or2": old_check & ~new_check & check_mask == 0, "and2": new_check & ~old_check & check_mask == 0,
+                 "xor2": True}
+        cone = None
+        for kind, least, most in options:
+            if not valid[kind]:
+                continue
+            inverted = kind == "and2"
+            literals = self.and_cover(*intervals[kind])
+            if literals is None:
+                continue
+
+            # the same side on the first patterns
+            side = mask
+            for _, value, _, negative in literals:
+                side &= value ^ (mask if negative else 0)
+            if inverted:
+                side ^= mask
+            if least & ~side or side & ~most:
+                continue
+
+            count = len(literals)
+            table = 1 << sum(0 if negative else 1 << index for index, (_, _, _, negative) in enumerate(literals))
+            if inverted:
+                table ^= full_table(count)
+            cover = Cover({index: literal[0] for index, literal in enumerate(literals)},
+                          {index: literal[1] for index, literal in enumerate(literals)}, mask, self.lookup, {})
+            result = cover.best(support((tuple(range(count)), table)))
+            if result is None:
+                continue
+            if cone is None:
+                cone = self.trial(new_net)
+            if cone is None or gate_count(result[1]) + 1 <= cone:
+                return gate(kind, self.build(result[1], f"side of the correction of {target}"))
+        return None
+
+    # Greedy AND of up to four literals (layout nets, new registers or their complements) that is 1
+    # on every check pattern of least and on none outside most. A literal must be 1 and 0 in at
+    # least --min-count check patterns.
+    def and_cover(self, least, most):
+        if self.literals is None:
+            check_mask = self.routed_check.mask
+            nets = {}
+            for net in sorted(self.routed.driver):
+                if not net.startswith("const") and net not in self.routed.assigns:
+                    check = self.routed_check.value(net)
+                    if check not in nets or self.preference(net) < self.preference(nets[check]):
+                        nets[check] = net
+            self.literals = []
+            for value, name in self.register_values.items():
+                self.literals.append((("register", name), value, self.synth_check.value(self.register_net(name))))
+            for check, net in nets.items():
+                self.literals.append((("source", self.reference(net)), self.routed_simulation.value(net), check))
+            ones = self.arguments.min_count
+            self.literals = [(signal, value, check ^ (check_mask if negative else 0), negative)
+                             for signal, value, check in self.literals for negative in (False, True)
+                             if ones <= bin(check).count("1") <= self.routed_check.WIDTH - ones]
+        candidates = [literal for literal in self.literals if least & ~literal[2] == 0]
+        chosen = []
+        current = self.routed_check.mask
+        while current & ~most:
+            if len(chosen) == 4 or not candidates:
+                return None
+            literal = min(candidates, key=lambda literal: bin(current & literal[2] & ~most).count("1"))
+            if current & literal[2] == current:
+                return None
+            current &= literal[2]
+            chosen.append(literal)
+        return chosen
+
+    def endpoint(self, instance, signal):
+        self.endpoints.append((instance, signal))
+
+    # cones: which endpoints each new gate serves
+    def mark_sinks(self, sink, signal):
+        stack = [signal]
+        while stack:
+            signal = stack.pop()
+            if signal[0] != "gate":
+                continue
+            item = self.items[signal[1]]
+            if sink in item.sinks:
+                continue
+            item.sinks.add(sink)
+            stack.extend(source for _, source in item.inputs)
+
+    def centre(self, item, placed_only):
+        points = list(item.fixed) + [other.spare.place for other in item.neighbours if other.spare is not None]
+        if placed_only and not points:
+            return None
+        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    # spare choice
+    # Nearest free spare of the kind, LVT first. Logic that serves the selection cone takes SLVT
+    # spares only, as its paths close only in SLVT. A stand-in kind is used only when the kind is gone.
+    def take(self, item, centre):
+        cone = any(fnmatch.fnmatchcase(sink, self.arguments.slvt_unit) for sink in item.sinks)
+        groups = [lambda spare: spare.threshold == "SL"] if cone else \
+            [lambda spare: spare.threshold != "SL", lambda spare: spare.threshold == "SL"]
+        kinds = [(item.kind, None)] + list(SPARE_STAND_INS.get(item.kind, ()))
+        for group in groups:
+            for kind, pins in kinds:
+                free = [spare for spare in self.spares if spare.free and spare.kind == kind and group(spare)
+                        and (kind != "ff" or spare.clock == item.clock)]
+                if free:
+                    spare = min(free, key=lambda spare: (abs(spare.place[0] - centre[0]) + abs(spare.place[1] - centre[1]),
+                                                         spare.name))
+                    spare.free = False
+                    return spare, pins
+        what = f"flop on {item.clock}" if item.kind == "ff" else item.kind
+        raise SystemExit(f"eco_patch: no free spare {what}{' in SLVT' if cone else ''} is left for {item.role}")
+
+    def place(self):
+        for item in self.items:
+            for _, signal in item.inputs:
+                self.link(item, signal)
+        for item in self.registers.values():
+            self.link(item, item.data)
+        for instance, signal in self.endpoints:
+            if signal[0] != "source":
+                item = self.registers[signal[1]] if signal[0] == "register" else self.items[signal[1]]
+                item.fixed.append(self.source_place(f"pin {instance}"))
+
+        waiting = list(self.items)
+        while waiting:
+            counts = [len(item.fixed) + sum(other.spare is not None for other in item.neighbours) for item in waiting]
+            best = max(range(len(waiting)), key=lambda index: (counts[index], -index))
+            item = waiting.pop(best)
+            centre = self.centre(item, True)
+            if centre is None:
+                raise SystemExit(f"eco_patch: {item.role} joins nothing in the layout")
+            item.spare, item.pins = self.take(item, centre)
+        for item in self.items:
+            item.centre = self.centre(item, False)
+
+    def signal_source(self, signal):
+        if signal[0] == "source":
+            return signal[1]
+        if signal[0] == "register":
+            return f"pin {self.registers[signal[1]].spare.name} QN"
+        return f"net {self.items[signal[1]].net}"
+
+    # The spare network is simulated once more with the spares' own Liberty functions and their
+    # unused inputs low, and every endpoint must get exactly its new function.
+    def signal_value(self, signal, values):
+        if signal[0] == "source":
+            words = signal[1].split()
+            if words[0] == "port":
+                return self.routed_simulation.value(words[1])
+            nets = self.routed.instances[words[1]]["pins"][words[2]]
+            net = nets[0] if len(words) == 3 else nets[len(nets) - 1 - int(words[3])]
+            return self.routed_simulation.value(net)
+        if signal[0] == "register":
+            return self.synth_simulation.value(self.register_net(signal[1]))
+        item = self.items[signal[1]]
+        if item.index not in values:
+            cell = self.cells[item.spare.master]
+            environment = {pin: 0 for pin in cell.inputs}
+            environment.update(ZERO=0, ONE=self.synth_simulation.mask)
+            for pin, source in item.inputs:
+                environment[item.pins[pin] if item.pins else pin] = self.signal_value(source, values)
+            values[item.index] = eval(list(cell.outputs.values())[0], {}, environment) & self.synth_simulation.mask
+        return values[item.index]
+
+
+def write_metal_patch(arguments, metal, new_registers, changed, report):
+    metal.add_registers(new_registers)
+    rewired = []
+    for (name, pin, bit), net, routed_net in sorted(changed):
+        if name == "port":
+            raise SystemExit(f"eco_patch: output port {pin} changed, which this stage does not patch")
+        target = f"{name} {pin}" if bit is None else f"{name} {pin} {bit}"
+        source = metal.correction(target, routed_net, net) if arguments.correct else None
+        if source is None:
+            source = metal.realise(net)
+        metal.endpoint(name, source)
+        metal.mark_sinks(name, source)
+        rewired.append((target, net, source))
+    for name, item in metal.registers.items():
+        metal.mark_sinks(name, item.data)
+    metal.place()
+
+    # patch: spare gates in the order they were made, then the flops' D, then the endpoints
+    lines = []
+    gates = [item for item in metal.items if item.kind != "ff"]
+    for number, item in enumerate(gates, 1):
+        item.net = f"{arguments.prefix}_net_{number}"
+    for item in gates:
+        output = list(metal.cells[item.spare.master].outputs)[0]
+        lines.append(f"net {item.net}")
+        lines.append(f"connect {item.spare.name} {output} net {item.net}")
+        for pin, signal in item.inputs:
+            lines.append(f"connect {item.spare.name} {item.pins[pin] if item.pins else pin} {metal.signal_source(signal)}")
+    for name in sorted(metal.registers):
+        item = metal.registers[name]
+        lines.append(f"connect {item.spare.name} D {metal.signal_source(item.data)}")
+    for target, net, source in rewired:
+        lines.append(f"rewire {target} {metal.signal_source(source)}")
+
+    # check of the spare network against the new netlist
+    values = {}
+    for target, net, source in rewired:
+        if metal.signal_value(source, values) != metal.synth_simulation.value(net):
+            raise SystemExit(f"eco_patch: the spare gates give {target} another function than the new netlist")
+    for name in sorted(metal.registers):
+        data = metal.synth.instances[name]["pins"]["D"][0]
+        if metal.signal_value(metal.registers[name].data, values) != metal.synth_simulation.value(data):
+            raise SystemExit(f"eco_patch: the spare gates give {name} D another function than the new netlist")
+
+    report.append(f"new registers: {len(metal.registers)}")
+    for target, net, source in rewired:
+        report.append(f"changed endpoint: {target} now from {metal.signal_source(source)}")
+    for name in sorted(metal.registers):
+        item = metal.registers[name]
+        report.append(f"new register: {name} on {item.clock} as {item.spare.name}, D from {metal.signal_source(item.data)}")
+    report.append(f"spares used: {len(metal.items)}")
+    report.append(f"  {'spare':<22} {'kind':<6} {'master':<24} {'x um':>9} {'y um':>9} {'from logic um':>13}  role")
+    for item in metal.items:
+        spare = item.spare
+        distance = abs(spare.place[0] - item.centre[0]) + abs(spare.place[1] - item.centre[1])
+        role = item.role if item.kind == "ff" else f"{item.kind} in {item.role}"
+        report.append(f"  {spare.name:<22} {spare.kind:<6} {spare.master:<24} {spare.place[0]:9.3f} {spare.place[1]:9.3f} "
+                      f"{distance:13.2f}  {role}")
+    kinds = defaultdict(int)
+    for item in metal.items:
+        kinds[item.spare.kind] += 1
+    report.append("spares used by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    left = defaultdict(int)
+    for spare in metal.spares:
+        if spare.free:
+            left[spare.kind if spare.kind != "ff" else f"ff {spare.clock}"] += 1
+    report.append("spares left free: " + ", ".join(f"{kind} {count}" for kind, count in sorted(left.items())))
+    report.append(f"nets created: {len(gates)}")
+    report.append(f"endpoints rewired: {len(rewired)}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--routed", required=True, help="routed netlist of the frozen layout")
@@ -330,6 +1169,10 @@ def main():
     parser.add_argument("--no-correct", dest="correct", action="store_false",
                         help="always copy the whole cone")
     parser.add_argument("--prefix", default="eco1", help="name prefix of new cells and nets")
+    parser.add_argument("--spares", metavar="DEF",
+                        help="final DEF of a layout with spare cells: a metal-only patch on those spares")
+    parser.add_argument("--slvt-unit", default="u_list_decoder.u_survivor_select.*",
+                        help="endpoint pattern whose logic takes SLVT spares only")
     parser.add_argument("--patch", required=True, help="patch file for the layout stage")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -343,8 +1186,13 @@ def main():
     report = []
 
     # sources must match by name
+    # A metal-only patch puts new registers on spare flops, and any other new cell stops it.
+    new_registers = set()
     for name, instance in synth.instances.items():
         if cells[instance["cell"]].sequential and name not in routed.instances:
+            if arguments.spares and cells[instance["cell"]].flop:
+                new_registers.add(name)
+                continue
             raise SystemExit(f"eco_patch: register or macro {name} of the new netlist is not in the layout")
     missing_ports = set(synth.inputs) ^ set(routed.inputs)
     if missing_ports - {"scan_en"} - {port for port in missing_ports if port.startswith("scan_in")}:
@@ -374,6 +1222,8 @@ def main():
     changed = []
     compared = 0
     for (name, pin, bit), net in endpoints(synth):
+        if name in new_registers:
+            continue
         compared += 1
         if name == "port":
             if any(fnmatch.fnmatchcase(pin, pattern) for pattern in arguments.inserted):
@@ -407,7 +1257,7 @@ def main():
         changed.append(((name, pin, bit), net, routed_net))
     report.append(f"endpoints compared: {compared}")
     report.append(f"endpoints changed: {len(changed)}")
-    if not changed:
+    if not changed and not new_registers:
         raise SystemExit("eco_patch: no endpoint changed; the two netlists have the same function")
 
     # routed nets by function
@@ -442,6 +1292,18 @@ def main():
     def decided(value):
         ones = bin(value).count("1")
         return ones >= arguments.min_count and Simulation.WIDTH - ones >= arguments.min_count
+
+    if arguments.spares:
+        metal = MetalPatch(arguments, cells, routed, synth, routed_simulation, synth_simulation, by_value, decided,
+                           reference, preference, holds)
+        lines = write_metal_patch(arguments, metal, new_registers, changed, report)
+        with open(arguments.patch, "w") as sink:
+            sink.write(f"# made by flow/eco_patch.py from {arguments.routed}, {arguments.spares} and {arguments.synth}\n")
+            sink.write("\n".join(lines) + "\n")
+        with open(arguments.report, "w") as sink:
+            sink.write("\n".join(report) + "\n")
+        print("\n".join(line for line in report if not line.startswith("  ")))
+        return 0
 
     # copy of each changed cone down to known functions
     lines = []
