@@ -80,7 +80,8 @@
       "+test=reset_core +case=random +seed=8 +list_size=7 +period_ns=1.052",
       "+test=reset_reg +case=random +seed=9 +list_size=7 +period_ns=1.052",
       "+test=reset_both +case=smoke +seed=10 +list_size=7 +period_ns=1.052",
-      "+test=reset_steps +case=random +seed=11 +list_size=7 +period_ns=1.052"
+      "+test=reset_steps +case=random +seed=11 +list_size=7 +period_ns=1.052",
+      "+test=rpt_held +case=random +seed=12 +list_size=7 +period_ns=1.052"
     ],
     "timescale": "1ns/1ps"
   },
