@@ -178,7 +178,7 @@ foreach index [lsort -integer [dict keys $chains]] {
         # Here placement has buffered the ports already, so the chain's end gets its own port buffer.
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "output_scan_out_$index"]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_out_${index}_port"]
+        set net [odb::dbNet_create $block [$out getName]]
         [$buffer findITerm Y] connect $net
         set box [[lindex [$out getBPins] 0] getBBox]
         set core [$block getCoreArea]
