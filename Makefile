@@ -127,11 +127,11 @@ ci-derivative:
 	$(MAKE) --no-print-directory VARIANT=lienz_scd_l8 bench place check-floorplan equiv ci-early
 
 # The ECOs' patched testbenches on their patched RTL. Their layouts start from the released
-# databases, which only make signoff builds, and their mutants and coverage run there too, since
-# their RTL differs from the releases' in one parameter.
+# databases, which only make signoff builds, and their mutants and coverage run there too.
 ci-eco:
 	$(MAKE) --no-print-directory VARIANT=lienz_scd_eco1 bench
 	$(MAKE) --no-print-directory VARIANT=lienz_scd_l8_eco1 bench
+	$(MAKE) --no-print-directory VARIANT=lienz_scd_950_eco2 bench
 
 # The speed grade's bench on its patched sources, and its placement at its own period with the
 # floorplan check, which the pin table must pass. Its early sign-off (about two minutes), equivalence,

@@ -291,6 +291,16 @@ $(FLOW_OUT)/floorplan.png: $(FLOW_OUT)/final.def scripts/floorplan_picture.py
 	$(PYTHON) scripts/floorplan_picture.py --def $(FLOW_OUT)/final.def $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
 	    --record $(FLOW_OUT)/floorplan.json --name $(VARIANT) --out $@
 
+# a metal-only ECO's spares and rerouted nets over its layout, committed as doc/eco2.png
+.PHONY: eco-picture
+
+eco-picture: $(FLOW_OUT)/eco.png
+
+$(FLOW_OUT)/eco.png: $(FLOW_OUT)/final.def scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py --def $(FLOW_OUT)/final.def $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
+	    --record $(FLOW_OUT)/floorplan.json --name $(VARIANT) --eco-nets $(FLOW_OUT)/eco/touched.txt \
+	    --eco-cells $(FLOW_OUT)/eco/spares.txt --out $@
+
 # checks
 # An ECO's placement is held to the targets on its final layout.
 CHECK_FLOORPLAN_STAGE := $(if $(BASE_VARIANT),final,6_detail_place)

@@ -100,8 +100,8 @@ def read_lef(paths):
     return sizes
 
 
-def read_def(path, wire_prefix):
-    design = {"components": [], "pins": [], "nets": [], "wires": [], "rows": []}
+def read_def(path, wire_prefix, highlight=frozenset()):
+    design = {"components": [], "pins": [], "nets": [], "wires": [], "rows": [], "eco_wires": []}
     with open(path) as def_file:
         lines = iter(def_file)
         for line in lines:
@@ -119,7 +119,7 @@ def read_def(path, wire_prefix):
             elif words[0] == "PINS":
                 read_pins(lines, design["pins"])
             elif words[0] == "NETS":
-                read_nets(lines, design["nets"], design["wires"], wire_prefix)
+                read_nets(lines, design["nets"], design["wires"], wire_prefix, highlight, design["eco_wires"])
     for key in ("dbu", "die", "rows", "components", "pins", "nets"):
         if not design.get(key):
             sys.exit(f"floorplan picture: FAIL, no {key} in {path}")
@@ -152,14 +152,15 @@ def read_pins(lines, pins):
         pins.append((words[1], (x + box[0], y + box[1], x + box[2], y + box[3])))
 
 
-def read_nets(lines, nets, wires, wire_prefix):
-    connections, routing, bus_nets = None, False, 0
+def read_nets(lines, nets, wires, wire_prefix, highlight=frozenset(), eco_wires=None):
+    connections, routing, bus_nets, name = None, False, 0, None
     for line in lines:
         stripped = line.strip()
         if stripped.startswith("END NETS"):
             return
         if stripped.startswith("- "):
             connections, routing = [], False
+            name = stripped.split()[1].replace("\\", "")
             nets.append(connections)
             stripped = stripped.split(None, 2)[2] if len(stripped.split(None, 2)) > 2 else ""
         if connections is None:
@@ -173,6 +174,13 @@ def read_nets(lines, nets, wires, wire_prefix):
             if routing and any(inst.startswith(wire_prefix) for inst, _ in connections):
                 bus_nets += 1
         routed = stripped.split("ROUTED", 1)[-1] if "ROUTED" in stripped or stripped.startswith("NEW") else None
+        if routed is not None and name in highlight:
+            points = []
+            for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)", routed.split("RECT")[0]):
+                point = (int(x) if x != "*" else points[-1][0], int(y) if y != "*" else points[-1][1])
+                if points:
+                    eco_wires.append((points[-1], point))
+                points.append(point)
         if routed is not None and bus_nets % WIRE_SAMPLE == 1 \
                 and any(inst.startswith(wire_prefix) for inst, _ in connections):
             points = []
@@ -369,11 +377,22 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--name", default="lienz_scd", help="the variant, for the title")
+    parser.add_argument("--eco-nets", help="nets of a metal-only ECO, one a line, drawn with their wires")
+    parser.add_argument("--eco-cells", help="spare cells that the ECO uses, one a line, framed")
     args = parser.parse_args()
+
+    def names(path):
+        if not path:
+            return set()
+        with open(path) as handle:
+            return {line.split()[0].replace("\\", "") for line in handle if line.strip()}
+    eco_nets, eco_cells = names(args.eco_nets), names(args.eco_cells)
+    if (args.eco_nets or args.eco_cells) and not (eco_nets and eco_cells):
+        sys.exit("floorplan picture: FAIL, an ECO picture needs its nets and its cells")
 
     sizes = read_lef(args.lef)
     bus_prefix = UNITS[[title for title, _, _ in UNITS].index("through-bus")][1] + "."
-    design = read_def(args.def_file, bus_prefix)
+    design = read_def(args.def_file, bus_prefix, eco_nets)
     with open(args.record) as record:
         corridor = float(json.load(record)["corridor_height_um"])
     dbu = design["dbu"]
@@ -411,6 +430,8 @@ def main():
     macro_shapes = canvas.layer(0xFFFFFF, 0x202020, width=2)
     die_shapes = canvas.layer(0, 0x202020, hollow=True, width=1)
     cluster_shapes = canvas.layer(0, 0x000000, hollow=True, width=2)
+    eco_wire_shapes = canvas.layer(0xFF0000)
+    eco_cell_shapes = canvas.layer(0, 0xFF0000, hollow=True, width=3)
     line_shapes = canvas.layer(0x404040)
     pin_shapes = [canvas.layer(UNITS[unit_of(owner + ".")][2] if owner else 0x202020) for _, _, owner in PIN_GROUPS]
     backing_shapes = canvas.layer(0xFFFFFF, 0x5A3A2E, width=1)
@@ -445,6 +466,18 @@ def main():
             clusters[match.group(1)] = clusters[match.group(1)] + box if match.group(1) in clusters else box
     for box in clusters.values():
         cluster_shapes.insert(box.enlarged(1.5, 1.5))
+
+    # a metal-only ECO: the spares it uses and the wires of the nets it touches
+    used = 0
+    for name, master, x, y, orient in design["components"]:
+        if name in eco_cells:
+            eco_cell_shapes.insert(box_of(x, y, orient, sizes[master], dbu).enlarged(0.8, 0.8))
+            used += 1
+    if used != len(eco_cells):
+        sys.exit(f"floorplan picture: FAIL, {len(eco_cells) - used} ECO cells are not in {args.def_file}")
+    for (x0, y0), (x1, y1) in design["eco_wires"]:
+        wire = db.DBox(min(x0, x1) / dbu, min(y0, y1) / dbu, max(x0, x1) / dbu, max(y0, y1) / dbu)
+        eco_wire_shapes.insert(wire.enlarged(0.15, 0.15))
 
     # through-bus wires and corridor
     for (x0, y0), (x1, y1) in design["wires"]:
@@ -494,6 +527,9 @@ def main():
     bottom = note - 15.0
 
     title = f"{args.name}, {args.def_file.split('/')[-1]}: placed cells by unit, SRAM macros and pins"
+    if eco_cells:
+        title = (f"{args.name}, {args.def_file.split('/')[-1]}: the ECO's {len(eco_cells)} spare cells (red frames)"
+                 f" and its {len(eco_nets)} nets (red wires)")
     canvas.text(title, die.left, die.top + 4.0)
     area = db.DBox(die.left - MARGIN, bottom, die.right + MARGIN, die.top + 8.0)
     height = canvas.save(args.out, args.width, area)
