@@ -64,6 +64,9 @@ ARRAY_NAMES_lienz_scd_l8 := 8
 ARRAY_NAMES_lienz_scd_950 :=
 ARRAY_NAMES := $(ARRAY_NAMES_$(LAYOUT_VARIANT))
 
+# The speed grade's revision B carries spare cells, and so does every ECO on it.
+SPARE_CELLS_lienz_scd_950 := 1
+
 # layout stages
 # Each stage reads the database of the one before and writes its own database and DEF.
 define run_stage
@@ -135,10 +138,8 @@ $(FLOW_OUT)/synth.v: $(FLOW_OUT)/rtl.sha $(FLOW_SRC)/constraints/lienz_scd.sdc $
 	@cat $(FLOW_OUT)/synth/synth_summary.txt
 
 # layout stages
-# The speed grade places its pins from the release's pin table, and its revision B carries spare
-# cells.
+# The speed grade places its pins from the release's pin table.
 PIN_TABLE_lienz_scd_950 := flow/pins_lienz_scd.txt
-SPARE_CELLS_lienz_scd_950 := 1
 
 $(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_SRC)/flow/floorplan.tcl $(STAGE_COMMON) \
     $(addprefix $(FLOW_SRC)/,$(PIN_TABLE_$(LAYOUT_VARIANT)))
@@ -214,8 +215,7 @@ ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap
     OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
     $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_128x64.lib fakeregfile_128x64.lib)
 
-$(FLOW_OUT)/rtl.sha: eco-source
-	@mkdir -p $(FLOW_OUT)
+$(FLOW_OUT)/rtl.sha: $(FLOW_OUT)/src.stamp eco-source
 	@(cd $(FLOW_SRC) && sha256sum $(DESIGN); cd $(CURDIR) && find $(ECO_PATCHED)/rtl -type f | sort | xargs sha256sum) \
 	    > $(FLOW_ABS)/rtl.sha.next
 	@cmp -s $@.next $@ || mv $@.next $@

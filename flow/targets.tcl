@@ -92,7 +92,8 @@ if {$corner eq ""} {
         set master [$inst getMaster]
         set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
         dict incr kinds $kind
-        dict incr thresholds [expr {[string match *_SL [$master getName]] ? "SLVT" : "LVT"}]
+        regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour
+        dict incr thresholds [dict get {L LVT R RVT SL SLVT} $flavour]
         if {$kind eq "ff"} {
             set net [[$inst findITerm CLK] getNet]
             set clock ""
