@@ -180,3 +180,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/lienz_scd_950_eco2_revision_b.patch"
 fails = "bench"
+
+# ECO 2's bench on revision B's final layout, which has the spares but not the change
+[[fault]]
+name = "revision_b_layout"
+build = "cp build/lienz_scd_950/flow/final.def build/lienz_scd_950_eco2/flow/final.def"
+fails = "gatesim"
+needs = ["build/lienz_scd_950/flow/final.def", "build/lienz_scd_950_eco2/flow/final.def"]
+release = true
