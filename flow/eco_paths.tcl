@@ -81,7 +81,52 @@ sta::with_output_to_variable text {
     report_checks -path_delay $delay -through $outputs -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 puts $out $text
+
+# A metal-only ECO also names its paths from rpt_ready and into the reg_clk read data.
+set worst $slack
+if {$kind eq "used spares"} {
+    set from_ready [find_timing_paths -path_delay $delay -from [get_ports rpt_ready] -through $outputs \
+        -group_path_count 1 -sort_by_slack]
+    if {[llength $from_ready]} {
+        set ready_slack [get_property [lindex $from_ready 0] slack]
+        set worst [expr {min($worst, $ready_slack)}]
+        set line [format "eco-paths: func %s %s slack %.1f ps from rpt_ready through the used spares" $pvt $check $ready_slack]
+    } else {
+        set line "eco-paths: func $pvt $check no path from rpt_ready through the used spares"
+    }
+    puts $line
+    puts $out $line
+
+    set read_data {}
+    foreach cell [get_cells -quiet u_regs.axi_rdata*] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "D"} {
+                lappend read_data $pin
+            }
+        }
+    }
+    if {[llength $read_data] == 0} {
+        error "eco-paths: no read data register u_regs.axi_rdata* in $flow_out/final.odb"
+    }
+    set into_read [find_timing_paths -path_delay $delay -through $outputs -to $read_data -group_path_count 1 -sort_by_slack]
+    if {[llength $into_read] == 0} {
+        error "eco-paths: no path through the used spares into the reg_clk read data"
+    }
+    set read_path [lindex $into_read 0]
+    set read_slack [get_property $read_path slack]
+    set worst [expr {min($worst, $read_slack)}]
+    set line [format "eco-paths: func %s %s slack %.1f ps through the used spares into the reg_clk read data, from %s to %s" \
+        $pvt $check $read_slack [get_full_name [get_property $read_path startpoint]] \
+        [get_full_name [get_property $read_path endpoint]]]
+    puts $line
+    puts $out $line
+    sta::with_output_to_variable text {
+        report_checks -path_delay $delay -through $outputs -to $read_data -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1
+    }
+    puts $out $text
+}
 close $out
-if {$slack < 0} {
+if {$worst < 0} {
     error "eco-paths: negative slack through the $kind at $pvt"
 }
