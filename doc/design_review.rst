@@ -597,3 +597,58 @@ last column names the testbench run or flow run that covers each row.
        ``make targets`` holds the SLVT share and the hold-repair count.
      - the grade's port classes in the first placement's path list (run 58),
        and ``make targets`` in run 59
+   * - 63
+     - Spare flops would never reach the scan chains. The flow stitches the
+       chains right after the initial placement, before global placement, and
+       the spares were to be made after global placement, so the spare flop
+       that becomes ECO 2's sticky register would sit in no chain, and scan
+       simulation would not notice.
+     - serious
+     - In the grade's flow the chains are stitched after the spares are made.
+       The floorplan check counts the spare flops in the chains by clock, and
+       the frozen builds keep their stage order with unchanged checksums.
+     - the floorplan check, seen failing on a spare flop cut out of its chain
+       (kept fault ``spare_off_chain``), and scan simulation of revision B and
+       of ECO 2 (runs 62 to 64)
+   * - 64
+     - Moving the metal revision into ``ID`` bits [7:4] would break the
+       published identifier. Bits [31:4] are 0x5CD0_010 in every revision, so
+       a driver that masks with 0xFFFF_FFF0 and compares would reject a macro
+       reading 0x5CD0_0117.
+     - moderate
+     - ``ID`` keeps 0x5CD0_0107, and the metal revision goes into a new
+       read-only ``REVISION`` register at 0x00C, which reads 0 in every earlier
+       build.
+     - ECO 2's bench reads ``ID`` and ``REVISION`` (runs 63 and 64), and the
+       interface specification's table of register map revisions
+   * - 65
+     - All spares were to be LVT, but the selection cone closes only in SLVT,
+       and a threshold voltage is an implant mask that a metal-only change
+       cannot alter, so a fix in the selection loop would fail setup.
+     - moderate
+     - SLVT spares in the clusters beside the selection cone, LVT elsewhere.
+     - ``make targets``, which counts the spares by kind and threshold voltage
+       (60 SLVT in five clusters), and the SLVT share of revision B (run 64).
+       The spare flops were left free for the tree builder and are RVT after
+       the flow's threshold swaps.
+   * - 66
+     - "Set when ``rpt_valid`` is 1 and ``rpt_ready`` is 0" would be true on
+       every report for a receiver that raises ready a cycle after valid,
+       which the stream's rules allow, so the bit would read 1 after the first
+       report of every slot and tell nothing about a held decoder.
+     - moderate
+     - The bit is set when a finished report waits because the two-report
+       queue is full.
+     - ECO 2's bench with a late receiver (bit stays 0) and a stalled receiver
+       (bit set), run ``rpt_held`` (runs 63 and 64)
+   * - 67
+     - The sticky bit could only be cleared by ``CTRL.clear``, which also
+       zeroes the four counters, so software keeping running totals would
+       either lose them each slot or see the bit stuck at 1.
+     - moderate
+     - ``STATUS`` bit 1 is write-1-to-clear with its own crossing (a
+       ``reg_clk`` toggle and a ``core_clk`` detector, three spare flops in
+       all), a set on the clear's edge wins, and ``CTRL.clear`` leaves it
+       alone.
+     - ECO 2's bench: a clear by write-1-to-clear with the counters kept, and
+       a clear swept across the last held edge (runs 63 and 64)

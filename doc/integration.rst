@@ -190,6 +190,12 @@ same in every release, so software that checks the block identifier should mask
 bits [3:0] first. The values of each revision of the register map are in the
 interface specification, section AXI4-Lite registers.
 
+``lienz_scd_950`` with ECO 2 has register map revision 2. Its ``REVISION``
+register (offset 0x00C) reads 1, and every other build reads 0 there. Software
+that uses ``STATUS.rpt_held`` checks ``REVISION`` first, reads the bit at the
+end of a slot and clears it by writing 0x0000_0002 to ``STATUS``. The counters
+keep their totals through that clear.
+
 The first stage always uses the 512-bit mother code of TS 38.212 clause 7.3.3.
 The second stage uses it too after reset. To decode the second stage with a
 1,024-bit mother code, software writes 1 to ``POOL_CODING`` (offset 0x030,
@@ -537,6 +543,31 @@ are 100.3 ps on the LLR stream (``llr_data[34]``), 81.8 ps on the bus entry
 (``axi_araddr[11]``, to ``reg_clk``). In shift mode the fast model asks
 100.3 ps at ``scan_in[14]`` and 73.4 ps at ``scan_en`` (to ``core_clk``). All
 stay below the tree's mean insertion at FF (148 ps).
+
+Revision B and ECO 2
+--------------------
+
+Revision B of ``lienz_scd_950`` supersedes the grade's 1.4 layout. It is the
+same macro to a chip (outline, pins, LEF, clocks, port budgets and function),
+with 605 spare cells in 46 clusters in its base layers. The clusters stand on a
+grid of 7 by 5 sites below the bus corridor and around the register file, the
+report queue, the sequencer and survivor selection. Each holds one INV, BUF,
+NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, XOR2 and XNOR2, a tie cell and
+one or two scan flops (47 flops on ``core_clk`` and 6 on ``reg_clk``, all in
+the scan chains). The gates are LVT, and SLVT in the five clusters beside the
+selection cone. ``doc/floorplan_950b.png`` frames the clusters.
+
+ECO 2 (``lienz_scd_950_eco2``) is the first metal-only change on revision B.
+It needs new masks for M1 to M7 and V1 to V6, and keeps every base layer, M8,
+M9, the clock tree and the LEF. A chip that takes revision B can therefore
+take ECO 2 later in metal alone. Its views are built by
+``make views VARIANT=lienz_scd_950_eco2`` into
+``build/lienz_scd_950_eco2/flow/views``. ``doc/eco2.png`` shows the spares it
+uses and the nets it reroutes.
+
+The 850 MHz macros (``lienz_scd``, ``lienz_scd_l8`` and their ECO 1 builds)
+have no spare cells. A later fix to one of them changes its base layers too,
+like ECO 1, and needs a full mask set.
 
 List-size-8 derivative
 ======================

@@ -1464,6 +1464,114 @@ the shared constraints and flow leave the frozen builds as they were: the
 synthesized netlists and final DEFs of the release, the derivative and both
 ECO builds have the same checksums in run 59 as in run 52.
 
+Spare cells and ECO 2
+=====================
+
+A macro that is taped out can later be changed in its metal layers alone, but
+only if its base layers hold spare cells. None of the released layouts has any,
+so a fix to them is an all-layer ECO like ECO 1. The next base layer set that a
+chip takes is the speed grade's, and its revision B carries spares. Revision B
+keeps the grade's RTL (release 1.2's function), constraints, outline, pins,
+clocks and goals, and supersedes the 1.4 layout of ``lienz_scd_950``.
+
+Spare cells
+-----------
+
+A stage after global placement (``flow/spare_cells.tcl``) makes the spares in
+clusters. Each cluster holds one gate of each kind that small fixes need, a
+tie cell and one or two scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - inverter, buffer
+     - INVx1, BUFx2
+     - one each in every cluster
+   * - NAND2, NOR2, AND2, OR2
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - one each in every cluster
+   * - AOI21, OAI21, AOI22
+     - AOI21x1, OAI21x1, AOI22x1
+     - one each in every cluster
+   * - XOR2, XNOR2
+     - XOR2x1, XNOR2x1
+     - one each in every cluster
+   * - scan flop
+     - SDFHx1
+     - one in a grid cluster, two in a unit cluster
+   * - tie cell
+     - TIELOx1
+     - one in every cluster
+
+The clusters stand on a grid of 7 by 5 sites over the core below the bus
+corridor. A site whose cluster would come within 3 um of a macro's halo moves
+to the nearest free point within half a grid pitch. Eleven more clusters stand
+around the units where a later fix most likely lands: three beside the register
+file, two at the report queue, two in the sequencer and four beside survivor
+selection. The threshold voltage is an implant mask, so it is chosen here. The
+clusters beside the selection cone, and any grid site within 16 um of its
+centre, are SLVT, since paths there close only in SLVT, and all others are
+LVT. Revision B has 46 clusters with 605 cells (about 1.1% of the cells and
+0.9% of the cell area, 76 um2), within the 2% of cell area that the spares
+may take.
+
+Every gate input and flop data input is tied to its cluster's tie cell, and the
+gate outputs stay open. Gates and tie cells are dont_touch, so repair neither
+sizes nor removes them. The spare flops are left free of dont_touch, because the
+tree builder would stop on them, and so the clock trees balance them like any
+other sink. They sit on ``core_clk``, except the six in the register-file
+clusters, which sit on ``reg_clk``. Because they are free, the flow's threshold
+swaps take them to RVT like most of the design's flops, so a spare flop in the
+selection clusters is slower than the SLVT gates beside it.
+
+The release's flow stitches the scan chains right after the initial placement.
+The grade's flow stitches them after the spares are made (initial placement,
+global placement, spares, chains, detailed placement), so every spare flop is in
+a chain of its clock and a flop that an ECO uses is scanned. The chain ends
+then need port buffers of their own, since placement has already buffered the
+ports. The release, the derivative and both ECO 1 builds keep their stage
+order, and their synthesized netlists and final DEFs keep their checksums.
+
+``make targets`` counts the spares apart (cells, area, kinds, threshold voltage
+and flops by clock), and the floorplan check holds the cluster count (32 to 48),
+the kinds, the cluster size, the keep-outs, the grid (every free point of the
+core within 40 um of a cluster) and the spare flops in the chains by clock.
+
+ECO 2: register map revision 2
+------------------------------
+
+ECO 2 (``lienz_scd_950_eco2``) is a metal-only change on revision B. It adds
+``STATUS.rpt_held``, a sticky bit that tells software that the report receiver
+has held the decoder back, and ``REVISION`` at 0x00C, which reads 1. ``ID``
+keeps 0x5CD0_0107, because drivers compare its upper bits. The interface
+specification gives the register rules.
+
+The RTL change (``eco/eco2/rtl.patch``, after ECO 1's) needs three new flops and
+some twenty gates. The held condition is ``res_valid`` with ``res_ready`` low
+while the sequencer is idle, which means that the report queue holds two
+reports. It uses registers alone, so no new path starts at ``rpt_ready``. The
+write-1-to-clear crosses to the core as a ``reg_clk`` toggle and a ``core_clk``
+detector, like ``CTRL.clear``. The three flops are loaded on every edge with no
+enable, since a spare flop sits on the free-running clock and synthesis would
+otherwise give them a clock gate.
+
+The ECO stage starts from revision B's final database. ``flow/eco_patch.py``
+finds the changed endpoints (the read-data flops of ``STATUS`` bit 1 and
+``REVISION`` bit 0) and the new registers by simulating both netlists, puts
+each new register on the nearest free spare flop of its clock, and builds the
+new gates from the spare kinds, nearest first. ``flow/metal_eco.mk`` then
+reconnects the spares, routes only the touched nets while every other net is
+held as special wiring in a scratch session, splices the new wiring into the
+patched DEF, and compares the result with the start. No cell is added,
+removed, moved or resized, fillers included, and M8 and M9 stay as they were.
+The sign-off configuration holds base layers, clock tree, ports, pins, pin
+order and outline in a ``[frozen]`` table against revision B, and its goals
+allow no added, removed or resized cell. A path that failed through the spares
+would be mended with spare buffers, and ECO 2 needed none.
+
 Verification plan
 =================
 

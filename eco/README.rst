@@ -110,3 +110,78 @@ removed cells with 89 nets to reroute in ``lienz_scd``, and 7, 5 and 33 in ``lie
      - at most 10
      - at most 6
      - the nets the patch touches (7 and 3) and three neighbours that the router may move
+
+ECO 2: metal-only, on spare cells
+---------------------------------
+
+ECO 2 is register map revision 2 on the speed grade's revision B, whose base
+layers carry spare cells (see the plan, section Spare cells and ECO 2). It adds
+``STATUS.rpt_held`` and ``REVISION`` and changes metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Variant
+     - Layout it patches
+     - Build folder, design description, configuration
+   * - ``lienz_scd_950_eco2``
+     - ``lienz_scd_950`` revision B
+     - ``build/lienz_scd_950_eco2``, ``eco/lienz_scd_950_eco2.json``,
+       ``signoff/lienz_scd_950_eco2.toml``
+
+Its sources are ECO 1's patched copy with ``eco2/rtl.patch`` and
+``eco2/tb.patch`` applied after ECO 1's. The testbench patch adds the run
+``rpt_held`` (a late and a stalled receiver, write-1-to-clear with the counters
+kept, a clear swept across the last held edge, resets and ``CTRL.clear``) and
+lets the existing checks of ``STATUS`` take the new bit.
+
+``make VARIANT=lienz_scd_950_eco2 gds`` copies revision B's final database in
+as ``start.*``, synthesizes the patched RTL and runs ``flow/metal_eco.mk``:
+
+1. ``flow/eco_patch.py --spares`` finds the changed endpoints as for ECO 1 and
+   also the new registers. Each new register goes to the nearest free spare
+   flop of its clock, and the new gates are built from the spare kinds, each on
+   the nearest free spare of its kind. A register behind a clock gate, or a
+   kind with no free spare left, stops the script. The patch has only
+   ``net``, ``connect`` and ``rewire`` lines.
+2. ``flow/metal_eco.tcl`` reconnects the spares in the start database and
+   lists the touched nets. ``flow/metal_eco_route.tcl`` reads the patched DEF,
+   makes every other net special with its wires as special wires, and routes
+   the touched nets on M2 to M7. ``flow/metal_eco_def.py`` splices their wiring
+   into the patched DEF, and ``flow/metal_eco_final.tcl`` writes the final
+   database, DEF and netlist and checks DRC and antennas.
+3. ``metal_eco_def.py compare`` holds the final DEF against the start: no cell
+   added, removed, moved or resized (fillers included), no net changed that the
+   patch did not touch, and M8 and M9 unchanged. It lists the changed layers,
+   which are the masks the change needs.
+4. ``flow/metal_eco_timing.tcl`` times setup at SS and hold at FF through the
+   used spares, one corner a session. A failing path gets a spare buffer of the
+   nearest cluster, in up to three rounds.
+
+In run 63 the patch used 27 spares: three flops and 24 gates (six AND2, five
+NAND2, four NOR2, three OR2, three INV, two XOR2 and one AOI21). It reconnected
+75 pins, made 24 nets and touched 59, and the stage changed 13 masks (M1 to
+M7 and V1 to V6). No path failed, so no spare buffer was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - New register
+     - Spare flop
+     - Distance from its logic
+   * - ``u_sequencer.status_rpt_held`` (``core_clk``)
+     - ``spare_c21_ff0``
+     - 18.8 um
+   * - ``u_sequencer.held_clear_seen_q`` (``core_clk``)
+     - ``spare_c15_ff0``
+     - 2.9 um
+   * - ``u_regs.held_clear_toggle`` (``reg_clk``)
+     - ``spare_c36_ff1``
+     - 30.8 um
+
+The configuration keeps ports, pins, pin order, outline, base layers and clock
+tree against revision B's final DEF, and its goals allow no added, removed or
+resized cell. A kept fault puts revision B's final layout in ECO 2's place, on
+which ECO 2's bench must fail at gate level.
