@@ -17,6 +17,11 @@ grade with release 1.2's function in the release's outline and pins, which a chi
 core domain puts in the release macro's place ([below](#speed-grade-950-mhz)). It leaves every
 earlier layout as it was.
 
+The signed-off release is release 1.4 (commit `4a420f9`). In progress for release 1.5: revision B
+of the speed grade, whose base layers carry 605 spare cells, and ECO 2 on it, a metal-only change
+that adds `STATUS.rpt_held` and `REVISION` (register map revision 2). Neither is signed off yet;
+the plan's section Spare cells and ECO 2 and [eco/README.rst](eco/README.rst) describe them.
+
 ![Routed layout](doc/layout.png)
 
 The routed layout of release 1.3 (run 52), after the post-route ECO stage: the two channel
