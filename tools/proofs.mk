@@ -15,6 +15,8 @@ PROOFS_lienz_scd_eco1 ?= $(PROOFS_lienz_scd)
 PROOFS_lienz_scd_l8_eco1 ?= $(PROOFS_lienz_scd_l8)
 # The speed grade's RTL is ECO 1's, so its draw is that ECO's.
 PROOFS_lienz_scd_950 ?= $(PROOFS_lienz_scd)
+# ECO 2 changes none of the survivors' files, and its draw leaves the grade's survivors.
+PROOFS_lienz_scd_950_eco2 ?= $(PROOFS_lienz_scd)
 PROOFS ?= $(PROOFS_$(or $(VARIANT),lienz_scd))
 
 .PHONY: proofs
