@@ -12,6 +12,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     incr cells
+    # Spare gates are dont_touch, and the database refuses to swap them.
+    if {[$inst isDoNotTouch]} {
+        continue
+    }
     set name [$master getName]
     if {$cells % 5 > 1 || ![regexp {_[LR]$} $name]} {
         continue
