@@ -158,12 +158,35 @@ proc port_net {block name} {
     return $net
 }
 
+# A port buffer at its pin between a chain and its scan port. For an input the port keeps its net
+# and the buffer drives a new one; for an output the buffer drives the port's new net.
+proc port_buffer {block bterm net name {driven ""}} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    if {$driven eq ""} {
+        set driven [odb::dbNet_create $block "${name}_net"]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $driven
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $driven
+}
+
 set record [open $flow_out/scan_chains.txt w]
 puts $record "chain clock length first last"
 foreach index [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $index] clock flops
     set flops [fix_chain_end $flops]
     set net [port_net $block "scan_in\[$index\]"]
+    if {$spare_cells} {
+        # As at the chain's end, placement has buffered the ports already, so the chain's input
+        # gets its port buffer here, at its pin.
+        set net [port_buffer $block [$block findBTerm "scan_in\[$index\]"] $net "input_scan_in_$index"]
+    }
     foreach flop $flops {
         [$flop findITerm SI] connect $net
         set net [[$flop findITerm QN] getNet]
@@ -176,16 +199,9 @@ foreach index [lsort -integer [dict keys $chains]] {
     release_port $out
     if {$spare_cells} {
         # Here placement has buffered the ports already, so the chain's end gets its own port buffer.
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "output_scan_out_$index"]
-        [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block [$out getName]]
-        [$buffer findITerm Y] connect $net
-        set box [[lindex [$out getBPins] 0] getBBox]
-        set core [$block getCoreArea]
-        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set port_side [odb::dbNet_create $block [$out getName]]
+        port_buffer $block $out $net "output_scan_out_$index" $port_side
+        set net $port_side
     }
     $out connect $net
     if {[llength $flops]} {
