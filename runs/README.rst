@@ -74,6 +74,14 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 58   ``35de4cc``  950 make signoff    +43.2     0         +2.9       n/a       0      8,376     `22_release_1_4.rst`_
 59   ``e7399f5``  make signoff, five  +43.2     0         +2.9       n/a       0      8,376     `22_release_1_4.rst`_
 60   ``e7399f5``  950 release run     +43.2     0         +2.9       n/a       0      8,376     `22_release_1_4.rst`_
+61   ``c9afe8a``  950 B sign-off      +46.8     0         +3.0       n/a       0      8,383     `23_release_1_5.rst`_
+62   ``d49b8f6``  950 B sign-off      +42.4     0         +3.1       n/a       0      8,333     `23_release_1_5.rst`_
+63   ``2027455``  ECO 2 sign-off      +42.4     0         +3.1       n/a       0      8,333     `23_release_1_5.rst`_
+64   ``def6335``  make signoff, stop  +44.0     0         +2.1       n/a       0      7,995     `23_release_1_5.rst`_
+65   ``def6335``  950 B release run   +42.4     0         +3.1       n/a       0      8,333     `23_release_1_5.rst`_
+66   ``149e282``  make signoff, six   +47.9     0         +1.4       n/a       0      8,369     `23_release_1_5.rst`_
+67   ``149e282``  950 B release run   +47.9     0         +1.4       n/a       0      8,369     `23_release_1_5.rst`_
+68   ``149e282``  ECO 2 release run   +47.9     0         +1.5       n/a       0      8,369     `23_release_1_5.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the
@@ -101,3 +109,4 @@ SRAMs) went through every stage once. That run only proved the plumbing and is n
 .. _20_release_1_2.rst: 20_release_1_2.rst
 .. _21_release_1_3.rst: 21_release_1_3.rst
 .. _22_release_1_4.rst: 22_release_1_4.rst
+.. _23_release_1_5.rst: 23_release_1_5.rst

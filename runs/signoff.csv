@@ -29,6 +29,21 @@ lienz_scd_950,setup_slack_ns,0.043151
 lienz_scd_950,synth_cells,47054
 lienz_scd_950,timed_endpoints,50643
 lienz_scd_950,wire_length_um,460245
+lienz_scd_950_eco2,bench_decode_cycles_1024,3688
+lienz_scd_950_eco2,bench_decode_cycles_512,1765
+lienz_scd_950_eco2,cell_area_um2,8369.3
+lienz_scd_950_eco2,core_area_um2,21386.7
+lienz_scd_950_eco2,die_area_um2,22062.6
+lienz_scd_950_eco2,excepted_endpoints,8
+lienz_scd_950_eco2,exceptions,3
+lienz_scd_950_eco2,hold_slack_ns,0.001511
+lienz_scd_950_eco2,max_delays_ns,0.4
+lienz_scd_950_eco2,period_ns,1.052
+lienz_scd_950_eco2,power_mw,81.9577
+lienz_scd_950_eco2,setup_slack_ns,0.047857
+lienz_scd_950_eco2,synth_cells,47409
+lienz_scd_950_eco2,timed_endpoints,50808
+lienz_scd_950_eco2,wire_length_um,456580
 lienz_scd_eco1,bench_decode_cycles_1024,3688
 lienz_scd_eco1,bench_decode_cycles_512,1765
 lienz_scd_eco1,cell_area_um2,7995.22

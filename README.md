@@ -17,10 +17,9 @@ grade with release 1.2's function in the release's outline and pins, which a chi
 core domain puts in the release macro's place ([below](#speed-grade-950-mhz)). It leaves every
 earlier layout as it was.
 
-The signed-off release is release 1.4 (commit `4a420f9`). In progress for release 1.5: revision B
-of the speed grade, whose base layers carry 605 spare cells, and ECO 2 on it, a metal-only change
-that adds `STATUS.rpt_held` and `REVISION` (register map revision 2). Neither is signed off yet;
-the plan's section Spare cells and ECO 2 and [eco/README.rst](eco/README.rst) describe them.
+Release 1.5 gives the speed grade a revision B whose base layers carry 605 spare cells, and makes
+ECO 2 on it, a change in metal alone that adds `STATUS.rpt_held` and `REVISION` (register map
+revision 2) ([below](#speed-grade-revision-b-and-eco-2)). The 850 MHz macros have no spare cells.
 
 ![Routed layout](doc/layout.png)
 
@@ -36,6 +35,16 @@ names (logic that synthesis left unnamed takes the unit of the cells it connects
 shade), and marks the pins of each interface and the through-bus corridor on the north edge.
 
 ## Targets and results
+
+At release 1.5 so far, `make signoff` of each build in a new clone at `149e282` with an empty
+build folder (run 66) rebuilt the release, the derivative and the derivative's ECO 1 with the same
+synthesized netlists and final DEFs as run 52, signed off the release (SIGNOFF PASS) and ECO 2
+(SIGNOFF PASS), and left the derivative open on its power goal as before. Revision B of the speed
+grade passed its release run (run 67, SIGNOFF PASS with 9 of 9 kept faults caught). ECO 2's
+release run and the ECO 1 builds' sign-off in that clone were still running at this landing, so
+release 1.5 is not yet named and release 1.4 (commit `4a420f9`) stays the signed-off release
+([runs/23_release_1_5.rst](runs/23_release_1_5.rst)). The release's figures in this table are
+still run 52's.
 
 At release 1.4, `make signoff` of all five variants in a new clone at `e7399f5` (run 59) rebuilt
 the release, the derivative and both ECOs with the same synthesized netlists and final DEFs as
@@ -124,8 +133,17 @@ written down. None is a miss of a limit of the specification.
   is counted first, only that no write is lost.
 - The bench's queueing rule leaves out the interleaver walk ahead of `cc_ready`. No run reaches
   it, and nothing proves that none can.
+- Revision B's hold slack at FF is 1.4 ps (ECO 2's 1.5 ps), on a scan path that the grade now
+  stitches after placement; the post-route ECO stage read it at +3.1 ps.
+- Revision B's spare flops are free of dont_touch, as the tree builder needs, so the flow's
+  threshold swaps made all 53 RVT, also in the SLVT clusters beside the selection cone.
+- ECO 2's patch takes the read-data terms from simulation patterns; the sign-off equivalence check
+  against its synthesis and the RTL check are what prove it. The patch's spares lie up to 34.8 um
+  from the logic they joined.
+- The rows of `lienz_scd_950` in [runs/signoff.csv](runs/signoff.csv) are release 1.4's, which
+  revision B matched within 2% (run 67); ECO 2's rows are run 66's.
 - Hold slack at FF is 2.1 ps on the release, 2.2 ps on the derivative and 2.9 ps on the speed
-  grade, against 9.7 and 10.3 ps in release 1.2, because one 3 ps margin now stands over the
+  grade's 1.4 layout, against 9.7 and 10.3 ps in release 1.2, because one 3 ps margin now stands over the
   specification's 8 ps uncertainty
   ([doc/plan.rst](doc/plan.rst), Hold repair). A chip timer that reads the block's SPEF with a
   different extraction has that much room.
@@ -187,6 +205,9 @@ naming rule).
 
 ![Speed grade, placement by unit](doc/floorplan_950.png)
 
+This section gives release 1.4's layout of the grade, which revision B supersedes
+([below](#speed-grade-revision-b-and-eco-2)).
+
 `lienz_scd_950` is release 1.2's RTL (ECO 1 applied, ID 0x5CD0_0107) built at a core period of
 1.052 ns (950.6 MHz) with `reg_clk` at 2.104 ns, in the release's outline, pins and port names,
 so that a chip with a 950 MHz core domain can put it in the release macro's place. Every cycle
@@ -232,6 +253,51 @@ the crossbar and the PE arithmetic, and the clock tree stage's repair closed the
 The chip sees a faster `reg_clk` too: its AXI4-Lite master keeps 924 ps of the 2.104 ns cycle
 against 1,172 ps at 425 MHz. The integration notes' section Speed grade gives what else differs
 (timing models, workload power and supply current, IR drop at the M9 pins).
+
+## Speed grade revision B and ECO 2
+
+![Revision B, placement by unit with the spare clusters framed](doc/floorplan_950b.png)
+
+Revision B of `lienz_scd_950` supersedes the grade's 1.4 layout. Its RTL, constraints, outline,
+pins, clocks and goals are the grade's, and its base layers carry 605 spare cells in 46 clusters:
+one INV, BUF, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, XOR2 and XNOR2, a tie cell and one or
+two scan flops each, on a 7 by 5 grid below the bus corridor and around the register file, the
+report queue, the sequencer and survivor selection, SLVT in the five clusters beside the selection
+cone. A stage after global placement makes them, and the grade's flow stitches its scan chains
+after it, so all 53 spare flops (47 on `core_clk`, 6 on `reg_clk`) are in a chain of their clock.
+The picture is run 66's final layout by unit, with the clusters framed.
+
+![ECO 2, its spares and rerouted nets](doc/eco2.png)
+
+ECO 2 (`lienz_scd_950_eco2`) is register map revision 2 made in metal alone on revision B: a sticky
+`STATUS.rpt_held`, set while a finished result waits for the full report queue and cleared by
+writing 1, and `REVISION` at 0x00C, which reads 1. `ID` stays 0x5CD0_0107. Its RTL and testbench
+changes are patches in [eco/](eco/README.rst) after ECO 1's, and the layout change is a scripted
+stage that puts the three new registers on spare flops and the new logic on 24 spare gates,
+reconnects them, and routes only the 59 nets it touches while every other net is held. The
+picture frames the 27 spares in red and draws the rerouted nets. The record is
+[runs/23_release_1_5.rst](runs/23_release_1_5.rst), and the plan's section Spare cells and ECO 2
+gives the design.
+
+| Target | Specification | Revision B (runs 66 and 67) | ECO 2 (run 66) |
+|---|---|---|---|
+| core_clk, setup at SS, 5% OCV | 1.052 ns (950 MHz), 35 ps uncertainty | +47.9 ps, TNS 0 | +47.9 ps, TNS 0 |
+| reg_clk | 2.104 ns | met | met |
+| hold at FF | 8 ps uncertainty | +1.4 ps | +1.5 ps |
+| paths through ECO 2's spares | | | +456.9 ps setup at SS, +18.0 ps hold at FF; into the `reg_clk` read data +562.4 and +27.3 ps; none from `rpt_ready` |
+| change against revision B | metal only: no cell added, removed, moved or resized, M8 and M9 kept | | 0 added, removed, moved or resized; base layers, clock tree, ports, pins and outline kept (`[frozen]`); 59 nets rerouted; 13 masks (M1 to M7, V1 to V6) |
+| spare cells | about 1% of cells, at most 2% of cell area | 605 cells (1.10%), 76.4 um2 (0.91%), 46 clusters | 27 in use |
+| outline and pins | the release's | kept (`[frozen]` against the release) | kept |
+| SLVT share | at most 28% | 6.4% | 6.4% |
+| hold-repair cells | at most 3,527 | 832 | 832 |
+| power, workload at TT | at most 83.0 mW | 81.96 mW (estimate) | 81.96 mW (estimate) |
+| cell area | at most 8,876 um2 | 8,369 um2 | 8,369 um2 |
+| static IR drop | at most 3% per rail | 1.99% VDD, 1.91% VSS (estimate) | 1.99%, 1.91% (estimate) |
+| decode latency | at most 1,900 and 3,900 cycles | 1,778 and 3,696 | 1,778 and 3,696 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.8%, 98.2%; 26 of 30, 19 of 20 | 98.8%, 98.2%; 26 of 30, 19 of 20 |
+| own scripts | scan shift, reset, floorplan, targets, views, `scan_en`, ECO paths | all passed | all passed |
+
+![Revision B, routed layout](doc/layout_950b.png)
 
 ## Release 1.2: ECO 1, the list size in ID
 
