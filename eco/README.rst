@@ -159,7 +159,7 @@ as ``start.*``, synthesizes the patched RTL and runs ``flow/metal_eco.mk``:
    used spares, one corner a session. A failing path gets a spare buffer of the
    nearest cluster, in up to three rounds.
 
-In run 63 the patch used 27 spares: three flops and 24 gates (six AND2, five
+In run 66 the patch used 27 spares: three flops and 24 gates (six AND2, five
 NAND2, four NOR2, three OR2, three INV, two XOR2 and one AOI21). It reconnected
 75 pins, made 24 nets and touched 59, and the stage changed 13 masks (M1 to
 M7 and V1 to V6). No path failed, so no spare buffer was added.
@@ -173,13 +173,13 @@ M7 and V1 to V6). No path failed, so no spare buffer was added.
      - Distance from its logic
    * - ``u_sequencer.status_rpt_held`` (``core_clk``)
      - ``spare_c21_ff0``
-     - 18.8 um
+     - 18.9 um
    * - ``u_sequencer.held_clear_seen_q`` (``core_clk``)
      - ``spare_c15_ff0``
      - 2.9 um
    * - ``u_regs.held_clear_toggle`` (``reg_clk``)
      - ``spare_c36_ff1``
-     - 30.8 um
+     - 30.5 um
 
 The configuration keeps ports, pins, pin order, outline, base layers and clock
 tree against revision B's final DEF, and its goals allow no added, removed or
