@@ -33,11 +33,19 @@ for flop in sorted(set(re.findall(r"\( (spare_c\d+_ff\d+) SI \)", nets))):
 if chosen is None:
     sys.exit("spare_off_chain: no spare flop inside a chain in %s" % args.def_file)
 
+# Only a net's connections, ahead of its first '+', change; in a routed DEF its wiring follows.
+def connections(statement):
+    head, plus, tail = statement.partition(" + ")
+    return head, plus + tail
+
+
+pin = r"\( (?!%s )\S+ \S+ \)"
 flop, input_index, output_index = chosen
-loads = re.findall(r"\( (?!%s )\S+ \S+ \)" % flop, statements[output_index])
-statements[input_index] = statements[input_index].replace("( %s SI )" % flop, " ".join(loads))
-kept = re.sub(r"\( (?!%s )\S+ \S+ \)" % flop, "", statements[output_index])
-statements[output_index] = kept
+output_head, output_tail = connections(statements[output_index])
+loads = re.findall(pin % flop, output_head)
+input_head, input_tail = connections(statements[input_index])
+statements[input_index] = input_head.replace("( %s SI )" % flop, " ".join(loads)) + input_tail
+statements[output_index] = re.sub(pin % flop, "", output_head) + output_tail
 text = text[:start] + "".join(statements) + text[end:]
 open(args.def_file, "w").write(text)
 print("spare_off_chain: %s taken out of its chain, %d loads moved" % (flop, len(loads)))
