@@ -274,8 +274,20 @@ must::
     fail final/test=rpt_held,case=random,seed=12,...: %Error: lienz_scd_tb.sv:170: Assertion failed ...
         REVISION: read 0x00c: got 00000000, expected 00000001
 
-Its verdict, and the sign-off of both ECO 1 builds in the clone, which run
-after it one at a time, are to be added here.
+Run 68 ended in SIGNOFF FAIL on that one check, with 30 checks passed and 8 of
+9 kept faults caught::
+
+    FAIL  faults       8 of 9 items passed, 5140 s
+            fail spare_off_chain: the command exited with 2 and did not print 'FAIL  spare flops in chains'
+
+The fault script had rewired the chain in ECO 2's routed DEF and taken the
+coordinates of its wiring for pins, and the floorplan check then stopped on an
+unknown instance (``KeyError: '96957'``). The script now changes only a net's
+connections (``45c0d05``), and by hand it makes the check fail as it must on
+ECO 2's routed DEF and on revision B's placed one. ECO 2's release run has to
+run again on that commit; at about 90 minutes (the gate-level fault takes
+most of it) it did not fit in this session. The sign-off of both ECO 1 builds
+in the clone runs after it.
 
 Unchecked and open
 ------------------
