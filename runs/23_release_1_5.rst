@@ -243,7 +243,7 @@ in run 66, against run 52 for the frozen builds:
    * - ``lienz_scd_eco1``
      - ``bc36f87a``
      - ``8c468341``
-     - equal in this session's own build; in the clone still to run
+     - equal
    * - ``lienz_scd_l8_eco1``
      - ``a92d8ea7``
      - ``07ecc55e``
@@ -286,8 +286,15 @@ unknown instance (``KeyError: '96957'``). The script now changes only a net's
 connections (``45c0d05``), and by hand it makes the check fail as it must on
 ECO 2's routed DEF and on revision B's placed one. ECO 2's release run has to
 run again on that commit; at about 90 minutes (the gate-level fault takes
-most of it) it did not fit in this session. The sign-off of both ECO 1 builds
-in the clone runs after it.
+most of it) it did not fit in this session.
+
+The two ECO 1 builds were then signed off one at a time in the same clone::
+
+    SIGNOFF PASS lienz_scd_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS lienz_scd_l8_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+and every own script passed on both, ``make eco-paths`` among them (ECO 1's
++719.3 ps setup and +61.6 ps hold through its gates, as at 1.3).
 
 Unchecked and open
 ------------------
@@ -296,8 +303,8 @@ Unchecked and open
   revision B's figures matched within 2% in run 67. ECO 2's rows are run 66's.
 - The sign-off command of run 66 did not finish on revision B and on the
   derivative's ECO 1 (killed for memory with a second stream beside it). Run 67
-  ran every check on revision B's layout. Both ECO 1 builds are to be signed
-  off again one at a time in the clone.
+  ran every check on revision B's layout, and both ECO 1 builds were signed off
+  again one at a time in the clone (SIGNOFF PASS).
 - Hold at FF is 1.4 ps on revision B, 1.5 ps lower than at 1.4.
 - The spare flops are RVT after the flow's threshold swaps, also in the SLVT
   clusters.

@@ -37,14 +37,13 @@ shade), and marks the pins of each interface and the through-bus corridor on the
 ## Targets and results
 
 At release 1.5 so far, `make signoff` of each build in a new clone at `149e282` with an empty
-build folder (run 66) rebuilt the release, the derivative and the derivative's ECO 1 with the same
-synthesized netlists and final DEFs as run 52, signed off the release (SIGNOFF PASS) and ECO 2
+build folder (run 66) rebuilt the release, the derivative and both ECO 1 builds with the same
+synthesized netlists and final DEFs as run 52, signed off the release, both ECO 1 builds and ECO 2
 (SIGNOFF PASS), and left the derivative open on its power goal as before. Revision B of the speed
 grade passed its release run (run 67, SIGNOFF PASS with 9 of 9 kept faults caught). ECO 2's
 release run (run 68) caught 8 of its 9 kept faults and failed on the ninth, whose script broke on
-a routed DEF and is mended, so it must run again, and the ECO 1 builds' sign-off in that clone was
-still running at this landing. Release 1.5 is therefore not yet named, and release 1.4 (commit
-`4a420f9`) stays the signed-off release
+a routed DEF and is mended, so it must run again. Release 1.5 is therefore not yet named, and
+release 1.4 (commit `4a420f9`) stays the signed-off release
 ([runs/23_release_1_5.rst](runs/23_release_1_5.rst)). The release's figures in this table are
 still run 52's.
 
