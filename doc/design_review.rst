@@ -608,8 +608,8 @@ last column names the testbench run or flow run that covers each row.
        The floorplan check counts the spare flops in the chains by clock, and
        the frozen builds keep their stage order with unchanged checksums.
      - the floorplan check, seen failing on a spare flop cut out of its chain
-       (kept fault ``spare_off_chain``, run 67), and scan simulation of
-       revision B and of ECO 2 (run 66)
+       (kept fault ``spare_off_chain``, runs 67, 70 and 71), and scan
+       simulation of revision B and of ECO 2 (runs 66 and 69)
    * - 64
      - Moving the metal revision into ``ID`` bits [7:4] would break the
        published identifier. Bits [31:4] are 0x5CD0_010 in every revision, so
@@ -619,7 +619,7 @@ last column names the testbench run or flow run that covers each row.
      - ``ID`` keeps 0x5CD0_0107, and the metal revision goes into a new
        read-only ``REVISION`` register at 0x00C, which reads 0 in every earlier
        build.
-     - ECO 2's bench reads ``ID`` and ``REVISION`` (runs 63 and 66), and the
+     - ECO 2's bench reads ``ID`` and ``REVISION`` (runs 63, 66 and 69), and the
        interface specification's table of register map revisions
    * - 65
      - All spares were to be LVT, but the selection cone closes only in SLVT,
@@ -628,7 +628,8 @@ last column names the testbench run or flow run that covers each row.
      - moderate
      - SLVT spares in the clusters beside the selection cone, LVT elsewhere.
      - ``make targets``, which counts the spares by kind and threshold voltage
-       (60 SLVT in five clusters), and the SLVT share of revision B (run 66).
+       (60 SLVT in five clusters), and the SLVT share of revision B (runs 66
+       and 69).
        The spare flops were left free for the tree builder and are RVT after
        the flow's threshold swaps.
    * - 66
@@ -640,7 +641,7 @@ last column names the testbench run or flow run that covers each row.
      - The bit is set when a finished report waits because the two-report
        queue is full.
      - ECO 2's bench with a late receiver (bit stays 0) and a stalled receiver
-       (bit set), run ``rpt_held`` (runs 63 and 66)
+       (bit set), run ``rpt_held`` (runs 63, 66 and 69)
    * - 67
      - The sticky bit could only be cleared by ``CTRL.clear``, which also
        zeroes the four counters, so software keeping running totals would
@@ -651,4 +652,4 @@ last column names the testbench run or flow run that covers each row.
        all), a set on the clear's edge wins, and ``CTRL.clear`` leaves it
        alone.
      - ECO 2's bench: a clear by write-1-to-clear with the counters kept, and
-       a clear swept across the last held edge (runs 63 and 66)
+       a clear swept across the last held edge (runs 63, 66 and 69)

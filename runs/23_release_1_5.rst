@@ -8,7 +8,9 @@ RTL, settings, stage order and layouts. Runs 61 and 62 are revision B's first
 layouts, run 63 ECO 2's first sign-off, run 64 a ``make signoff`` that was
 stopped once run 65 had shown a fault in revision B's scan inputs, and run 66
 the sign-off of all six builds in one new clone at ``149e282``, with the release
-runs of revision B and ECO 2 (runs 67 and 68).
+runs of revision B and ECO 2 (runs 67 and 68). Run 69 signed off all six builds
+again in a new clone at ``7dddadd``, after the fault script that failed run 68
+was mended, with the release runs of revision B and ECO 2 (runs 70 and 71).
 
 Spare cells (runs 61 and 62)
 ----------------------------
@@ -296,15 +298,96 @@ The two ECO 1 builds were then signed off one at a time in the same clone::
 and every own script passed on both, ``make eco-paths`` among them (ECO 1's
 +719.3 ps setup and +61.6 ps hold through its gates, as at 1.3).
 
+Sign-off of all six builds at ``7dddadd`` (runs 69 to 71)
+---------------------------------------------------------
+
+Run 69 ran ``make signoff VARIANT=... SIGNOFF_ARGS=--record`` for each build in
+a new clone at ``7dddadd`` with an empty build folder, one build at a time, so
+that no two sign-off commands ran side by side (used memory, logged every 30 s,
+peaked at 24.0 GB of 47 GB). Revision B went first, ahead of the release, and
+its sign-off command stopped at the ``[frozen]`` check, which compares its pins
+with the release's final DEF, not yet built::
+
+    ERROR frozen       0 of 1 items passed, 0 s
+            error run: frozen.start: there is no file build/flow/final.def
+    SIGNOFF FAIL lienz_scd_950 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, record
+
+Every other check of that command and every own script of revision B's ``make
+signoff`` passed. ``make signoff`` without a variant builds the release first for
+this reason; run 69's queue named the builds by hand and had them in the wrong
+order. The queue went on with ECO 2, then the release, then revision B's and
+ECO 2's release runs (runs 70 and 71), which run every check of a sign-off,
+``frozen`` among them, and the kept faults, and last the ECO 1 builds and the
+derivative::
+
+    SIGNOFF PASS lienz_scd_950_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS lienz_scd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS lienz_scd_950: 31 passed; not applicable: antenna, rebuilt, levels
+            (run 70, --release: faults 9 of 9 items passed, 242 s; record 17 of 17)
+    SIGNOFF PASS lienz_scd_950_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+            (run 71, --release: faults 9 of 9 items passed, 6803 s; record 17 of 17)
+    SIGNOFF PASS lienz_scd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF OPEN lienz_scd_l8 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS lienz_scd_l8_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every own script passed on every build: scan-sim, reset-sim, check-floorplan,
+targets, views and scan-enable, and eco-paths on the three ECO builds. ECO 2's
+figures are run 66's: 27 spares (and2 6, aoi21 1, ff 3, inv 3, nand2 5, nor2 4,
+or2 3, xor2 2), setup slack +456.9 ps and hold slack +18.0 ps through them, into
+the ``reg_clk`` read data +562.4 and +27.3 ps, no path from ``rpt_ready``.
+
+Run 71 caught all nine kept faults of ECO 2, ``spare_off_chain`` on ECO 2's
+routed DEF (mended in ``45c0d05``, where run 68 had failed) and
+``revision_b_layout`` among them. Its faults took 113 minutes against run 68's
+86: the gate-level fault and its clean run go one test at a time, and ``.ci/run``
+ran beside it for 23 minutes.
+
+With ``--record`` every build's rows of ``runs/signoff.csv`` are run 69's.
+Revision B's replace release 1.4's grade rows (in brackets): setup slack
+47.862 ps (43.151), hold slack 1.375 ps (2.873), power 81.957 mW (82.087), cell
+area 8,369.3 um2 (8,375.9), wire length 455,610 um (460,245) and 50,802 timed
+endpoints (50,643). No other build's row changed.
+
+Checksums (SHA-256, first eight digits) of the synthesized netlist and final DEF
+in run 69, the same as run 66's for every build and run 52's for the frozen
+ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``synth.v``
+     - ``final.def``
+   * - ``lienz_scd``
+     - ``aa96e742``
+     - ``77756876``
+   * - ``lienz_scd_l8``
+     - ``f1914294``
+     - ``d4c676f3``
+   * - ``lienz_scd_eco1``
+     - ``bc36f87a``
+     - ``8c468341``
+   * - ``lienz_scd_l8_eco1``
+     - ``a92d8ea7``
+     - ``07ecc55e``
+   * - ``lienz_scd_950`` revision B
+     - ``8aec226a``
+     - ``282cc61d``
+   * - ``lienz_scd_950_eco2``
+     - ``e1ba6474``
+     - ``1dd4da5e``
+
+Each build's ``make signoff`` took 20 to 25 minutes, revision B's release run
+24 and ECO 2's 135; runs 69 to 71 took 320 minutes from 08:48 to 14:08.
+
 Unchecked and open
 ------------------
 
-- ``runs/signoff.csv`` keeps release 1.4's rows for ``lienz_scd_950``, which
-  revision B's figures matched within 2% in run 67. ECO 2's rows are run 66's.
-- The sign-off command of run 66 did not finish on revision B and on the
-  derivative's ECO 1 (killed for memory with a second stream beside it). Run 67
-  ran every check on revision B's layout, and both ECO 1 builds were signed off
-  again one at a time in the clone (SIGNOFF PASS).
+- In run 69 revision B's own sign-off command failed on ``frozen`` alone,
+  because it ran before the release was built; its release run (run 70) ran
+  every check after the release was built and passed. In run 66 the sign-off
+  commands of revision B and the derivative's ECO 1 were killed for memory with
+  a second stream beside them.
 - Hold at FF is 1.4 ps on revision B, 1.5 ps lower than at 1.4.
 - The spare flops are RVT after the flow's threshold swaps, also in the SLVT
   clusters.

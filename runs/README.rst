@@ -82,6 +82,9 @@ Run  RTL          Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  D
 66   ``149e282``  make signoff, six   +47.9     0         +1.4       n/a       0      8,369     `23_release_1_5.rst`_
 67   ``149e282``  950 B release run   +47.9     0         +1.4       n/a       0      8,369     `23_release_1_5.rst`_
 68   ``149e282``  ECO 2 release run   +47.9     0         +1.5       n/a       0      8,369     `23_release_1_5.rst`_
+69   ``7dddadd``  make signoff, six   +47.9     0         +1.4       n/a       0      8,369     `23_release_1_5.rst`_
+70   ``7dddadd``  950 B release run   +47.9     0         +1.4       n/a       0      8,369     `23_release_1_5.rst`_
+71   ``7dddadd``  ECO 2 release run   +47.9     0         +1.5       n/a       0      8,369     `23_release_1_5.rst`_
 ===  ===========  ==================  ========  ========  =========  ========  =====  ========  ===============================
 
 Before these, the skeleton's placeholder units (about 900 cells, only the through-bus and the

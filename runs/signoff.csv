@@ -16,19 +16,19 @@ lienz_scd,timed_endpoints,50643
 lienz_scd,wire_length_um,429332
 lienz_scd_950,bench_decode_cycles_1024,3688
 lienz_scd_950,bench_decode_cycles_512,1765
-lienz_scd_950,cell_area_um2,8375.87
+lienz_scd_950,cell_area_um2,8369.3
 lienz_scd_950,core_area_um2,21386.7
 lienz_scd_950,die_area_um2,22062.6
 lienz_scd_950,excepted_endpoints,8
 lienz_scd_950,exceptions,3
-lienz_scd_950,hold_slack_ns,0.002873
+lienz_scd_950,hold_slack_ns,0.001375
 lienz_scd_950,max_delays_ns,0.4
 lienz_scd_950,period_ns,1.052
-lienz_scd_950,power_mw,82.0867
-lienz_scd_950,setup_slack_ns,0.043151
+lienz_scd_950,power_mw,81.9565
+lienz_scd_950,setup_slack_ns,0.047862
 lienz_scd_950,synth_cells,47054
-lienz_scd_950,timed_endpoints,50643
-lienz_scd_950,wire_length_um,460245
+lienz_scd_950,timed_endpoints,50802
+lienz_scd_950,wire_length_um,455610
 lienz_scd_950_eco2,bench_decode_cycles_1024,3688
 lienz_scd_950_eco2,bench_decode_cycles_512,1765
 lienz_scd_950_eco2,cell_area_um2,8369.3
