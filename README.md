@@ -20,6 +20,7 @@ earlier layout as it was.
 Release 1.5 gives the speed grade a revision B whose base layers carry 605 spare cells, and makes
 ECO 2 on it, a change in metal alone that adds `STATUS.rpt_held` and `REVISION` (register map
 revision 2) ([below](#speed-grade-revision-b-and-eco-2)). The 850 MHz macros have no spare cells.
+Release 1.5 is commit `5e47655`.
 
 ![Routed layout](doc/layout.png)
 
@@ -36,16 +37,18 @@ shade), and marks the pins of each interface and the through-bus corridor on the
 
 ## Targets and results
 
-At release 1.5 so far, `make signoff` of each build in a new clone at `149e282` with an empty
-build folder (run 66) rebuilt the release, the derivative and both ECO 1 builds with the same
-synthesized netlists and final DEFs as run 52, signed off the release, both ECO 1 builds and ECO 2
-(SIGNOFF PASS), and left the derivative open on its power goal as before. Revision B of the speed
-grade passed its release run (run 67, SIGNOFF PASS with 9 of 9 kept faults caught). ECO 2's
-release run (run 68) caught 8 of its 9 kept faults and failed on the ninth, whose script broke on
-a routed DEF and is mended, so it must run again. Release 1.5 is therefore not yet named, and
-release 1.4 (commit `4a420f9`) stays the signed-off release
+Release 1.5 is signed off for the release, both ECO 1 builds, revision B of the speed grade and
+ECO 2. `make signoff` of each of the six builds in a new clone at `7dddadd` with an empty build
+folder, one build at a time (run 69), rebuilt the release, the derivative and both ECO 1 builds with
+the same synthesized netlists and final DEFs as run 52 and revision B and ECO 2 with those of run
+66, ended in SIGNOFF PASS for the release, both ECO 1 builds and ECO 2 with every own script
+passing, and left the derivative open on its power goal as before. Revision B's sign-off command
+in that run stopped at its `[frozen]` check, because the run had put revision B ahead of the
+release whose final DEF that check reads; every other check and every own script passed, and its
+release run once the release was built (run 70) ended in SIGNOFF PASS with every check and 9 of 9
+kept faults caught. ECO 2's release run (run 71) ended in SIGNOFF PASS with 9 of 9 kept faults caught
 ([runs/23_release_1_5.rst](runs/23_release_1_5.rst)). The release's figures in this table are
-still run 52's.
+still run 52's, which run 69 repeated.
 
 At release 1.4, `make signoff` of all five variants in a new clone at `e7399f5` (run 59) rebuilt
 the release, the derivative and both ECOs with the same synthesized netlists and final DEFs as
@@ -141,8 +144,6 @@ written down. None is a miss of a limit of the specification.
 - ECO 2's patch takes the read-data terms from simulation patterns; the sign-off equivalence check
   against its synthesis and the RTL check are what prove it. The patch's spares lie up to 34.8 um
   from the logic they joined.
-- The rows of `lienz_scd_950` in [runs/signoff.csv](runs/signoff.csv) are release 1.4's, which
-  revision B matched within 2% (run 67); ECO 2's rows are run 66's.
 - Hold slack at FF is 2.1 ps on the release, 2.2 ps on the derivative and 2.9 ps on the speed
   grade's 1.4 layout, against 9.7 and 10.3 ps in release 1.2, because one 3 ps margin now stands over the
   specification's 8 ps uncertainty
@@ -266,7 +267,8 @@ two scan flops each, on a 7 by 5 grid below the bus corridor and around the regi
 report queue, the sequencer and survivor selection, SLVT in the five clusters beside the selection
 cone. A stage after global placement makes them, and the grade's flow stitches its scan chains
 after it, so all 53 spare flops (47 on `core_clk`, 6 on `reg_clk`) are in a chain of their clock.
-The picture is run 66's final layout by unit, with the clusters framed.
+The picture is run 66's final layout by unit, with the clusters framed; run 69 built the same final
+DEF.
 
 ![ECO 2, its spares and rerouted nets](doc/eco2.png)
 
@@ -280,7 +282,7 @@ picture frames the 27 spares in red and draws the rerouted nets. The record is
 [runs/23_release_1_5.rst](runs/23_release_1_5.rst), and the plan's section Spare cells and ECO 2
 gives the design.
 
-| Target | Specification | Revision B (runs 66 and 67) | ECO 2 (run 66) |
+| Target | Specification | Revision B (runs 69 and 70) | ECO 2 (runs 69 and 71) |
 |---|---|---|---|
 | core_clk, setup at SS, 5% OCV | 1.052 ns (950 MHz), 35 ps uncertainty | +47.9 ps, TNS 0 | +47.9 ps, TNS 0 |
 | reg_clk | 2.104 ns | met | met |
@@ -347,6 +349,32 @@ leaves the ECO layouts to `make signoff`, which builds them from the releases' d
 them the ECOs' mutants, coverage, equivalence and own scripts.
 
 ## Releases
+
+Release 1.5 is commit `5e47655`. It gives the speed grade `lienz_scd_950` a revision B whose base
+layers carry 605 spare cells, and makes ECO 2 on it in metal alone; the release, the derivative and
+both ECO 1 builds keep their RTL, settings, stage order and layouts. `make signoff` of all six
+builds in a new clone at `7dddadd`, one at a time (run 69), built every frozen build's synthesized
+netlist and final DEF with run 52's checksums, signed off the release, both ECO 1 builds and ECO 2,
+and left the derivative open on its power goal as before; revision B's sign-off command stopped
+there at its `[frozen]` check, which ran ahead of the release's build, and its release run (run 70)
+then passed every check. The release runs of revision B and ECO 2 at `7dddadd` (runs 70 and 71)
+passed with every kept fault caught. `5e47655` changes only records, documents and the rows of `runs/signoff.csv`
+that run 69 renewed. The record is [runs/23_release_1_5.rst](runs/23_release_1_5.rst). What 1.5
+changed:
+
+- Revision B of `lienz_scd_950`: a stage after global placement (`flow/spare_cells.tcl`) makes 46
+  clusters of spare gates, tie cells and scan flops, and the grade stitches its scan chains after
+  it, with port buffers at the chain ends and the scan inputs. Its RTL, constraints, outline, pins,
+  clocks and goals are the grade's, and the other builds keep their stage order.
+- `make targets` counts the spares apart, the floorplan check holds their grid, size, keep-outs
+  and chains (kept fault `spare_off_chain`), and the floorplan picture frames them.
+- ECO 2, `lienz_scd_950_eco2`: register map revision 2 (`STATUS.rpt_held`, `REVISION`) by the
+  patches in `eco/eco2` after ECO 1's and a metal-only stage (`flow/metal_eco.mk`) that maps the
+  new logic onto spares and reroutes only the nets it touches, with a `[frozen]` table against
+  revision B, goals of no added, removed or resized cell, and `make eco-paths` through the used
+  spares.
+- The model, the interface document's register map and revision table and the integration notes
+  take register map revision 2, and CI runs ECO 2's bench.
 
 Release 1.4 is commit `4a420f9`. It adds the 950 MHz speed grade `lienz_scd_950` beside the
 frozen builds, whose RTL, settings, outlines, pins and layouts it leaves as they were: `make
@@ -475,7 +503,9 @@ minutes. At release 1.3 `make signoff` of all four variants took 102 minutes in 
 a release run on the same machine. At release 1.4 `make signoff` of all five variants took 146
 minutes in a new clone (run 59), and `.ci/run`, with the speed grade's bench, placement and
 floorplan check added, passed in a new clone at `81531c4` with an empty `HOME` in 24.3 minutes,
-beside the grade's release run.
+beside the grade's release run. At release 1.5 `make signoff` of the six builds one at a time
+and the two release runs took 320 minutes in a new clone (runs 69 to 71), and `.ci/run` passed
+in a new clone at `7dddadd` with an empty `HOME` in 23.4 minutes, beside ECO 2's release run.
 
 ## Documents
 
