@@ -43,8 +43,8 @@ north edge has none.
 
 The LEF blocks M1 to M7 over the whole die, so chip signals must route around
 the block or above it on M8 and M9 only where the chip's own power grid leaves
-room. M8 and M9 inside the block carry its power straps, which are also its
-supply pins.
+room. M8 and M9 inside the block carry its power straps, and the M9 straps
+are its supply pins.
 
 Clocks
 ======
@@ -90,7 +90,8 @@ are synchronized inside the block. Each must stay low for at least 8
      - 8 ``core_clk`` cycles
      - ``llr_ready`` and ``rpt_valid`` are low from the third ``core_clk``
        edge after the pin falls until two edges after it rises. A codeword
-       or report in transfer is dropped, and the next LLR beat is a first beat.
+       in transfer is dropped, and a report cut between its words is lost.
+       The next LLR beat is a first beat.
        The AXI4-Lite port and the through-bus keep working.
    * - ``reg_rst_n``
      - 8 ``core_clk`` cycles

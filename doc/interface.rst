@@ -374,12 +374,12 @@ registers are ignored. The byte strobes are honoured per byte on RW registers,
 except on the counters, which take only a write with all four strobes set.
 
 A write needs both AW and W. The slave takes each of them as it comes, in the
-same cycle or apart and in either order, and writes the register once it holds
-both. One write and one read are outstanding at most, so a new AW or W is taken
-only after the B response has transferred, and a new AR only after the R
-response has transferred. A read whose AR is taken on the same edge as the
-later of a write's AW and W returns the old value, and a read taken on any
-later edge returns the new one.
+same cycle or apart and in either order, and performs the write on the next
+``reg_clk`` edge, the one that raises ``axi_bvalid``. One write and one read
+are outstanding at most, so a new AW or W is taken only after the B response
+has transferred, and a new AR only after the R response has transferred. A
+read whose AR is taken on the same edge as the later of a write's AW and W
+returns the old value, and a read taken on any later edge returns the new one.
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +572,8 @@ so it reads 0 there, which is metal revision 0. Software that needs
      - busy
      - RO
      - 1 while a first beat waits to be taken up, a descriptor is being
-       computed, a codeword is being decoded, a result is being processed,
+       computed, a channel buffer is being filled, a codeword is being
+       decoded, a result is being processed,
        or a report is queued or being sent. A dropped codeword keeps it set
        only until the drop is decided, and its remaining beats do not.
    * - [1]
@@ -796,7 +797,9 @@ Where requests meet
    * - ``core_rst_n`` alone in mid-transfer
      - Beats accepted before the synchronized reset are discarded, the
        codeword is dropped without a report, and the next beat after reset is
-       a first beat. A report cut between its words is lost. Queued reports,
+       a first beat. A report whose two words transfer by the third
+       ``core_clk`` edge after the pin falls is complete and valid, and a
+       header without its payload is lost. Queued reports,
        counters, stored second-stage parameters and ``STATUS.rpt_held`` are
        cleared. The register file and any AXI transfer go on unaffected.
    * - ``reg_rst_n`` alone in mid-transfer

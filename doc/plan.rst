@@ -147,10 +147,11 @@ for both resets so that the system and the testbench have one rule. The core's
 copy of the register-domain toggle (see the next section) also settles within
 that time.
 
-A transfer accepted between the pin falling and the synchronized reset taking
-effect is discarded. A codeword in progress is dropped without a report, and an
-AXI transfer in that window may get no response. The AXI master is expected to
-be reset together with the register domain.
+An LLR beat or AXI transfer that the block accepts between the pin falling
+and the synchronized reset taking effect is discarded. A codeword in progress
+is dropped without a report, and an AXI transfer in that window may get no
+response. The AXI master is expected to be reset together with the register
+domain.
 
 A reset of one domain alone does the following.
 
@@ -796,8 +797,8 @@ ahead of it:
      - 2 R
      - Rate recovery writes the beat in R read-modify-write passes of two
        cycles. A pass takes the row of the first LLR still open and every open
-       LLR of that row whose lane no earlier LLR of the beat claims. The last
-       write sets ``cb_full``.
+       LLR of that row whose lane no earlier open LLR of that row claims. The
+       last write sets ``cb_full``.
    * - take
      - 1
      - The idle decoder sees ``cb_full`` and ``cc_ready`` on the next edge.
@@ -886,14 +887,18 @@ maximum.
    * - beat b
      - s_b = max(a_b + 1, I_b + 1, P_(b-1) + 1, F),
        P_b = s_b + 2 R_b - 1 (s_b when no LLR of the beat counts),
-       I_(b+1) = max(I_b + 2, P_b), or I_b + 9 for a second stage
+       I_(b+1) = max(I_b + 2, P_b), or max(I_b + 9, P_b) for a second
+       stage
      - the beat in the skid buffer, its positions (a second stage walks the
        channel interleaver at one LLR a cycle), and the beat before it
    * - threshold scan
      - S = max(k + 2, X' + 1), X = S + 5 + Q
-     - the scan of the codeword before (ended at X'). Q is the number of
-       rows of eight that the scan passes, from the start row for N down to
-       the row that holds the K-th usable position.
+     - the scan of the codeword before (ended at X'). Q counts rows of the
+       reliability sequence, row r being its entries 8r to 8r + 7. The scan
+       starts at the row that holds the most reliable position below N and
+       goes down, and Q is the number of rows it passes before the row in
+       which the count of positions below N that are not pre-frozen
+       reaches K.
    * - take
      - t = max(P + 2, X + 3, A' + 2)
      - the full buffer, the mask (``cc_ready`` from X + 2), and the decoder
