@@ -52,9 +52,16 @@ last column names the testbench run or flow run that covers each row.
        report queue's valid bits) keeps its power-up value and ``rpt_valid``
        is unknown or 1 after reset.
      - serious
-     - The clock-gate wrapper ORs its domain's synchronized reset into the
-       enable.
-     - four-state reset simulation, reset_both
+     - Synthesis infers every clock gate and builds its enable from the
+       next-state function of its registers, which holds the synchronized
+       reset, so the gate opens while the reset is active. The
+       ``scd_clock_gate`` wrapper, which ORs the reset into the enable, is
+       instantiated nowhere.
+     - sign-off rtl (each final netlist against the RTL, clock gates proved
+       as enables) and gatesim (every bench run, the reset runs included, on
+       the synthesized and final netlists from random and all-ones starts) in
+       runs 69 to 71; ``make equiv`` on the placed netlist. The four-state
+       reset simulation runs the RTL, which has no gates.
    * - 4
      - Ports accept transfers during the reset synchronizer's two edges. An AR
        taken at edge 2 after ``reg_rst_n`` falls gets no R beat, because the

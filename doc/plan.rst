@@ -113,12 +113,13 @@ There are two modes.
      - 5.0 ns (200 MHz) on both clock ports
      - scan shift, and the switch of ``scan_en`` between shift and capture
 
-Every flop is a scan flop, and every clock gate is an ICG cell behind the
-``scd_clock_gate`` wrapper with its test enable tied to ``scan_en``. There are
-16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). A chain never mixes the two
-clocks and never ends on a synchronizer's first stage. The split of chains
-between the clocks follows the flop counts at stitching, and we plan one chain
-for ``reg_clk`` and fifteen for ``core_clk``. Scan ports are budgeted at
+Every flop is a scan flop. The RTL writes no clock gate: synthesis infers an
+ICG cell for each enable that two or more registers share, and the scan stage
+ties each gate's test enable to ``scan_en``. The ``scd_clock_gate`` wrapper in
+``rtl/`` is instantiated nowhere. There are 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``). A chain never mixes the two clocks and never ends on a
+synchronizer's first stage. Chains 0 to 13 shift the ``core_clk`` flops and
+chains 14 and 15 those of ``reg_clk``. Scan ports are budgeted at
 40% of the shift period each way (2.0 ns), which is the specification's own
 figure. ``scan_en`` gets the same budget and is timed in the shift mode, both
 edges, to every scan flop and clock gate, so the shift mode holds it at no
@@ -130,8 +131,10 @@ Resets
 Each clock has its own active-low reset, ``core_rst_n`` and ``reg_rst_n``. The
 system asserts a reset asynchronously at the pin. Inside, it passes two plain
 flops of the ``scd_reset_sync`` wrapper and is used synchronously from there,
-because no ASAP7 scan flop has an asynchronous reset. The clock-gate wrapper ORs
-its domain's synchronized reset into the enable, so gated flops get edges
+because no ASAP7 scan flop has an asynchronous reset. Synthesis builds each
+clock gate's enable from the next-state function of its registers, and a
+register that the synchronized reset clears must load while that reset is
+active, so the reset is part of its gate's enable and gated flops get edges
 during reset.
 
 Every ready and valid output comes from a flop that is reset by the
@@ -1071,8 +1074,9 @@ region.
 The through-bus runs in a corridor along the north edge, away from the
 crossbar, with its entry registers at the west edge and its exit registers at
 the east edge. Its 193 wires cross the die on the horizontal layers M4 (48 nm
-pitch) and M6 (64 nm pitch), which give about 36 tracks per um together. At
-full track use the bus takes 5.3 um, so a corridor of about 12 um leaves half
+pitch) and M6 (64 nm pitch), which give about 34 tracks per um together
+once the M6 power straps have taken theirs (see Power grid and IR drop). At
+full track use the bus takes 5.6 um, so a corridor of about 12 um leaves half
 of its tracks to other nets (estimate). The wire between the stages is about
 200 um long and estimated at about 250 ps.
 
@@ -1103,11 +1107,59 @@ of its tracks to other nets (estimate). The wire between the stages is about
 Power grid and IR drop
 ======================
 
-Signals route on M1 to M7. M8 (horizontal) and M9 (vertical) carry the power
-straps, and the M9 straps are the block's supply pins, through which the
-chip feeds it. The standard-cell rails reach M8 through via stacks at the
-strap crossings. The SRAMs' power pins are M4 straps across the
-macro, so they are strapped from above through via stacks from M8.
+Signals route on M1 to M7, and M8 and M9 carry power alone. The power-grid
+script lays the standard-cell rails on M1 and M2 and, across the whole core,
+straps in VDD and VSS pairs on M5 to M9 as the table gives. Via stacks join
+the M2 rails to M5, and each strap layer to the next one up. The M9 straps are
+the block's supply pins, through which the chip feeds it. The SRAMs' power
+pins are M4 bars across the macro. Over each SRAM the script adds M5 straps
+0.12 um wide, 0.4 um apart, in pairs at a 2.16 um pitch, joined down to the
+M4 bars and up to the M6 straps. A pair of these blocks 6 to 8 of the 45 M5
+tracks in its pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Strap width, gap in a pair (um)
+     - Pair pitch (um)
+     - Share of the layer
+     - Tracks a pair blocks, of those in a pitch
+   * - M5
+     - vertical
+     - 0.12, 0.072
+     - 5.4
+     - 4.4%
+     - 6 to 8 of 112
+   * - M6
+     - horizontal
+     - 0.288, 0.096
+     - 5.4
+     - 10.7%
+     - 10 to 12 of 84
+   * - M7
+     - vertical
+     - 0.544, 0.32
+     - 10.8
+     - 10.1%
+     - 18 to 20 of 168
+   * - M8
+     - horizontal
+     - 1.6, 1.6
+     - 21.6
+     - 14.8%
+     - no signal tracks
+   * - M9
+     - vertical
+     - 1.6, 1.6
+     - 21.6
+     - 14.8%
+     - no signal tracks
+
+The share is the two straps' width over the pitch. The track counts follow
+from the kit's track pitch (48 nm on M5, 64 nm on M6 and M7) and minimum
+spacing, and the range is how a strap can lie across the tracks.
 
 Static IR drop must stay within 3% of the supply on each rail (VDD and VSS),
 which is about 19 mV at the 0.63 V of the slow corner. Because the block is

@@ -137,6 +137,9 @@ written down. None is a miss of a limit of the specification.
   is counted first, only that no write is lost.
 - The bench's queueing rule leaves out the interleaver walk ahead of `cc_ready`. No run reaches
   it, and nothing proves that none can.
+- Our requirements ask for clock gates behind wrappers. The RTL writes none: synthesis infers
+  them, and their reset rests on the enable it builds, which the sign-off `rtl` check and the
+  bench on the netlists cover ([doc/design_review.rst](doc/design_review.rst), row 3).
 - Revision B's hold slack at FF is 1.4 ps (ECO 2's 1.5 ps), on a scan path that the grade now
   stitches after placement; the post-route ECO stage read it at +3.1 ps.
 - Revision B's spare flops are free of dont_touch, as the tree builder needs, so the flow's
@@ -522,7 +525,7 @@ in a new clone at `7dddadd` with an empty `HOME` in 23.4 minutes, beside ECO 2's
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file; SRAMs, clock gates and reset synchronizers behind wrappers |
+| `rtl/` | the RTL, one module per file; SRAMs and reset synchronizers behind wrappers. Synthesis infers the clock gates, and the `scd_clock_gate` wrapper, listed in the design descriptions, is instantiated nowhere |
 | `sim/` | simulation models of the two SRAMs and the clock-gate cell, written from their pins |
 | `model/` | the bit-exact reference model, its encoder chain and the TS 38.212 tables |
 | `tb/` | the self-checking top-level testbench |
